@@ -1,0 +1,232 @@
+Kaslo-RDA plan
+==============
+
+Kaslo-RDA is the coherent range-Doppler accumulator of an eight-chip cascaded
+imaging radar processor. It sits between the processor's SerDes PHY column
+(south) and its radar DSP cluster (north), in ASAP7. The ports, registers and
+arithmetic are in the interface note; this plan gives the structure, the
+clocks, the floorplan and the budgets that the RTL, constraints and layout
+scripts follow.
+
+Levels
+------
+
+We harden one partition, ``rda_port``, and instance it eight times
+(``u_port0`` to ``u_port7``, each in R0) under the top ``kaslo_rda``. The
+partitions are instanced by hand so that flat names stay readable in
+constraints and floorplan scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - planned cells
+     - routing
+   * - partition
+     - ``rda_port``
+     - 24,000 each
+     - M1 to M5
+   * - top
+     - ``kaslo_rda``
+     - 19,000 of its own, 16 SRAMs
+     - M1 to M7
+
+The sizing parameter is ``NUM_BANKS`` (2, 4 or 8; planned 4). Other values
+would leave a bank without a whole number of SRAMs, so the RTL stops at
+elaboration.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. SRAMs, clock gates and
+synchronizers are reached only through their wrappers, which are the only files
+that name kit cells or macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - module
+     - clock
+     - function
+   * - ``rda_port``
+     - all
+     - partition: two framers and buffers, deskew, unpack, tracker, NCO,
+       rotator, port registers, output register
+   * - ``rda_lane_framer``
+     - lane
+     - sync search at 16 offsets, header check, buffer writes, abort entries
+   * - ``rda_elastic_buffer``
+     - lane, core
+     - 32 x 18 asynchronous FIFO with Gray pointers and cross-coupled resets
+   * - ``rda_deskew``
+     - core
+     - header pairing, chirp start, abort handling, lost-chirp count
+   * - ``rda_unpack``
+     - core
+     - four words a lane into one range bin of four complex samples
+   * - ``rda_tracker``
+     - core
+     - tone phase (vectoring CORDIC) and the tracking loop
+   * - ``rda_nco``
+     - core
+     - phasor of the chirp's phase (rotation CORDIC)
+   * - ``rda_rotator``
+     - core
+     - coefficients once a chirp, complex products, channel sum, 29-bit
+       saturation, 12-cycle spacing
+   * - ``rda_port_regs``
+     - core
+     - port registers on the ``cfg_`` bus
+   * - ``kaslo_rda``
+     - all
+     - top: partitions, port buses, banks, FFT, readout, registers, bridge
+   * - ``rda_port_bus``
+     - core
+     - input register (cycle 0) with the accept check, and the west and east
+       transport registers (cycle 1) of one port
+   * - ``rda_bank``
+     - core
+     - holding registers, arbiter, crossbar select, read-modify-write
+       pipeline with forwarding, and the bank's SRAMs
+   * - ``rda_sram_256x256``
+     - core
+     - SRAM wrapper
+   * - ``rda_frame_ctrl``
+     - core
+     - frame states, clearing pass, chirp and frame strobes, time-out
+   * - ``rda_fft``
+     - core
+     - one block-floating-point butterfly unit, serving half of the banks
+   * - ``rda_axis_out``
+     - core
+     - readout, bit-reversed addressing, zeroing behind the stream
+   * - ``rda_regs``
+     - core
+     - global registers, the request path to the port registers
+   * - ``rda_cfg_pipe``
+     - core
+     - pipeline stage of the ``cfg_`` bus along the strip
+   * - ``rda_ahb_bridge``
+     - hclk, core
+     - AHB-Lite slave, request and acknowledge handshake, core-ready flag
+   * - ``rda_sync``
+     - any
+     - two-stage synchronizer
+   * - ``rda_reset_sync``
+     - any
+     - reset synchronizer, asynchronous assertion, held inactive by
+       ``scan_mode``
+   * - ``rda_clock_gate``
+     - any
+     - clock gate on the kit's ICG, opened in test by ``scan_en``
+
+Inner interfaces
+~~~~~~~~~~~~~~~~
+
+Inside the partition, from south to north:
+
+* framer to buffer: ``wr_en``, ``wr_data[17:0]``, ``wr_full``, and the
+  buffer's ``wr_ready`` (the core side is out of reset, in the lane clock);
+* buffer to deskew: ``rd_en``, ``rd_data[17:0]``, ``rd_empty``, and
+  ``rd_peer_reset`` (the lane side is in reset, in the core clock);
+* deskew to unpack, for each lane: ``valid``, ``ready``, ``word[15:0]``; and
+  ``chirp_start`` with ``chirp[5:0]``, ``frame[3:0]``, and ``chirp_abort``;
+* unpack to rotator and tracker: ``bin_valid``, ``bin_ready``,
+  ``bin_first``, ``bin_last``, ``bin_range[7:0]``, ``bin_chirp[5:0]``,
+  ``bin_frame[3:0]``, ``bin_sample[127:0]`` (channel 0 I in bits 15:0, then
+  channel 0 Q, channel 1 I, up to channel 3 Q in bits 127:112), and
+  ``chirp_end`` (a chirp's last bin or its abort);
+* NCO to rotator: ``phasor_c[15:0]``, ``phasor_s[15:0]``,
+  ``phasor_valid`` (the phase for the next chirp is ready).
+
+Between the rotator, the tracker and the NCO: the tracker watches the bins
+that the rotator accepts, and at the end of each started chirp (``bin_last``
+accepted, or ``chirp_abort`` from unpack while a chirp is started) it sets the
+next phase. The NCO then forms the phasor and raises ``phasor_valid``. The
+rotator takes the phasor with the first bin of the next chirp
+(``phasor_take``), and holds that bin while ``phasor_valid`` is low.
+
+At the top each bank sees the eight port buses (cycle 1 outputs), and gives
+the frame controller one write event a cycle: ``valid``, ``port[2:0]``,
+``chirp[5:0]`` and ``last`` (range bin 255), and ``busy`` while any holding
+register or pipeline stage is full.
+
+Each bank also has an access port for the clearing pass, the FFT and readout,
+used only outside accumulate: ``ext_en``, ``ext_we``, ``ext_addr`` (the word in
+the bank, ``12 - log2(NUM_BANKS)`` bits), ``ext_wdata[255:0]`` and
+``ext_rdata[255:0]``. A request in cycle ``t`` reaches the SRAM at ``t+1``; read
+data is valid in cycle ``t+2``. A read requested at ``t+1`` or later sees a
+write requested at ``t``. The frame controller selects which unit drives the
+access ports from its state.
+
+Each FFT unit keeps, for every range bin that it has transformed, the exponent
+``E`` and the final shift ``sh_6``, and readout reads them from the unit that
+serves the bin's bank.
+
+Accumulation pipeline
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - place
+   * - 0
+     - input register and accept check
+     - band, above the partition
+   * - 1
+     - transport register, west and east branch
+     - band
+   * - 2
+     - holding register, one a port in every bank
+     - bank
+   * - 3
+     - grant and crossbar select
+     - bank
+   * - 4
+     - SRAM read
+     - bank
+   * - 5
+     - read data register and slot select
+     - bank
+   * - 6
+     - 32-bit add on I and Q, with the forwarding select
+     - bank
+   * - 7
+     - SRAM write of the merged word
+     - bank
+
+The SRAM is single-ported. A grant at cycle ``g`` reads at ``g+1`` and writes
+at ``g+4``. Every grant reserves its write slot. A grant that needs a read is
+given only when its read slot and its write slot are both free.
+
+Forwarding. Let a partial for word ``W`` be granted at ``g2`` while an earlier
+partial for ``W`` was granted at ``g1``, ``d = g2 - g1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - ``d``
+     - newest version of ``W``
+     - taken
+   * - 1
+     - the adder's own result
+     - at the add stage, through the 2:1 select
+   * - 2
+     - the write register
+     - at the slot-select stage
+   * - 3
+     - the write register delayed by one cycle, with its address
+     - at the slot-select stage
+   * - 4 or more
+     - the SRAM (the write has happened)
+     - the normal read
+
+A partial at ``d`` of 1 to 3 needs no read and takes only its write slot. The
+whole 256-bit word is forwarded, and the partial's own slot is added into it,
+so partials for other slots of the same word are kept. The only one-cycle loop
+is the 32-bit add and the 2:1 select, on the slot sum.

@@ -1,0 +1,26 @@
+// Simulation model of the 256 x 256 single-port SRAM macro.
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [256];
+
+  // Read data is undefined after a cycle without ce_in, as in the macro's own
+  // model; random bits here make a design that relies on it fail.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= {8{$urandom}};
+    end
+  end
+
+endmodule

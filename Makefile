@@ -1,0 +1,72 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+BUILD ?= build
+export NUM_CORES ?= 8
+
+include flow/platform.mk
+include tools/tools.mk
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PORT_RTL := $(call design_files,designs/rda_port.json)
+TOP_RTL := $(call design_files,designs/kaslo_rda.json)
+PORT = $(BUILD)/rda_port
+TOP = $(BUILD)/kaslo_rda
+
+.PHONY: all ci synth floorplan place eqcheck early bench check-floorplan clean
+
+all: place
+
+# STAGES
+# A stage runs again only when the hash of its command and of the contents of
+# its inputs differs from the one kept beside its results.
+define stage
+	@mkdir -p $(1)
+	@sum=$$( ( echo '$(2)'; cat $(3) ) | sha256sum | cut -c1-64 ); \
+	if [ -f $(1)/.stamp ] && [ "$$(cat $(1)/.stamp)" = "$$sum" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(1)/.stamp; echo "$(1): running"; \
+	  ( $(2) ) && echo $$sum > $(1)/.stamp; \
+	fi; \
+	test -f $(1)/.stamp
+endef
+
+SETTINGS = Makefile flow/platform.mk tools/tools.mk
+
+# SYNTHESIS
+PORT_SYNTH_ENV = DESIGN_NAME=rda_port VERILOG_FILES="$(PORT_RTL)" VERILOG_TOP_PARAMS= SYNTH_BLACKBOXES= \
+  MACRO_LIB_FILES= SDC_HELPER_DIR=/opt/signoff SDC_FILE=constraints/rda_port.func.sdc RESULTS_DIR=$(PORT)/synth
+synth-rda_port:
+	$(call stage,$(PORT)/synth,env $(PORT_SYNTH_ENV) $(SYNTH) > $(PORT)/synth/synth.log 2>&1,\
+	  $(PORT_RTL) constraints/rda_port.*.sdc tools/synth.tcl $(SETTINGS))
+
+TOP_SYNTH_ENV = DESIGN_NAME=kaslo_rda VERILOG_FILES="$(TOP_RTL)" VERILOG_TOP_PARAMS=NUM_BANKS=4 SYNTH_BLACKBOXES=rda_port \
+  MACRO_LIB_FILES=$(SRAM_LIB) SDC_HELPER_DIR=/opt/signoff SDC_FILE=constraints/kaslo_rda.func.sdc RESULTS_DIR=$(TOP)/synth
+synth-kaslo_rda:
+	$(call stage,$(TOP)/synth,env $(TOP_SYNTH_ENV) $(SYNTH) > $(TOP)/synth/synth.log 2>&1,\
+	  $(TOP_RTL) constraints/kaslo_rda.*.sdc tools/synth.tcl $(SETTINGS))
+
+synth: synth-rda_port synth-kaslo_rda
+
+# PARTITION LAYOUT
+PORT_LAYOUT_ENV = $(shell sed -n 's/^export \([A-Z_]*\) *= *\(.*\)$$/\1="\2"/p' flow/rda_port/config.mk) \
+  ADDITIONAL_LEFS= ADDITIONAL_LIBS= SDC_DIR=constraints SCAN_BAND=10 REPORT_SCENES="func_slow shift_slow"
+PORT_FLOW = flow/read_design.tcl flow/pins.tcl flow/scan_insert.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl \
+  flow/rda_port/config.mk flow/rda_port/pdn.tcl constraints/rda_port.*.sdc
+
+floorplan-rda_port: synth-rda_port
+	$(call stage,$(PORT)/floorplan,env $(PORT_LAYOUT_ENV) NETLIST=$(PORT)/synth/netlist.v \
+	  RESULTS_DIR=$(PORT)/floorplan REPORTS_DIR=$(PORT)/floorplan $(PNR) flow/rda_port/floorplan.tcl \
+	  > $(PORT)/floorplan/floorplan.log 2>&1,$(PORT)/synth/netlist.v flow/rda_port/floorplan.tcl $(PORT_FLOW) $(SETTINGS))
+
+place-rda_port: floorplan-rda_port
+	$(call stage,$(PORT)/place,env $(PORT_LAYOUT_ENV) DESIGN_DB=$(PORT)/floorplan/floorplan.odb \
+	  RESULTS_DIR=$(PORT)/place REPORTS_DIR=$(PORT)/place $(PNR) flow/rda_port/place.tcl \
+	  > $(PORT)/place/place.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(PORT)/place/place.log,\
+	  $(PORT)/floorplan/floorplan.odb flow/rda_port/place.tcl $(PORT_FLOW) $(SETTINGS))
+
+floorplan: floorplan-rda_port
+place: place-rda_port
+
+clean:
+	rm -rf $(PORT) $(TOP)

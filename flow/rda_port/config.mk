@@ -1,0 +1,51 @@
+export DESIGN_NAME = rda_port
+export MODES = func shift
+
+# FLOORPLAN
+# The core is sized from the cell area with scan flops in place, at the
+# specification's utilization. Its height follows from the strip: eight
+# partitions, the band and the SRAM row in an outline of STRIP_ASPECT to one
+# (see the partition outline in runs/).
+export CORE_UTILIZATION = 58
+export CORE_MARGIN = 1.08
+export STRIP_ASPECT = 6
+export PARTITION_COUNT = 8
+export PARTITION_GAP = 4.32
+export BAND_HEIGHT = 12
+export SRAM_ROW_HEIGHT = 84
+export TOP_CORE_MARGIN = 2.16
+
+# PINS
+# Lane pins on the south edge, lane a west of lane b; the rest north.
+export IO_PLACER_V = M5
+export IO_PLACER_H = M4
+export PIN_LENGTH = 0.384
+export SOUTH_WEST_PINS = rxa_rst_n rxa_data[15:8] rxa_clk rxa_data[7:0]
+export SOUTH_EAST_PINS = rxb_rst_n rxb_data[15:8] rxb_clk rxb_data[7:0]
+export NORTH_WEST_PINS = part_valid part_frame[3:0] part_range[7:0] part_chirp[5:0] part_i[31:0] part_q[31:0]
+export NORTH_MIDDLE_PINS = core_rst_n core_clk stat_ready stat_lock[1:0] stat_chirp_lost
+export NORTH_EAST_PINS = cfg_req cfg_write cfg_addr[3:0] cfg_wdata[31:0] cfg_ack cfg_rdata[31:0] scan_mode scan_en scan_in[2:0] scan_out[2:0]
+
+# POWER GRID
+# M1 and M2 rails under M5 straps; the straps are the supply pins.
+export PDN_STRAP_LAYER = M5
+export PDN_STRAP_WIDTH = 0.12
+export PDN_STRAP_SPACING = 0.072
+export PDN_STRAP_PITCH = 5.952
+export PDN_STRAP_OFFSET = 1.5
+
+# TAPS
+export TAPCELL_DISTANCE = 25
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# SCAN
+# One chain for each clock domain, in the order of the scan ports.
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = rxa_clk rxb_clk core_clk
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export OR_SEED = 1

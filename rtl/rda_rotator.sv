@@ -123,17 +123,13 @@ module rda_rotator (
   // Each 16 x 16 product is split on the right operand into a signed upper
   // byte and an unsigned lower byte, so a stage holds only a 16 x 8 array.
   function automatic logic signed [23:0] product_low(input logic signed [15:0] left,
-                                                      input logic signed [15:0] right);
-    logic signed [24:0] wide;
-    wide = left * $signed({1'b0, right[7:0]});
-    return wide[23:0];
+                                                      input logic [7:0] right);
+    return left * $signed({1'b0, right});
   endfunction
 
   function automatic logic signed [23:0] product_high(input logic signed [15:0] left,
-                                                       input logic signed [15:0] right);
-    logic signed [23:0] wide;
-    wide = left * $signed(right[15:8]);
-    return wide;
+                                                       input logic signed [7:0] right);
+    return left * right;
   endfunction
 
   logic               s2_valid;
@@ -158,24 +154,32 @@ module rda_rotator (
   always_ff @(posedge clk) begin
     s2_coef    <= s1_coef;
     s2_index   <= s1_index;
-    s2_rr_low  <= product_low(s1_left_re, s1_right_re);
-    s2_rr_high <= product_high(s1_left_re, s1_right_re);
-    s2_ii_low  <= product_low(s1_left_im, s1_right_im);
-    s2_ii_high <= product_high(s1_left_im, s1_right_im);
-    s2_ri_low  <= product_low(s1_left_re, s1_right_im);
-    s2_ri_high <= product_high(s1_left_re, s1_right_im);
-    s2_ir_low  <= product_low(s1_left_im, s1_right_re);
-    s2_ir_high <= product_high(s1_left_im, s1_right_re);
+    s2_rr_low  <= product_low(s1_left_re, s1_right_re[7:0]);
+    s2_rr_high <= product_high(s1_left_re, s1_right_re[15:8]);
+    s2_ii_low  <= product_low(s1_left_im, s1_right_im[7:0]);
+    s2_ii_high <= product_high(s1_left_im, s1_right_im[15:8]);
+    s2_ri_low  <= product_low(s1_left_re, s1_right_im[7:0]);
+    s2_ri_high <= product_high(s1_left_re, s1_right_im[15:8]);
+    s2_ir_low  <= product_low(s1_left_im, s1_right_re[7:0]);
+    s2_ir_high <= product_high(s1_left_im, s1_right_re[15:8]);
   end
 
-  // STAGE 3 PRODUCTS
+  // STAGE 3 COMPLEX PRODUCT
+  // The half products are summed in one carry-save tree. Coefficient jobs
+  // add their rounding constant here.
   logic               s3_valid;
   logic               s3_coef;
   logic [1:0]         s3_index;
-  logic signed [31:0] s3_rr;
-  logic signed [31:0] s3_ii;
-  logic signed [31:0] s3_ri;
-  logic signed [31:0] s3_ir;
+  logic signed [32:0] s3_re;
+  logic signed [32:0] s3_im;
+  logic signed [32:0] coef_bias;
+
+  function automatic logic signed [32:0] product(input logic signed [23:0] high,
+                                                 input logic signed [23:0] low);
+    return (33'(high) <<< 8) + 33'(low);
+  endfunction
+
+  assign coef_bias = s2_coef ? 33'sd16384 : 33'sd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -187,43 +191,17 @@ module rda_rotator (
   always_ff @(posedge clk) begin
     s3_coef  <= s2_coef;
     s3_index <= s2_index;
-    s3_rr    <= {s2_rr_high, 8'd0} + 32'(s2_rr_low);
-    s3_ii    <= {s2_ii_high, 8'd0} + 32'(s2_ii_low);
-    s3_ri    <= {s2_ri_high, 8'd0} + 32'(s2_ri_low);
-    s3_ir    <= {s2_ir_high, 8'd0} + 32'(s2_ir_low);
+    s3_re    <= product(s2_rr_high, s2_rr_low) - product(s2_ii_high, s2_ii_low) + coef_bias;
+    s3_im    <= product(s2_ri_high, s2_ri_low) + product(s2_ir_high, s2_ir_low) + coef_bias;
   end
 
-  // STAGE 4 COMPLEX PRODUCT
-  // Coefficient jobs add their rounding constant here.
-  logic               s4_valid;
-  logic               s4_coef;
-  logic [1:0]         s4_index;
-  logic signed [32:0] s4_re;
-  logic signed [32:0] s4_im;
-  logic signed [32:0] coef_bias;
-
-  assign coef_bias = s3_coef ? 33'sd16384 : 33'sd0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      s4_valid <= 1'b0;
-    else
-      s4_valid <= s3_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    s4_coef  <= s3_coef;
-    s4_index <= s3_index;
-    s4_re    <= 33'(s3_rr) - 33'(s3_ii) + coef_bias;
-    s4_im    <= 33'(s3_ri) + 33'(s3_ir) + coef_bias;
-  end
-
-  // STAGE 5 COEFFICIENTS AND CHANNEL SUM
+  // STAGE 4 COEFFICIENTS AND CHANNEL SUM
   // The partial's rounding constant of 8 enters with channel 0.
-  function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);
-    if (value[32:30] == 3'b000 || value[32:30] == 3'b111)
-      return value[30:15];
-    else if (value[32])
+  // takes bits 32:15 of the rounded product
+  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
+    if (value[17:15] == 3'b000 || value[17:15] == 3'b111)
+      return value[15:0];
+    else if (value[17])
       return 16'sh8000;
     else
       return 16'sh7FFF;
@@ -235,20 +213,20 @@ module rda_rotator (
   logic signed [34:0] sum_base_im;
   logic               sum_done;
 
-  assign sum_base_re = (s4_index == 2'd0) ? 35'sd8 : sum_re;
-  assign sum_base_im = (s4_index == 2'd0) ? 35'sd8 : sum_im;
+  assign sum_base_re = (s3_index == 2'd0) ? 35'sd8 : sum_re;
+  assign sum_base_im = (s3_index == 2'd0) ? 35'sd8 : sum_im;
 
   always_ff @(posedge clk) begin
-    if (s4_valid && s4_coef) begin
-      coef_re[s4_index] <= saturate16(s4_re);
-      coef_im[s4_index] <= saturate16(s4_im);
+    if (s3_valid && s3_coef) begin
+      coef_re[s3_index] <= saturate16(s3_re[32:15]);
+      coef_im[s3_index] <= saturate16(s3_im[32:15]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s4_valid && !s4_coef) begin
-      sum_re <= sum_base_re + 35'(s4_re);
-      sum_im <= sum_base_im + 35'(s4_im);
+    if (s3_valid && !s3_coef) begin
+      sum_re <= sum_base_re + 35'(s3_re);
+      sum_im <= sum_base_im + 35'(s3_im);
     end
   end
 
@@ -256,14 +234,15 @@ module rda_rotator (
     if (!rst_n)
       sum_done <= 1'b0;
     else
-      sum_done <= s4_valid & !s4_coef & (s4_index == 2'd3);
+      sum_done <= s3_valid & !s3_coef & (s3_index == 2'd3);
   end
 
-  // STAGE 6 PARTIAL
-  function automatic logic [31:0] saturate29(input logic signed [34:0] value);
-    if (value[34:32] == 3'b000 || value[34:32] == 3'b111)
-      return {{3{value[32]}}, value[32:4]};
-    else if (value[34])
+  // STAGE 5 PARTIAL
+  // takes bits 34:4 of the rounded sum
+  function automatic logic [31:0] saturate29(input logic signed [30:0] value);
+    if (value[30:28] == 3'b000 || value[30:28] == 3'b111)
+      return {{3{value[28]}}, value[28:0]};
+    else if (value[30])
       return 32'hF000_0000;
     else
       return 32'h0FFF_FFFF;
@@ -277,8 +256,8 @@ module rda_rotator (
     end else begin
       part_valid <= sum_done;
       if (sum_done) begin
-        part_i <= saturate29(sum_re);
-        part_q <= saturate29(sum_im);
+        part_i <= saturate29(sum_re[34:4]);
+        part_q <= saturate29(sum_im[34:4]);
       end
     end
   end

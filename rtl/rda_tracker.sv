@@ -140,11 +140,10 @@ module rda_tracker (
   logic [15:0] phase_error;
   logic [15:0] phase_prev;
   logic [15:0] integrator;
-  logic [15:0] error_ki;
-  logic [15:0] error_kp;
+  logic [15:0] error_shifted;
 
-  assign error_ki = $signed(phase_error) >>> ki;
-  assign error_kp = $signed(phase_error) >>> kp;
+  // one shifter, KI at step 2 and KP at step 3
+  assign error_shifted = $signed(phase_error) >>> ((update_step == 3'd2) ? ki : kp);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,13 +185,13 @@ module rda_tracker (
           if (measured && loop_state == ACQUIRE1)
             integrator <= tone_phase - phase_prev;
           else if (measured && loop_state == TRACK)
-            integrator <= integrator + error_ki;
+            integrator <= integrator + error_shifted;
         end
         3'd3: begin
           if (measured && loop_state == ACQUIRE1)
             nco_freq <= integrator;
           else if (measured && loop_state == TRACK)
-            nco_freq <= integrator + error_kp;
+            nco_freq <= integrator + error_shifted;
         end
         3'd4: begin
           case (loop_state)

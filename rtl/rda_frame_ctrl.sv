@@ -360,14 +360,16 @@ module rda_frame_ctrl #(
     if (!rst_n) begin
       readout_start <= 1'b0;
       readout_abort <= 1'b0;
-      strobe_frame_done <= 1'b0;
     end
     else begin
       readout_start <= (phase == PH_FFT) && (phase_next == PH_READOUT);
       readout_abort <= (phase == PH_READOUT) && (phase_next == PH_STOP);
-      strobe_frame_done <= (phase == PH_READOUT) && readout_done;
     end
   end
+
+  // Readout's done is a register set in the cycle after the last beat is
+  // accepted, which is when the strobe must pulse, so it is passed on as is.
+  assign strobe_frame_done = readout_done;
 
   // ACCESS SELECT AND STATUS
   always_ff @(posedge clk) begin

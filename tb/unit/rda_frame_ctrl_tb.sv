@@ -6,8 +6,6 @@ module rda_frame_ctrl_tb;
   localparam int WORD_BITS = 12 - $clog2(NUM_BANKS);
   localparam int WORDS = 1 << WORD_BITS;
 
-  localparam int FFT_LENGTH_0 = 150;
-  localparam int FFT_LENGTH_1 = 170;
   localparam int READOUT_LENGTH = 120;
 
   localparam logic [2:0] ST_CLEAR = 3'd0;
@@ -70,8 +68,11 @@ module rda_frame_ctrl_tb;
 
   // FFT MODEL
   int fft_left [2];
+  int fft_length [2];
 
   initial begin
+    fft_length[0] = 150;
+    fft_length[1] = 170;
     fft_busy = '0;
     fft_done = '0;
     fft_left[0] = 0;
@@ -84,7 +85,7 @@ module rda_frame_ctrl_tb;
       if (fft_start) begin
         check(!fft_busy[u], "FFT started while busy");
         fft_busy[u] <= 1'b1;
-        fft_left[u] = (u == 0) ? FFT_LENGTH_0 : FFT_LENGTH_1;
+        fft_left[u] = fft_length[u];
       end
       else if (fft_busy[u]) begin
         fft_left[u] = fft_left[u] - 1;
@@ -166,6 +167,7 @@ module rda_frame_ctrl_tb;
       last_chirps_done = chirps_done;
       if (strobe_frame_done)
         frame_done_pulses++;
+      check(strobe_frame_done == readout_done, "frame-done strobe apart from readout done");
       if (fft_start) begin
         fft_starts++;
         check(bank_busy == '0, "FFT started while a bank was busy");
@@ -349,7 +351,7 @@ module rda_frame_ctrl_tb;
     check(frame_chirps == 7'd16, "pending frame latched the settings at its start");
 
     // abort in accumulate drains the banks, then clears
-    bank_busy[2] = 1'b1;
+    bank_busy[NUM_BANKS-1] = 1'b1;
     pulse_abort();
     tick(1);
     check(status_state == ST_CLEAR, "abort in accumulate");
@@ -380,7 +382,8 @@ module rda_frame_ctrl_tb;
     finish_clear("abort in drain: clear");
     check(fft_starts == fft_before, "no FFT after an abort in the drain");
 
-    // abort while the FFT runs
+    // abort while the FFT runs; the unit runs on, so the next FFT waits for it
+    fft_length[1] = WORDS + 400;
     pulse_start();
     tick(1);
     send_last(0, 3);
@@ -392,6 +395,15 @@ module rda_frame_ctrl_tb;
     check(status_state == ST_CLEAR, "abort in fft");
     check(!access_select[1], "FFT deselected after an abort");
     finish_clear("abort in fft: clear");
+    fft_length[1] = 170;
+    fft_before = fft_starts;
+    pulse_start();
+    tick(1);
+    send_last(0, 3);
+    tick(20);
+    check(status_state == ST_FFT && fft_starts == fft_before, "next FFT waits for the aborted one");
+    wait_state(ST_READOUT, 800, "FFT after an aborted one");
+    wait_state(ST_IDLE, 600, "FFT after an aborted one: idle");
 
     // abort in readout stops the stream first
     frames_before = frame_done_pulses;

@@ -23,10 +23,11 @@ set_false_path -hold -from $raw_resets
 # Each elastic buffer passes its write pointer to the core clock and its read
 # pointer to the lane clock in Gray code, through two-flop synchronizers.
 # The bound is the specification's 800 ps datapath limit on a Gray bus.
+set gray [get_cells {u_buffer_*.wr_gray* u_buffer_*.rd_gray*}]
 set gray_sync [get_pins {u_buffer_*.u_wr_gray_sync.stage*/D u_buffer_*.u_rd_gray_sync.stage*/D}]
-set_max_delay 800 -ignore_clock_latency -to $gray_sync
+set_max_delay 800 -ignore_clock_latency -from $gray -to $gray_sync
 # The synchronizer samples the pointer at any phase, so no hold check applies.
-set_false_path -hold -to $gray_sync
+set_false_path -hold -from $gray -to $gray_sync
 
 # ELASTIC BUFFER WORDS
 # A stored word is read into the core clock only once the synchronized write
@@ -40,7 +41,8 @@ set_false_path -hold -from $storage -to $read_data
 
 # LOCK FLAGS
 # Each framer's lock flag enters the core clock through a two-flop synchronizer.
+set locked [get_cells u_framer_*.locked*]
 set lock_sync [get_pins u_lock_sync.stage*/D]
-set_max_delay 800 -ignore_clock_latency -to $lock_sync
+set_max_delay 800 -ignore_clock_latency -from $locked -to $lock_sync
 # The flag is sampled at any phase, so no hold check applies.
-set_false_path -hold -to $lock_sync
+set_false_path -hold -from $locked -to $lock_sync

@@ -222,13 +222,27 @@ module rda_tracker (
       phase_prev <= tone_phase;
   end
 
+  // PHASE OUTPUT
   // Every started chirp ends with an update, with tracking off too, because
   // the rotator holds the next first bin until the NCO has formed a phasor.
+  // Clearing TRACK_EN between chirps sends the zero phase at once, so the
+  // next chirp is not rotated by the old one. Within a chirp its own end
+  // update does that, and an extra update there could leave a stale phasor
+  // valid just as the next first bin arrives.
+  logic track_en_held;
+  logic track_off_update;
+
+  assign track_off_update = track_en_held & !track_en & !started_now & !end_pending &
+                            (update_step == 3'd0);
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      theta_update <= 1'b0;
-    else
-      theta_update <= update_step == 3'd4;
+    if (!rst_n) begin
+      track_en_held <= 1'b0;
+      theta_update  <= 1'b0;
+    end else begin
+      track_en_held <= track_en;
+      theta_update  <= (update_step == 3'd4) | track_off_update;
+    end
   end
 
 endmodule

@@ -879,10 +879,29 @@ module rda_dsp_tb;
     loop_chirp(1);
     loop_chirp(5);
     loop_chirp(0);
-    tr_track_en = 1'b0;
-    tr_model.theta = 16'd0;
+
+    // clearing TRACK_EN between chirps sends the zero phase at once
     loop_clear(tr_model);
-    wait_cycles(2);
+    tr_update_queue.push_back({16'd0, 2'd0, 16'd0, tr_model.tone});
+    tr_phasor_theta = 16'd0;
+    tr_track_en = 1'b0;
+    wait_cycles(8);
+    if (tr_update_queue.size() != 0)
+      fail("no update when tracking was cleared");
+    loop_chirp(0);
+    tr_track_en = 1'b1;
+    repeat (6)
+      loop_chirp(0);
+
+    // clearing it within a chirp leaves the update to the chirp's end
+    solo_bin(1'b1, 1'b0, 8'd0, $urandom, 1'b0);
+    solo_bin(1'b0, 1'b0, 8'd1, $urandom, 1'b0);
+    loop_clear(tr_model);
+    tr_track_en = 1'b0;
+    wait_cycles(20);
+    solo_bin(1'b0, 1'b0, 8'd3, tone_sample(16'h2222, 30000), 1'b0);
+    solo_bin(1'b0, 1'b1, 8'd4, $urandom, 1'b0);
+    solo_wait_update();
     tr_track_en = 1'b1;
     loop_chirp(0);
     loop_chirp(1);
@@ -1026,6 +1045,16 @@ module rda_dsp_tb;
     cfg_expect(1'b0, 4'h8, {28'd0, ch_model.state, 2'b01});
     cfg_expect(1'b0, 4'hB, {16'd0, ch_model.freq});
     cfg_expect(1'b0, 4'hD, {16'd0, ch_model.tone});
+
+    // clearing TRACK_EN between chirps rotates the next chirp by 0
+    chain_settle();
+    loop_clear(ch_model);
+    ch_update_queue.push_back({16'd0, 2'd0, 16'd0, ch_model.tone});
+    ch_phasor_theta = 16'd0;
+    cfg_write(1'b0, 4'h0, 32'h0000_0310);
+    chain_chirp(6, 0);
+    chain_settle();
+    cfg_write(1'b0, 4'h0, 32'h0000_0311);
 
     // aligned full-scale samples with random weights and a moving phase
     for (int k = 0; k < 4; k++)

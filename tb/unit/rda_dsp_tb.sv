@@ -523,13 +523,38 @@ module rda_dsp_tb;
     tr_model = '{default: '0};
   end
 
+  // The coefficients are read inside the rotator once all four are formed,
+  // well before the next first bin can replace them.
+  int coef_check_in = 0;
+  int coefs_checked = 0;
+  int coefs_saturated = 0;
+
+  always @(negedge clk) begin
+    #2;
+    if (coef_check_in > 0) begin
+      coef_check_in--;
+      if (coef_check_in == 0) begin
+        for (int k = 0; k < 4; k++) begin
+          if ({u_rotator.coef_im[k], u_rotator.coef_re[k]} !== chirp_coefs[32*k +: 32])
+            fail($sformatf("coefficient %0d is %h, expected %h", k,
+                           {u_rotator.coef_im[k], u_rotator.coef_re[k]}, chirp_coefs[32*k +: 32]));
+          for (int half = 0; half < 2; half++)
+            if (chirp_coefs[32*k+16*half +: 16] inside {16'h7FFF, 16'h8000})
+              coefs_saturated++;
+        end
+        coefs_checked++;
+      end
+    end
+  end
+
   always @(negedge clk) begin
     #2;
     if (rst_n) begin
       if (ch_accept) begin
         if (ch_bin_first) begin
-          chirp_theta = ch_phasor_theta;
-          chirp_coefs = ref_coefs(chirp_theta, ch_weights);
+          chirp_theta   = ch_phasor_theta;
+          chirp_coefs   = ref_coefs(chirp_theta, ch_weights);
+          coef_check_in = 10;
           firsts_seen++;
         end
         part_queue.push_back({ch_bin_frame, ch_bin_range, ch_bin_chirp,
@@ -1247,14 +1272,19 @@ module rda_dsp_tb;
       fail("loop updates missing");
     if (takes_seen != firsts_seen)
       fail($sformatf("%0d phasor takes for %0d chirps", takes_seen, firsts_seen));
+    if (coefs_saturated == 0)
+      fail("no coefficient reached the 16-bit limit");
     if (parts_saturated_high == 0 || parts_saturated_low == 0)
       fail("saturation not reached in both directions");
     if (cover_acq0_hold == 0 || cover_acq0_to_acq1 == 0 || cover_acq1_to_track == 0 ||
         cover_acq1_to_acq0 == 0 || cover_track_measured == 0 || cover_track_coast == 0)
       fail("loop transitions not all covered");
 
-    $display("partials %0d (saturated %0d high, %0d low), loop updates %0d",
-             parts_checked, parts_saturated_high, parts_saturated_low, updates_checked);
+    if (coefs_checked != firsts_seen)
+      fail($sformatf("coefficients checked for %0d of %0d chirps", coefs_checked, firsts_seen));
+    $display("partials %0d (saturated %0d high, %0d low), coefficient sets %0d (%0d saturated), loop updates %0d",
+             parts_checked, parts_saturated_high, parts_saturated_low, coefs_checked, coefs_saturated,
+             updates_checked);
     $display("loop: acq0 hold %0d, acq0>acq1 %0d, acq1>track %0d, acq1>acq0 %0d, track %0d, coast %0d",
              cover_acq0_hold, cover_acq0_to_acq1, cover_acq1_to_track, cover_acq1_to_acq0,
              cover_track_measured, cover_track_coast);

@@ -47,7 +47,7 @@ module rda_deskew (
   logic        active;                        // chirp started, last bin not out
   logic [10:0] a_count;                       // payload words passed on
   logic [10:0] b_count;
-  logic [5:0]  wait_count;
+  logic [$clog2(HEADER_WAIT)-1:0] wait_count;
 
   logic        a_header;
   logic        b_header;
@@ -97,7 +97,7 @@ module rda_deskew (
 
   // HEADER PAIRING
   assign lone_header = !active & (a_header ^ b_header);
-  assign wait_over   = lone_header & wait_count == 6'(HEADER_WAIT - 1);
+  assign wait_over   = lone_header & wait_count == ($bits(wait_count))'(HEADER_WAIT - 1);
   assign chirp_start = !active & a_header & b_header & headers_match;
   assign chirp       = a_rd_data[15:10];
   assign frame       = a_rd_data[9:6];
@@ -140,7 +140,7 @@ module rda_deskew (
       end
 
       if (lone_header && !wait_over)
-        wait_count <= wait_count + 6'd1;
+        wait_count <= wait_count + 1'b1;
       else
         wait_count <= '0;
     end

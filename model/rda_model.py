@@ -424,6 +424,14 @@ class PortModel:
         self.locked = (False, False)
         self.chirp_log = []
 
+    def set_track_en(self, value):
+        self.track_en = value & 1
+        if not self.track_en:
+            self.theta = 0
+            self.freq = 0
+            self.integrator = 0
+            self.state = ACQUIRE0
+
     def run(self, lane_a_words, lane_b_words):
         entries_a, framer_a = frame_lane(lane_a_words, 0)
         entries_b, framer_b = frame_lane(lane_b_words, 1)

@@ -764,3 +764,14 @@ def test_block_speed():
     assert len(beats) == model.BEATS_PER_FRAME
     assert all(stats['ports'][port]['accepted'] == 12 * 256 for port in range(8))
     assert elapsed < 20
+
+
+def test_track_disable_clears_loop():
+    port = model.PortModel(track_en=1)
+    port._update_loop(100)
+    port._update_loop(300)
+    assert port.state == model.TRACK and port.theta != 0
+    port.set_track_en(0)
+    assert (port.state, port.theta, port.freq, port.integrator) == (model.ACQUIRE0, 0, 0, 0)
+    port.set_track_en(1)
+    assert port.state == model.ACQUIRE0

@@ -11,3 +11,8 @@ EQUIV_REFERENCE = gatesyn ref
 # LOG CHECKS
 # Messages by which the layout tool tells of a constraint that matched nothing.
 PNR_UNMATCHED = \[WARNING STA-[0-9]+\] .*(not found|does nothing|is dropped)
+
+# LAYOUT OPTIONS
+# Repair also buffers the nets of ports under case analysis, which gives the
+# scan enable its tree.
+export REPAIR_DESIGN_ARGS = -case_ports

@@ -68,5 +68,50 @@ place-rda_port: floorplan-rda_port
 floorplan: floorplan-rda_port
 place: place-rda_port
 
+# EQUIVALENCE
+# The placed netlist, scan chains included, against the RTL in functional mode.
+eqcheck-rda_port: place-rda_port
+	$(call stage,$(PORT)/eqcheck,tools/eqcheck.sh rda_port $(PORT)/place/functional.v $(PORT)/synth/stages \
+	  $(PORT)/eqcheck "core_clk rxa_clk rxb_clk" -- $(PORT_RTL),$(PORT)/place/functional.v $(PORT_RTL) \
+	  tools/eqcheck.sh tools/eqcheck.yaml $(SETTINGS))
+
+eqcheck: eqcheck-rda_port
+
+# CHECKS
+# Sign-off runs each have a folder of their own. CI_FUNCTION grows by mutants
+# once the benches pass.
+CI_FUNCTION ?= lock,design,bench
+SIGNOFF_OUT = $(BUILD)/signoff
+
+function-rda_port function-kaslo_rda: function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/$*.function
+
+early-rda_port: place-rda_port
+	signoff run signoff/rda_port.toml --early $(PORT)/place/placed.def --out $(SIGNOFF_OUT)/rda_port.early
+
+early-kaslo_rda: synth-kaslo_rda
+	signoff run signoff/kaslo_rda.toml --early $(TOP)/synth/netlist.v --out $(SIGNOFF_OUT)/kaslo_rda.early
+
+check-floorplan: place-rda_port
+	python3 scripts/check_floorplan.py --floorplan $(PORT)/floorplan/floorplan.def --placed $(PORT)/place/placed.def \
+	  --config flow/rda_port/config.mk --limits signoff/rda_port.limits.toml --lef $(TECH_LEF) $(SC_LEF)
+
+early: early-rda_port early-kaslo_rda
+bench: function-rda_port function-kaslo_rda
+
+# CI
+# Each step runs and is timed on its own, and the closing line counts them.
+CI_STEPS = place-rda_port eqcheck-rda_port check-floorplan early-rda_port synth-kaslo_rda early-kaslo_rda \
+  function-rda_port function-kaslo_rda
+ci:
+	@mkdir -p $(BUILD); rm -f $(BUILD)/ci.log; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci.log; \
+	done; \
+	cat $(BUILD)/ci.log; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
 clean:
 	rm -rf $(PORT) $(TOP)

@@ -27,11 +27,19 @@
   ],
   "bench": {
     "top": "rda_port_tb",
-    "files": ["tb/rda_port_tb.sv"],
+    "files": ["tb/tb_pkg.sv", "tb/tb_clock.sv", "tb/tb_lane.sv", "tb/rda_port_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/rda_port"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=regs",
+      "+test=tracking",
+      "+test=offsets",
+      "+test=errors",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=overflow"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rda_model.py",

@@ -3,17 +3,20 @@ export MODES = func shift
 
 # FLOORPLAN
 # The core is sized from the cell area with scan flops in place, at the
-# specification's utilization. Its height follows from the strip: eight
-# partitions, the band and the SRAM row in an outline of STRIP_ASPECT to one
-# (see the partition outline in runs/).
+# specification's utilization. Its height follows from the top's strip:
+# eight partitions, the band and the SRAM row at the top's utilization, in
+# an outline of STRIP_ASPECT to one. TOP_CELL_AREA is the top's own cell
+# area (the plan's estimate until the top is synthesized).
 export CORE_UTILIZATION = 58
 export CORE_MARGIN = 1.08
+export TOP_UTILIZATION = 52
+export TOP_CELL_AREA = 2500
 export STRIP_ASPECT = 6
 export PARTITION_COUNT = 8
-export PARTITION_GAP = 4.32
 export BAND_HEIGHT = 12
-export SRAM_ROW_HEIGHT = 84
-export TOP_CORE_MARGIN = 2.16
+export SRAM_COUNT = 16
+export SRAM_WIDTH = 33.25
+export SRAM_HEIGHT = 84
 
 # PINS
 # Lane pins on the south edge, lane a west of lane b; the rest north.

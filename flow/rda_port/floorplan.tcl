@@ -17,23 +17,23 @@ foreach inst [$block getInsts] {
 set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 
 # OUTLINE
-# Eight partitions side by side, with the band and the SRAM row above them,
-# make a strip of STRIP_ASPECT to one. With the core area fixed, that gives a
-# quadratic in the core height h:
-#   aspect * h^2 + k * h - count * core_area = 0
+# The top's core holds the cells of both levels and the SRAMs at
+# TOP_UTILIZATION, in a strip of STRIP_ASPECT to one. Its height less the
+# band and the SRAM row is the partition's height; the width then follows
+# from the partition's own utilization.
 set aspect $::env(STRIP_ASPECT)
-set count $::env(PARTITION_COUNT)
 set margin $::env(CORE_MARGIN)
-set top_margin $::env(TOP_CORE_MARGIN)
-set k [expr {$aspect * (2 * $margin + $::env(BAND_HEIGHT) + $::env(SRAM_ROW_HEIGHT) + 2 * $top_margin) \
-             - 2 * $count * $margin - ($count - 1) * $::env(PARTITION_GAP) - 2 * $top_margin}]
-set height [expr {(-$k + sqrt($k * $k + 4.0 * $aspect * $count * $core_area)) / (2.0 * $aspect)}]
+set sram_area [expr {$::env(SRAM_COUNT) * $::env(SRAM_WIDTH) * $::env(SRAM_HEIGHT)}]
+set top_area [expr {($::env(PARTITION_COUNT) * $cell_area + $::env(TOP_CELL_AREA) + $sram_area) \
+                    * 100.0 / $::env(TOP_UTILIZATION)}]
+set strip_height [expr {sqrt($top_area / $aspect)}]
+set height [expr {$strip_height - $::env(BAND_HEIGHT) - $::env(SRAM_HEIGHT) - 2 * $margin}]
 
-# Whole pairs of rows, and whole sites, rounded so that utilization stays
-# at or under the target.
+# Whole pairs of rows and whole sites. The width is rounded up, so the
+# partition stays at or under its utilization.
 set row_pair 0.54
 set site 0.054
-set height [expr {ceil($height / $row_pair) * $row_pair}]
+set height [expr {floor($height / $row_pair) * $row_pair}]
 set width [expr {ceil($core_area / $height / $site) * $site}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

@@ -212,13 +212,17 @@ Framer states
   written and the framer waits for the next sync pattern at the locked offset.
 * **Payload.** The next 1024 aligned words are written to the elastic buffer.
 * **Idle.** The framer expects idle words or the sync pattern at the locked
-  offset. A sync pattern starts the next chirp. Any other word is a loss of
-  lock: the framer returns to hunt, and the lock status falls.
+  offset. A sync pattern starts the next chirp. Any other word, or a first
+  sync word that is not followed by the second, is a loss of lock: the framer
+  writes an abort entry with reason 0, returns to hunt, and the lock status
+  falls. Payload words are not checked, so lock can only be lost between
+  chirps.
 
 If the elastic buffer is full when the framer must write, the word is lost: the
 framer drops the rest of the chirp, writes an abort entry with reason 1 as soon
 as the buffer has room, and then waits at the locked offset for the next sync
-pattern.
+pattern. After a bad header it waits in the same way. In both cases the framer
+stays locked and ignores every word until that sync pattern.
 
 Lock status (``stat_lock``) is set from the first sync pattern found in hunt and
 cleared by a loss of lock or a lane reset.
@@ -252,6 +256,13 @@ next pair. If one lane shows a header and the other lane shows no header for 64
 core cycles (about eighteen words, against a skew of at most six), the waiting
 header is discarded, the mismatch count rises, and deskew resynchronizes.
 
+A lane's buffer is read only while the chirp in progress still owes payload
+on that lane, so the entries that follow wait until the chirp has ended.
+Outside a chirp, every entry other than a header is read and dropped. Abort
+entries are counted by their reason at that point: reason 1 in the overflow
+count, reason 2 in the bad-header count. Reason 0 is not counted, since it
+follows a complete chirp.
+
 A chirp is counted as lost (``LOST_CHIRPS``, ``stat_chirp_lost``) when, after it
 has started, any of these happens before its 256th bin is emitted:
 
@@ -261,7 +272,10 @@ has started, any of these happens before its 256th bin is emitted:
 
 On a lost chirp, the bins already emitted stand, the rest of the chirp is
 dropped, both buffers are read and discarded up to their next headers, and the
-next chirp starts from a matching pair of headers. A core reset clears deskew,
+next chirp starts from a matching pair of headers. No bin with a word after
+the abort entry or the reset is emitted. Of the bins whose words all came
+before it, the last two may or may not be emitted, depending on lane skew and
+on the rotator's spacing. A core reset clears deskew,
 unpack, the rotator and the tracker; a chirp in progress then is lost too but is
 not counted, since the counters reset.
 
@@ -324,7 +338,8 @@ Tone phase
 
 At the calibration bin (``CAL_BIN``) of each chirp the tracker measures the
 phase of the raw channel 0 sample ``(xi_0, xq_0)``, before rotation, by a
-14-step CORDIC in vectoring mode:
+14-step CORDIC in vectoring mode. It measures whether tracking is on or off,
+and ``TONE_PHASE`` shows the last result:
 
 1. Extend ``x = xi_0`` and ``y = xq_0`` to 18 bits. If ``x < 0``, set
    ``x = -x``, ``y = -y`` and ``z = 2^15``; otherwise ``z = 0``.
@@ -394,7 +409,8 @@ and counted in ``DROPPED``. An accepted partial is added to its cell::
 
     I = sat32(I + part_i),  Q = sat32(Q + part_q)
 
-and each saturation is counted in ``SATURATED``. The result is the same in any
+and each saturation is counted in ``SATURATED``, I and Q apart, so one
+partial can add 2. The result is the same in any
 order of arrival: partials from any ports for one word, in one slot or in
 different slots, arriving in any cycles, all reach the cell. The sum cannot
 saturate with eight ports, each sending each cell once per frame, so the order

@@ -1,0 +1,67 @@
+include = "signoff/kaslo_rda.limits.toml"
+design = "designs/kaslo_rda.json"
+
+[files]
+synth = "build/kaslo_rda/synth/netlist.v"
+def = "build/kaslo_rda/final/final.def"
+gds = "build/kaslo_rda/final/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/kaslo_rda.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kaslo_rda.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+# The partition's views are written by its own flow, one corner a session.
+[[macro]]
+name = "rda_port"
+lef = "build/rda_port/abstract/rda_port.lef"
+gds = "build/rda_port/final/rda_port.gds"
+lib = { slow = "build/rda_port/abstract/rda_port_slow.lib", typical = "build/rda_port/abstract/rda_port_typical.lib", fast = "build/rda_port/abstract/rda_port_fast.lib" }
+
+# PORT BUDGETS
+# Scan chains are timed on their own clocks with 60% of the period outside,
+# as every port in shift mode.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.request_h", "*.answer_c", "*.ready_c"]
+reason = "AHB bridge handshake levels and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.addr_h", "*.write_h", "*.wdata_h", "*.rdata_c"]
+reason = "bridge address, data and direction, held until the synchronized handshake level has been seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn", "phy*_rst_n"]
+modes = ["func"]
+reason = "raw resets, each released through a reset synchronizer in every domain that it clears"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"

@@ -25,8 +25,8 @@ module rda_elastic_buffer (
 
   localparam int DEPTH = 32;
 
-  logic       core_active_n;           // core side out of reset, lane clock
-  logic       lane_active_n;           // lane side out of reset, core clock
+  logic       core_rst_wr_n;           // core reset in the lane clock
+  logic       lane_rst_rd_n;           // lane reset in the core clock
   logic       wr_clear_n;
   logic       rd_clear_n;
 
@@ -53,20 +53,20 @@ module rda_elastic_buffer (
     .clk       (wr_clk),
     .rst_n_in  (rd_rst_n_in),
     .scan_mode (scan_mode),
-    .rst_n_out (core_active_n)
+    .rst_n_out (core_rst_wr_n)
   );
 
   rda_reset_sync u_lane_reset_sync (
     .clk       (rd_clk),
     .rst_n_in  (wr_rst_n_in),
     .scan_mode (scan_mode),
-    .rst_n_out (lane_active_n)
+    .rst_n_out (lane_rst_rd_n)
   );
 
-  assign wr_clear_n    = wr_rst_n & core_active_n;
-  assign rd_clear_n    = rd_rst_n & lane_active_n;
-  assign wr_ready      = core_active_n;
-  assign rd_peer_reset = !lane_active_n;
+  assign wr_clear_n    = wr_rst_n & core_rst_wr_n;
+  assign rd_clear_n    = rd_rst_n & lane_rst_rd_n;
+  assign wr_ready      = core_rst_wr_n;
+  assign rd_peer_reset = !lane_rst_rd_n;
 
   // WRITE POINTER
   assign wr_full        = wr_gray == {~rd_gray_sync[5:4], rd_gray_sync[3:0]};

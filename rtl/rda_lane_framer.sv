@@ -39,7 +39,7 @@ module rda_lane_framer #(
   logic [15:0] word_oldest;
   logic [3:0]  offset;
   logic [9:0]  payload_count;
-  logic        sync_first_seen;           // last idle word was SYNC_FIRST
+  logic        sync_first_seen;              // last idle word was SYNC_FIRST
   logic        abort_pending;
   logic [1:0]  abort_reason;
 

@@ -266,9 +266,10 @@ follows a complete chirp.
 A chirp is counted as lost (``LOST_CHIRPS``, ``stat_chirp_lost``) when, after it
 has started, any of these happens before its 256th bin is emitted:
 
-* an abort entry reaches the head of either buffer;
-* either lane's reset asserts (seen through the buffer's synchronized reset);
-* a lane's entry other than payload appears where payload is expected.
+* an abort entry or a header appears on a lane where payload of the chirp is
+  still expected;
+* either lane's reset asserts (seen through the buffer's synchronized reset)
+  before the last bin has entered the rotator.
 
 On a lost chirp, the bins already emitted stand, the rest of the chirp is
 dropped, both buffers are read and discarded up to their next headers, and the

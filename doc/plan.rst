@@ -137,7 +137,11 @@ Inside the partition, from south to north:
   ``bin_first``, ``bin_last``, ``bin_range[7:0]``, ``bin_chirp[5:0]``,
   ``bin_frame[3:0]``, ``bin_sample[127:0]`` (channel 0 I in bits 15:0, then
   channel 0 Q, channel 1 I, up to channel 3 Q in bits 127:112), and
-  ``chirp_end`` (a chirp's last bin or its abort);
+  ``chirp_abort`` (the chirp in progress was dropped after its first bin
+  entered the rotator);
+* unpack to deskew: ``chirp_done``, the last bin entered the rotator in this
+  cycle. It is combinational from the rotator's ``bin_ready``, so
+  ``bin_ready`` must not depend on anything that deskew drives;
 * NCO to rotator: ``phasor_c[15:0]``, ``phasor_s[15:0]``,
   ``phasor_valid`` (the phase for the next chirp is ready).
 

@@ -360,6 +360,13 @@ module rda_fft_tb #(
       $display("MISMATCH busy or done high after the done pulse");
       errors++;
     end
+    repeat (20) begin
+      if (fft_en != '0) begin
+        $display("MISMATCH bank request after done");
+        errors++;
+      end
+      @(negedge clk);
+    end
     bench_owns = 1'b1;
     $display("run %0d: FFT of 128 range bins took %0d cycles", run, cycles);
     if (cycles > LIMIT) begin

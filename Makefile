@@ -12,7 +12,7 @@ TOP_RTL := $(call design_files,designs/kaslo_rda.json)
 PORT = $(BUILD)/rda_port
 TOP = $(BUILD)/kaslo_rda
 
-.PHONY: all ci synth floorplan place eqcheck early bench check-floorplan clean
+.PHONY: all ci synth floorplan place eqcheck early bench clean
 
 all: place
 
@@ -49,7 +49,7 @@ synth-kaslo_rda:
 synth: synth-rda_port synth-kaslo_rda
 
 # PARTITION LAYOUT
-PORT_LAYOUT_ENV = $(shell sed -n 's/^export \([A-Z_]*\) *= *\(.*\)$$/\1="\2"/p' flow/rda_port/config.mk) \
+PORT_LAYOUT_ENV = $(shell sed -n 's/^export \([A-Z0-9_]*\) *= *\(.*\)$$/\1="\2"/p' flow/rda_port/config.mk) \
   ADDITIONAL_LEFS= ADDITIONAL_LIBS= SDC_DIR=constraints SCAN_BAND=10 REPORT_SCENES="func_slow shift_slow"
 PORT_FLOW = flow/read_design.tcl flow/pins.tcl flow/scan_insert.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl \
   flow/rda_port/config.mk flow/rda_port/pdn.tcl constraints/rda_port.*.sdc
@@ -65,7 +65,26 @@ place-rda_port: floorplan-rda_port
 	  > $(PORT)/place/place.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(PORT)/place/place.log,\
 	  $(PORT)/floorplan/floorplan.odb flow/rda_port/place.tcl $(PORT_FLOW) $(SETTINGS))
 
-floorplan: floorplan-rda_port
+abstract-rda_port: place-rda_port
+	$(call stage,$(PORT)/abstract,env $(PORT_LAYOUT_ENV) DESIGN_DB=$(PORT)/place/placed.odb \
+	  RESULTS_DIR=$(PORT)/abstract $(PNR) flow/rda_port/abstract.tcl > $(PORT)/abstract/abstract.log 2>&1,\
+	  $(PORT)/place/placed.odb flow/rda_port/abstract.tcl $(SETTINGS))
+
+# TOP LAYOUT
+TOP_LAYOUT_ENV = $(shell sed -n 's/^export \([A-Z0-9_]*\) *= *\(.*\)$$/\1="\2"/p' flow/kaslo_rda/config.mk) \
+  ADDITIONAL_LEFS="$(SRAM_LEF) $(PORT)/abstract/rda_port.lef" ADDITIONAL_LIBS="$(SRAM_LIB)" SDC_DIR=constraints
+TOP_FLOW = flow/read_design.tcl flow/kaslo_rda/config.mk flow/kaslo_rda/floorplan.py flow/kaslo_rda/floorplan.tcl \
+  flow/kaslo_rda/pdn.tcl constraints/kaslo_rda.*.sdc
+
+floorplan-kaslo_rda: synth-kaslo_rda abstract-rda_port
+	$(call stage,$(TOP)/floorplan,python3 flow/kaslo_rda/floorplan.py --config flow/kaslo_rda/config.mk \
+	  --partition-lef $(PORT)/abstract/rda_port.lef --sram-lef $(SRAM_LEF) --tcl $(TOP)/floorplan/plan.tcl \
+	  --report $(TOP)/floorplan/cuts.txt > $(TOP)/floorplan/plan.log \
+	  && env $(TOP_LAYOUT_ENV) NETLIST=$(TOP)/synth/netlist.v PLAN_TCL=$(TOP)/floorplan/plan.tcl \
+	  RESULTS_DIR=$(TOP)/floorplan REPORTS_DIR=$(TOP)/floorplan $(PNR) flow/kaslo_rda/floorplan.tcl \
+	  > $(TOP)/floorplan/floorplan.log 2>&1,$(TOP)/synth/netlist.v $(PORT)/abstract/rda_port.lef $(TOP_FLOW) $(SETTINGS))
+
+floorplan: floorplan-rda_port floorplan-kaslo_rda
 place: place-rda_port
 
 # EQUIVALENCE
@@ -92,17 +111,24 @@ early-rda_port: place-rda_port
 early-kaslo_rda: synth-kaslo_rda
 	signoff run signoff/kaslo_rda.toml --early $(TOP)/synth/netlist.v --out $(SIGNOFF_OUT)/kaslo_rda.early
 
-check-floorplan: place-rda_port
-	python3 scripts/check_floorplan.py --floorplan $(PORT)/floorplan/floorplan.def --placed $(PORT)/place/placed.def \
-	  --config flow/rda_port/config.mk --limits signoff/rda_port.limits.toml --lef $(TECH_LEF) $(SC_LEF)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(PORT)/floorplan/floorplan.def \
+  --placed $(PORT)/place/placed.def --config flow/rda_port/config.mk --limits signoff/rda_port.limits.toml \
+  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(PORT)/abstract/rda_port.lef
+
+check-floorplan-rda_port: abstract-rda_port
+	$(CHECK_FLOORPLAN)
+
+check-floorplan-kaslo_rda: abstract-rda_port floorplan-kaslo_rda
+	$(CHECK_FLOORPLAN) --top $(TOP)/floorplan/floorplan.def --top-config flow/kaslo_rda/config.mk \
+	  --top-limits signoff/kaslo_rda.limits.toml
 
 early: early-rda_port early-kaslo_rda
 bench: function-rda_port function-kaslo_rda
 
 # CI
 # Each step runs and is timed on its own, and the closing line counts them.
-CI_STEPS = place-rda_port eqcheck-rda_port check-floorplan early-rda_port synth-kaslo_rda early-kaslo_rda \
-  function-rda_port function-kaslo_rda
+CI_STEPS = place-rda_port eqcheck-rda_port check-floorplan-rda_port early-rda_port synth-kaslo_rda early-kaslo_rda \
+  check-floorplan-kaslo_rda function-rda_port function-kaslo_rda
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci.log; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

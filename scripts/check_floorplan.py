@@ -285,6 +285,55 @@ def check_scan(report, placed, cells, settings):
                 f"{enable} drives {len(direct)} pins itself (a buffer tree keeps it to {SCAN_ENABLE_FANOUT_MAX} or fewer)")
 
 
+def check_top(report, top, cells, settings, limits):
+    """The top's strip: partitions, band, SRAM pairs, pins and layers."""
+    components = top["components"]
+    blocks = {name: part for name, part in components.items() if part["master"] == "rda_port"}
+    srams = {name: part for name, part in components.items() if part["master"].startswith("fakeram")}
+    ordered = sorted(blocks, key=lambda name: int(re.search(r"(\d+)$", name)[1]))
+    places = [blocks[name]["at"] for name in ordered]
+    width, height = cells["rda_port"][:2]
+    wrong = [name for name in ordered if blocks[name]["orient"] != "N" or blocks[name]["status"] not in ("FIXED", "FIRM")]
+    report.item("top/partition_orientation", len(ordered) == 8 and not wrong, f"{len(ordered)} partitions, {len(wrong)} not fixed in R0 {some(wrong)}")
+    gaps = [round(b[0] - a[0] - width, 3) for a, b in zip(places, places[1:])]
+    report.item("top/partition_row", gaps and len({y for _, y in places}) == 1 and len(set(gaps)) == 1 and 0 <= gaps[0] <= CHANNEL_MAX_UM,
+                f"in lane order at gaps of {sorted(set(gaps))} um (equal, at most {CHANNEL_MAX_UM:g})")
+
+    sram_width, sram_height = cells[next(iter(srams.values()))["master"]][:2] if srams else (0, 0)
+    row = sorted(srams.values(), key=lambda part: part["at"][0])
+    band = min(part["at"][1] for part in row) - (places[0][1] + height) if row and places else -1
+    report.item("top/band", 0 <= band <= CHANNEL_MAX_UM, f"{band:.2f} um between the partitions and the SRAM row (at most {CHANNEL_MAX_UM:g})")
+    orients = [part["orient"] for part in row]
+    pairs = orients == ["FN", "N"] * (len(row) // 2)
+    spaces = [round(b["at"][0] - a["at"][0] - sram_width, 3) for a, b in zip(row, row[1:])]
+    channels, backs = spaces[0::2], spaces[1::2]
+    report.item("top/sram_pairs", len(row) == 16 and pairs,
+                f"{len(row)} SRAMs as facing pairs (MY west, R0 east): {'yes' if pairs else ' '.join(orients)}")
+    report.item("top/sram_channels", spaces and max(spaces) <= CHANNEL_MAX_UM and min(spaces) >= 0,
+                f"pin channels of {sorted(set(channels))} um, pairs {sorted(set(backs))} um apart (at most {CHANNEL_MAX_UM:g})")
+
+    signals = {name: pin for name, pin in top["pins"].items() if not pin["special"]}
+    supplies = {name: pin for name, pin in top["pins"].items() if pin["special"]}
+    wanted = limits.get("routing", {}).get("top_supply_layer")
+    report.item("top/supply_layer", supplies and all(pin["layer"] == wanted for pin in supplies.values()),
+                f"supply pins on {sorted({pin['layer'] for pin in supplies.values()})}, the limit is {wanted}")
+    die, misplaced = top["die"], []
+    for name, pin in signals.items():
+        lane = re.match(r"phy(\d)_rx([ab])_", name)
+        if lane:
+            left = places[int(lane[1])][0]
+            half = left + width / 2
+            inside = left <= pin["at"][0] <= half if lane[2] == "a" else half <= pin["at"][0] <= left + width
+            if pin["at"][1] > die[1] + 1 or not inside:
+                misplaced.append(name)
+        elif pin["at"][1] < die[3] - 1:
+            misplaced.append(name)
+    report.item("top/pins", signals and not misplaced,
+                f"{len(signals)} signal pins: lane pins south under their partition's lane, the rest north; {len(misplaced)} misplaced {some(misplaced)}")
+    given, layer = settings.get("MAX_ROUTING_LAYER"), limits.get("routing", {}).get("top_layer")
+    report.item("top/routing_layer", given == layer, f"the flow routes up to {given}, the limit is {layer}")
+
+
 def some(names, count=3):
     names = sorted(names)
     return f"({', '.join(names[:count])}{' ...' if len(names) > count else ''})" if names else ""
@@ -296,7 +345,10 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--config", required=True, help="the partition's flow settings")
     parser.add_argument("--limits", required=True, help="the partition's locked sign-off limits")
-    parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF files")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--top", help="DEF of the top's floorplan")
+    parser.add_argument("--top-config", help="the top's flow settings")
+    parser.add_argument("--top-limits", help="the top's locked sign-off limits")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -317,6 +369,11 @@ def main():
     check_layers(report, settings, limits)
     check_thresholds(report, placed)
     check_scan(report, placed, cells, settings)
+    if arguments.top:
+        with open(arguments.top_limits, "rb") as file:
+            top_limits = tomllib.load(file)
+        top = read_def(arguments.top)
+        check_top(report, top, cells, read_settings(arguments.top_config), top_limits)
     print(f"check_floorplan: {report.failed} failed")
     return 1 if report.failed else 0
 

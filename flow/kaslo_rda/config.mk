@@ -1,0 +1,60 @@
+export DESIGN_NAME = kaslo_rda
+export MODES = func shift
+
+# FLOORPLAN
+# The core is the partition row, the band and the SRAM row, STRIP_ASPECT
+# times as wide as it is high; the partition's height was chosen so that
+# this core holds both levels' cells and the SRAMs at 52% (see the partition
+# outline in runs/).
+export STRIP_ASPECT = 6
+export CORE_MARGIN = 2.16
+export BAND_HEIGHT = 12
+export PARTITION_GAP_MAX = 12
+export PIN_CHANNEL = 12
+
+# The SRAMs of a bank stand as facing pairs (MY west, R0 east), their pins
+# towards a channel between them, and the pairs stand back to back. The
+# rest of the row is split between the two logic regions.
+export SRAMS_PER_BANK = 4
+export BANKS = 4
+export WEST_REGION_SHARE = 0.4
+export WEST_REGION_UNITS = u_fft_a
+export EAST_REGION_UNITS = u_fft_b u_frame_ctrl u_axis_out u_ahb_bridge u_regs
+
+# PINS
+# Lane pins stand south, under the partition pins that they feed. The core
+# clock and reset are at the middle of the north edge, the stream, strobes
+# and AHB-Lite above the east region, the test pins above the west region.
+export IO_PLACER_V = M5
+export PIN_LENGTH = 0.384
+export NORTH_MIDDLE_PINS = core_rst_n core_clk
+export NORTH_WEST_PINS = scan_mode scan_en scan_in[19:0] scan_out[19:0]
+export NORTH_EAST_PINS = strobe_frame_start strobe_chirp_done strobe_frame_done m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdata[63:0] hclk hresetn ahb_hsel ahb_haddr[11:0] ahb_htrans[1:0] ahb_hwrite ahb_hsize[2:0] ahb_hready ahb_hwdata[31:0] ahb_hreadyout ahb_hresp ahb_hrdata[31:0]
+
+# WIRING
+# Horizontal buses on M6 at every vertical cut: each port's partials to every
+# bank, each FFT unit's writes to its two banks, readout's addresses to all,
+# each bank's read data to its FFT unit and readout, and the register bus.
+export BUS_LAYER = M6
+export PORT_BUS_BITS = 83
+export FFT_WRITE_BITS = 268
+export READOUT_CONTROL_BITS = 12
+export BANK_READ_BITS = 256
+export CFG_BUS_BITS = 74
+
+# POWER GRID
+# M1 and M2 rails, M5 straps in the logic regions, M6 straps along the strip
+# over partitions and SRAMs, and M7 straps, which are the supply pins. The
+# partitions' M5 pins and the SRAMs' M4 rails (through M5 straps) join M6.
+export PDN_M5_PITCH = 5.952
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_PITCH = 4.32
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_PITCH = 10.8
+
+# TAPS
+export TAPCELL_DISTANCE = 25
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] .. read_design.tcl]
+source $::env(PLAN_TCL)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $plan_die -core_area $plan_core
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc instances_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lsort -dictionary -index 0 $found]
+}
+
+# PARTITIONS
+# In lane order west to east, all in R0.
+set partitions [instances_of $block rda_port]
+if {[llength $partitions] != [llength $plan_partitions]} {
+  error "floorplan: [llength $partitions] partitions, the plan has [llength $plan_partitions]"
+}
+foreach entry $partitions place $plan_partitions {
+  lassign $entry name inst
+  place_macro -macro_name $name -location $place -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# SRAMS
+# Bank and position in the bank come from the first numbers after "bank" and
+# "sram" in the instance name.
+set srams [instances_of $block $::env(SRAM_NAME)]
+if {[llength $srams] != [llength $plan_srams]} {
+  error "floorplan: [llength $srams] SRAMs, the plan has [llength $plan_srams]"
+}
+set slots [dict create]
+foreach entry $srams {
+  lassign $entry name inst
+  if {![regexp {bank\D{0,3}(\d+).*sram\D{0,3}(\d+)} $name -> bank index]} {
+    error "floorplan: no bank and index in the SRAM name $name"
+  }
+  if {[dict exists $slots "$bank $index"]} {
+    error "floorplan: two SRAMs for bank $bank, position $index"
+  }
+  dict set slots "$bank $index" $inst
+}
+foreach slot $plan_srams {
+  lassign $slot bank index x y orientation
+  if {![dict exists $slots "$bank $index"]} {
+    error "floorplan: no SRAM for bank $bank, position $index"
+  }
+  set inst [dict get $slots "$bank $index"]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# LOGIC REGIONS
+# The units of each end region are held inside it; other cells may share it.
+foreach {side box} $plan_regions {
+  set units $::env([string toupper $side]_REGION_UNITS)
+  set region [odb::dbRegion_create $block ${side}_region]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach unit $units {
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match "$unit.*" [$inst getName]]} {
+        $region addInst $inst
+        incr members
+      }
+    }
+    if {!$members} {
+      error "floorplan: the region unit $unit matches no instance"
+    }
+  }
+}
+
+# PINS
+foreach entry $plan_pins {
+  lassign $entry name x y
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: $name is no port of [$block getName]"
+  }
+  set length $::env(PIN_LENGTH)
+  set y [expr {$y > 0 ? $y - $length / 2 : $length / 2}]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x $y] \
+    -pin_size [list 0.024 $length] -force_to_die_boundary
+}
+
+# TAPS
+tapcell -distance $::env(TAPCELL_DISTANCE) -halo_width_x 1 -halo_width_y 1 \
+  -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+
+# POWER GRID
+source [file join [file dirname [info script]] pdn.tcl]
+
+write_db $::env(RESULTS_DIR)/floorplan.odb
+write_def $::env(RESULTS_DIR)/floorplan.def

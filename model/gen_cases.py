@@ -279,7 +279,8 @@ def top_frames(rng, specs, ports_regs, gap_idle, shared_data=False):
             assert len(partials[port]) == chirps * model.RANGE_BINS
             port_models[port] = port_model
         frames.append({'frame_num': frame_num, 'chirps': chirps, 'lanes': lanes,
-                       'partials': partials, 'models': port_models})
+                       'partials': partials, 'models': port_models,
+                       'step': 3 + model.PAYLOAD_WORDS + gap_idle})
     return frames
 
 
@@ -300,6 +301,7 @@ def top_config(ports_regs, frames, stream_starts, frame_results):
         entries[base + 2] = result['saturated']
         entries[base + 3] = frame['chirps']
         entries[base + 4] = frame['frame_num']
+        entries[base + 5] = frame['step']
         for port in range(8):
             for lane_index, lane in enumerate('ab'):
                 encoded = frame['lanes'][(port, lane)]
@@ -393,7 +395,8 @@ def make_saturation(writer):
         partials[port] = port_model.run(encoded[0].words, encoded[1].words)
         port_models[port] = port_model
     frames = [{'frame_num': frame_num, 'chirps': chirps, 'lanes': lanes,
-               'partials': partials, 'models': port_models}]
+               'partials': partials, 'models': port_models,
+               'step': 3 + model.PAYLOAD_WORDS + CHIRP_GAP}]
     results = write_top_set(writer, 'saturation', ports_regs, frames, shared_streams=True)
     assert results[0]['saturated'] == 0
 

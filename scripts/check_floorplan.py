@@ -12,6 +12,7 @@ SLVT_MAX_SHARE = 0.32
 ASPECT_TOLERANCE = 0.5
 SCAN_ENABLE_FANOUT_MAX = 64
 ROW_HEIGHT = 0.27
+SCAN_FLOP_AREA = 1.35 * 0.27
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -285,9 +286,16 @@ def check_scan(report, placed, cells, settings):
                 f"{enable} drives {len(direct)} pins itself (a buffer tree keeps it to {SCAN_ENABLE_FANOUT_MAX} or fewer)")
 
 
-def check_top(report, top, cells, settings, limits):
+def check_top(report, top, cells, settings, limits, estimate):
     """The top's strip: partitions, band, SRAM pairs, pins and layers."""
     components = top["components"]
+    own = sum(cells[part["master"]][0] * cells[part["master"]][1] for part in components.values()
+              if not PHYSICAL.match(part["master"]) and re.match(r"SDFH|DFFHQN", part["master"]) is None
+              and part["master"] in cells and cells[part["master"]][1] < 1)
+    flops = sum(1 for part in components.values() if re.match(r"SDFH|DFFHQN", part["master"]))
+    own += flops * SCAN_FLOP_AREA
+    report.item("top/cell_area", abs(own - estimate) <= 0.15 * estimate,
+                f"the top's own cells take {own:.0f} um2 with scan flops, the partition's outline assumed {estimate:g}")
     blocks = {name: part for name, part in components.items() if part["master"] == "rda_port"}
     srams = {name: part for name, part in components.items() if part["master"].startswith("fakeram")}
     ordered = sorted(blocks, key=lambda name: int(re.search(r"(\d+)$", name)[1]))
@@ -373,7 +381,7 @@ def main():
         with open(arguments.top_limits, "rb") as file:
             top_limits = tomllib.load(file)
         top = read_def(arguments.top)
-        check_top(report, top, cells, read_settings(arguments.top_config), top_limits)
+        check_top(report, top, cells, read_settings(arguments.top_config), top_limits, float(settings["TOP_CELL_AREA"]))
     print(f"check_floorplan: {report.failed} failed")
     return 1 if report.failed else 0
 

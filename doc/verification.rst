@@ -1,0 +1,264 @@
+Verification
+============
+
+Kaslo-RDA is verified by two self-checking testbenches, one for the partition
+(``rda_port_tb``) and one for the top (``kaslo_rda_tb``). Both are written from
+the interface note and the plan, not from the RTL. The expected data come from
+the reference model, and the expected counts and states come from the rules of
+the interface note. Each run is selected by a plusarg (``+test=NAME``) and ends
+with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+Test cases
+----------
+
+``model/gen_cases.py`` draws random chirps, drives them through the reference
+model and writes every stimulus and expected result under ``tests/cases``:
+``rda_port/`` for the partition and ``kaslo_rda/`` for the top. Each file
+starts with a comment line naming the generator, and the generator reproduces
+the committed files exactly::
+
+    python3 model/gen_cases.py            # writes tests/cases
+    python3 model/gen_cases.py --check    # compares, fails on any difference
+
+The files are read with ``$readmemh`` from the repository root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - file
+     - contents
+   * - ``lanes.hex``
+     - PHY words of every lane, one segment after another
+   * - ``config.hex``
+     - register values, frame configuration, the place of each lane's
+       segment, sync word and payload, and the expected counters
+   * - ``partials.hex``
+     - expected partials in emission order (partition)
+   * - ``map0.hex``, ``map1.hex``
+     - expected readout beats of each frame (top)
+   * - ``events.hex``, ``map.hex``, ``alt.hex``
+     - lane resets in mid-chirp and the map without and with each cut chirp's
+       uncertain bins (top)
+
+The stimulus is made so that timing can vary freely while the expected data
+stay fixed. Sample data hold a random noise floor whose scale differs by range
+bin (so the FFT normalization and stage shifts all vary), a few moving targets,
+and a calibration tone whose phase steps from chirp to chirp by the chip's LO
+offset. The generator rejects any stream in which the sync pattern appears at
+a bit position other than a real sync word, so a framer that hunts in mid-chirp
+after a reset cannot lock onto payload.
+
+Clocks and lanes are driven by ``tb_clock`` and ``tb_lane``. Clock edges lie on
+a 1 ps grid, placed from a femtosecond phase accumulator so that an offset of a
+few hundred ppm is kept exactly on average. Lane words change on the falling
+edge and hold the last idle word between segments. ``+period_ns`` (added by the
+sign-off) sets the core clock period, ``+seed`` overrides the random seed that
+is otherwise derived from the test name.
+
+Running
+-------
+
+The benches are built with Verilator (``--binary --timing --timescale
+1ns/1ps``), with the RTL, ``tb/models`` and the files ``tb/tb_pkg.sv``,
+``tb/tb_clock.sv``, ``tb/tb_lane.sv`` and the bench itself, and run from the
+repository root::
+
+    obj/rda_port_tb +test=tracking +period_ns=0.9412
+
+The short four-state run uses ``+test=regs`` in the partition and
+``+test=registers`` at the top, in the four-state simulator.
+
+Partition runs
+--------------
+
+Every partition run also checks that partials are at least 12 cycles apart,
+that no control output is unknown once ``stat_ready`` is high, and that every
+``cfg_ack`` comes exactly two cycles after its request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - what it checks
+     - review finding
+   * - ``regs``
+     - reset values of every port register, field widths, read-only and
+       unmapped offsets, the ``cfg_`` answer timing, reset values again after
+       a core reset of minimum length
+     -
+   * - ``tracking``
+     - two chips of eight chirps with tracking on, one with an LO offset of +30
+       degrees a chirp and one of -30, with the same weights and tone:
+       every partial bit for bit, ``NCO_FREQ``, ``TONE_PHASE`` and the loop
+       state after the last chirp, the tone after rotation within 3 degrees of
+       ``REF_PHASE`` plus the weights' phase from chirp 3 on, and the two
+       chips within 2 degrees of each other
+     - 12
+   * - ``offsets``
+     - sixteen chirps, each at its own pair of bit offsets so that both lanes
+       see all 16, with a word of zeros in every idle gap: partials bit for
+       bit with tracking on, 15 falls of each lane's lock status, counters
+     -
+   * - ``errors``
+     - a parity error, a header with the other lane's bit, header mismatches
+       in chirp and in frame number, a broken sync pattern: partials of the
+       clean chirps bit for bit, ``LINK_ERRORS`` and ``LOST_CHIRPS`` as the
+       model counts them, a write clearing ``LINK_ERRORS``
+     -
+   * - ``lane_reset``
+     - sixteen lane resets in mid-chirp, alternating lanes, at random bins and
+       random points of the lane cycle, four of them of minimum length; four
+       resets held until the next sync word, which is then sampled at the
+       first to fourth lane clock edge after the release. Every partial must
+       be the model's, each chirp a prefix of its bins (see below), and
+       ``LOST_CHIRPS`` and the ``stat_chirp_lost`` pulses must equal the number
+       of resets
+     - 1, 13
+   * - ``core_reset``
+     - six core resets in mid-chirp at random points, two of minimum length:
+       no partial during the reset, reset values of all registers and a
+       ``cfg_`` access in the first cycle of ``stat_ready``, each cut chirp a
+       prefix, no loss counted, every later chirp whole and bit for bit
+     - 1
+   * - ``overflow``
+     - two chirps at twice the link rate, then three at the nominal rate: cut
+       chirps are prefixes, 2 lost chirps and 2 to 4 overflows counted, the
+       later chirps whole
+     -
+
+Top runs
+--------
+
+Every top run also checks the AXI4-Stream rules (a beat, once offered, stays
+unchanged until it is taken), ``m_axis_tlast`` on Doppler bin 63, that
+``m_axis_tvalid`` and the strobes are low from the first core clock edge of a
+core reset, the two-cycle form of every ERROR response, and that no AHB access
+hangs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - what it checks
+     - review finding
+   * - ``workload``
+     - twelve chirps at full link rate (four idle words between chirps) on
+       all eight chips, each lane at its own offset within 300 ppm of 3.2 ns,
+       lanes of a chip up to six words apart, random bit offsets and weights,
+       tracking on with each chip's LO offset: every beat against the model,
+       ``strobe_chirp_done`` within 530 cycles of each chirp's last word and
+       ``CHIRPS_DONE`` following it, no overflow and no dropped partial, lock
+       and loop state of every port. Prints ``FIGURE fft_cycles``,
+       ``FIGURE overflows`` and ``FIGURE cycles`` (frame start to
+       ``strobe_frame_done``)
+     - 12
+   * - ``forwarding``
+     - chips 0, 1, 2 and 4 within 2.2 ns of each other, chips 3 and 7 four and
+       eight bins behind, chips 5 and 6 one chirp behind, with lane clocks
+       560 ppm apart so that the grant distances sweep through 1 to 4 and
+       beyond: every beat against the model
+     - 7, 11, 15
+   * - ``lane_reset``
+     - one lane reset in mid-chirp on each of the 16 lanes, at random points
+       of the lane cycle, four of minimum length: every beat against the
+       model, with the uncertain range bins checked as prefixes, lost chirps
+       per port, no link error, four chirp strobes, a write clearing
+       ``LOST_CHIRPS``
+     - 1, 13
+   * - ``lost_lane``
+     - chip 5 lane b held in reset from bin 128 of the last chirp with
+       ``TIMEOUT`` set: the frame closes after exactly ``TIMEOUT`` cycles with
+       ``MISSING`` = 0x20 and ``TIMED_OUT``, three chirp strobes, the map
+       against the model. The next frame is clean while ``FRAME_CFG`` is
+       rewritten after its second chirp, and closes after its own four chirps.
+       The frame after it times out on the new ``PORT_EN``
+     - 2
+   * - ``core_reset``
+     - four core resets during a frame, in mid-chirp, each while an AHB read
+       waits in the bridge (ERROR), with a write and a read during the reset
+       (ERROR), one of minimum length: reset values, the bridge's first
+       answers after the reset (below), then a clean frame against the model
+     - 1, 3, 4, 14
+   * - ``saturation``
+     - full-scale samples with aligned weights on all eight chips for all
+       chirps, so that every partial saturates at 29 bits: every beat against
+       the model, ``SATURATED`` = 0, readout with random ``m_axis_tready``
+     - 5
+   * - ``resets``
+     - the core reset of minimum length in each of eight ``hclk`` cycles of a
+       write, with a frame start at the first to fourth core edge after it;
+       ``hresetn`` of minimum length in each of nine ``hclk`` cycles of a
+       write, with a write in the first to third ``hclk`` cycle after it;
+       all resets together, released at their own minimum lengths and all at
+       once; then a frame whose 16 lanes leave a reset of minimum length with
+       the sync word at the third lane edge, with ``hresetn`` cut into two
+       accesses during it, read out with random ``m_axis_tready`` and checked
+       against the model
+     - 1, 3, 4, 14
+   * - ``registers``
+     - reset values of every global and port register on all eight ports,
+       field widths, read-only and unmapped addresses, ERROR and no effect for
+       every size other than a word and for unaligned addresses
+     -
+   * - ``sequencing``
+     - ``DROPPED`` for a frame's partials in idle (8192) and for four disabled
+       ports (4096), write-clear, abort in fft, start and abort in one write
+       (abort acts, start pending), a start in accumulate (closes as a
+       time-out, start pending), one pending start kept, and an abort in
+       readout that waits for the beat on the bus
+     - 2
+
+Rules the benches apply
+-----------------------
+
+Some outcomes depend on timing that the interface note leaves free. The
+benches accept every outcome the note allows and nothing else:
+
+* A lane reset in mid-chirp keeps a prefix of the chirp's bins. The upper
+  bound is the number of bins whose words on the reset lane were all sampled
+  before the reset asserted, and the lower bound is 12 bins fewer (the
+  elastic buffer holds eight bins, plus the lane skew). At the top the range
+  bins in that window are compared with the map both with and without the cut
+  chirp's bin, and the bins that hold it must come first.
+* A core reset in mid-chirp keeps a prefix in the same way, and nothing of
+  that chirp may follow the reset.
+* A lane word sampled at the third lane clock edge after a lane reset is
+  released, or later, must be seen, since the release passes a two-stage
+  synchronizer. A chirp whose sync word comes at the first or second edge is
+  received whole or not at all, and a chirp not received counts one header
+  mismatch.
+* A frame start at the third core edge after a core reset is released, or
+  later, must be kept pending until the clearing pass ends. One at the first
+  or second edge may be taken or not.
+* An AHB transfer answered OKAY must have acted, and one answered ERROR must
+  not. After a core reset the benches alternate writes and reads of
+  ``TIMEOUT`` until the bridge answers, which puts a transfer into the first
+  ``hclk`` cycle after the core-ready flag rises without looking inside the
+  design. After ``hresetn``, a write cut by the reset may or may not have
+  reached its register.
+* ``strobe_chirp_done`` must follow the last word of its chirp within 530 core
+  cycles (500 ns). A partition that falls behind by more than an elastic
+  buffer would overflow instead.
+
+What is not tested
+------------------
+
+* Elastic buffer overflow cannot be reached by any legal stimulus: the core
+  side drains a bin in 12 cycles against 13.6 at the fastest lane rate, and it
+  cannot be held, since nothing at the ports stops it. The ``overflow`` run
+  drives the lanes at twice their rate to reach the overflow path, which is
+  outside the link's specification.
+* ``NUM_BANKS`` of 2 and 8, since the benches do not override parameters, and
+  the refusal of other values at elaboration.
+* A frame start by the strobe and by ``FRAME_CMD`` in one core cycle, since
+  the write's arrival cycle cannot be placed from the AHB side.
+* Counters at their saturation value, and a counter written in the cycle in
+  which it counts.
+* ``STATUS.MISSING`` and ``STATUS.TIMED_OUT`` after a frame that closed
+  normally following one that timed out, since the note does not say when
+  they clear.
+* Scan shift, which has its own simulation.
+* The four-state runs are the two register runs only.

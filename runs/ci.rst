@@ -1,0 +1,59 @@
+CI steps
+========
+
+``.ci/run`` installs make and Python from Debian's packages, clears ``HOME``
+and runs ``make ci``, which runs each step on its own, times it, and closes
+with a count of passed and failed steps. A stage of the flow runs again only
+when the hash of its command and inputs changes, so a second run on an
+unchanged tree skips synthesis, floorplan, placement and the equivalence
+check.
+
+From a fresh clone on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it runs
+     - result
+     - time
+   * - ``place-rda_port``
+     - partition synthesis, floorplan with scan flops, placement with stitched chains; fails on an endpoint that no mode times, a constraint that matches nothing, an illegal macro or an unconnected supply
+     - passed
+     - 16 s
+   * - ``eqcheck-rda_port``
+     - placed netlist against the RTL in functional mode
+     - passed (equivalent)
+     - 6 s
+   * - ``check-floorplan-rda_port``
+     - floorplan and scan targets on the placed partition
+     - passed
+     - 2 s
+   * - ``early-rda_port``
+     - sign-off's early run on the placed DEF
+     - passed (PARTIAL)
+     - 56 s
+   * - ``synth-kaslo_rda``
+     - top synthesis
+     - failed: ``rtl/kaslo_rda.sv`` does not exist yet
+     - 1 s
+   * - ``early-kaslo_rda``
+     - sign-off's early run on the top's netlist
+     - failed, for the same reason
+     - 1 s
+   * - ``check-floorplan-kaslo_rda``
+     - the top's floorplan and its checks
+     - failed, for the same reason
+     - 0 s
+   * - ``function-rda_port``
+     - lock, design and bench of the partition
+     - failed: the bench's ``core_reset`` run reports a partial one cycle into a core reset
+     - 35 s
+   * - ``function-kaslo_rda``
+     - lock, design and bench of the top
+     - failed: the top's RTL files and bench are missing
+     - 1 s
+
+The whole run took 2 minutes. The partition's part is well inside the
+20-minute aim; the top's synthesis, early run and bench will add to it once
+they can run.

@@ -26,7 +26,7 @@ define stage
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(1)/.stamp; echo "$(1): running"; \
-	  ( $(2) ) && echo $$sum > $(1)/.stamp; \
+	  ( $(2) ) && echo $$sum > $(1)/.stamp || tail -n 20 $(1)/*.log; \
 	fi; \
 	test -f $(1)/.stamp
 endef

@@ -57,3 +57,19 @@ From a fresh clone on 8 threads:
 The whole run took 2 minutes. The partition's part is well inside the
 20-minute aim; the top's synthesis, early run and bench will add to it once
 they can run.
+
+Failures seen while the flow was brought up
+-------------------------------------------
+
+Both of the placement stage's own checks were seen to fail on real faults
+before they passed:
+
+* With an exception that named ``u_buffer_*.wr_gray[*]``, which the timer
+  reads as no instance at all, the stage failed on the message
+  ``instance 'u_buffer_*.wr_gray[*]' not found``. The pattern became
+  ``u_buffer_*.wr_gray*``.
+* With the raw resets bounded by ``set_max_delay`` alone, the first stages of
+  all seven reset synchronizers were reported as timed in no mode, since the
+  timer gives a port without an input delay no arrival. Each reset port now
+  has a zero input delay on its own domain's clock, and the bound replaces
+  that relation on every path.

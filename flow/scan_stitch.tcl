@@ -39,6 +39,41 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Removes a cell whose outputs drive nothing, and then the cells before it
+# that this leaves without loads.
+proc remove_unloaded {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net [lsort -unique $inputs] {
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength [$net getITerms]] == [llength $drivers] && ![llength [$net getBTerms]]} {
+      foreach driver $drivers {
+        remove_unloaded $driver
+      }
+    }
+  }
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -121,22 +156,20 @@ foreach clock $::env(SCAN_CHAINS) {
     set previous [$output getNet]
   }
 
-  # The RTL drives the scan output low: the tie goes, the last flop drives it.
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$out getNet]
-  if {$tied ne "NULL"} {
-    $out disconnect
-    foreach iterm [$tied getITerms] {
-      set cell [$iterm getInst]
-      if {[string match TIE* [[$cell getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $cell
-      }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
+  # The RTL drives the scan output low. The last flop's net takes the port's
+  # place, under the port's name, and the tie and its buffers go.
+  set port_net [port_net $block "scan_out\[$chain\]"]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      remove_unloaded $driver
     }
   }
-  $out connect $previous
+  foreach iterm [$previous getITerms] {
+    $iterm connect $port_net
+  }
+  odb::dbNet_destroy $previous
   puts "Scan chain $chain on $clock: [llength $order] flops"
   incr chain
 }

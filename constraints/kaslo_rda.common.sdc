@@ -5,6 +5,9 @@ set_load 4 [all_outputs]
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its own delays take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
 # RAW RESETS
 # The reset ports are asynchronous. core_rst_n and hresetn reach the top's

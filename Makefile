@@ -50,7 +50,7 @@ synth: synth-rda_port synth-kaslo_rda
 
 # PARTITION LAYOUT
 PORT_LAYOUT_ENV = $(shell sed -n 's/^export \([A-Z0-9_]*\) *= *\(.*\)$$/\1="\2"/p' flow/rda_port/config.mk) \
-  ADDITIONAL_LEFS= ADDITIONAL_LIBS= SDC_DIR=constraints SCAN_BAND=10 REPORT_SCENES="func_slow shift_slow" REPORT_SLACK=47
+  ADDITIONAL_LEFS= ADDITIONAL_LIBS= SDC_DIR=constraints
 PORT_FLOW = flow/read_design.tcl flow/pins.tcl flow/scan_insert.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl \
   flow/rda_port/config.mk flow/rda_port/pdn.tcl constraints/rda_port.*.sdc
 

@@ -45,10 +45,17 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # SCAN
-# One chain for each clock domain, in the order of the scan ports.
+# One chain for each clock domain, in the order of the scan ports, stitched
+# in rows of SCAN_BAND um.
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = rxa_clk rxb_clk core_clk
+export SCAN_BAND = 10
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 export OR_SEED = 1
+
+# REPORTS
+# Endpoints within 5% of the core period are listed by unit.
+export REPORT_SCENES = func_slow shift_slow
+export REPORT_SLACK = 47

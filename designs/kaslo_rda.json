@@ -69,9 +69,9 @@
   ],
   "bench": {
     "top": "kaslo_rda_tb",
-    "files": ["tb/kaslo_rda_tb.sv"],
+    "files": ["tb/tb_pkg.sv", "tb/tb_clock.sv", "tb/tb_lane.sv", "tb/kaslo_rda_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/kaslo_rda"],
     "seconds": 40,
     "plusargs": [
       "+test=workload"

@@ -73,3 +73,7 @@ before they passed:
   timer gives a port without an input delay no arrival. Each reset port now
   has a zero input delay on its own domain's clock, and the bound replaces
   that relation on every path.
+
+The equivalence step was seen to fail once too: in a copy of the placed
+netlist the inverter that drives ``cfg_rdata[19]`` was made a buffer, and
+``tools/eqcheck.sh`` ended with exit 1 and the verdict ``NOT-EQUIVALENT``.

@@ -2,34 +2,49 @@ export DESIGN_NAME = kaslo_rda
 export MODES = func shift
 
 # FLOORPLAN
-# The core is the partition row, the band and the SRAM row, STRIP_ASPECT
-# times as wide as it is high; the partition's height was chosen so that
-# this core holds both levels' cells and the SRAMs at 52% (see the partition
-# outline in runs/).
+# The core is the partition row, the band and the SRAM row high, and wide
+# enough to hold both levels' cells and the SRAMs at TOP_UTILIZATION.
+# Without a netlist the plan takes STRIP_ASPECT to one instead.
+export TOP_UTILIZATION = 52
 export STRIP_ASPECT = 6
 export CORE_MARGIN = 2.16
 export BAND_HEIGHT = 12
-export PARTITION_GAP_MAX = 12
+export PARTITION_COUNT = 8
+export CHANNEL_MAX = 12
+export CHANNEL_MIN = 3
 export PIN_CHANNEL = 12
+export REGION_WIDTH_MIN = 40
 
 # The SRAMs of a bank stand as facing pairs (MY west, R0 east), their pins
 # towards a channel between them, and the pairs stand back to back. The
 # rest of the row is split between the two logic regions.
 export SRAMS_PER_BANK = 4
 export BANKS = 4
+export MACRO_HALO = 1
 export WEST_REGION_SHARE = 0.4
 export WEST_REGION_UNITS = u_fft_a
 export EAST_REGION_UNITS = u_fft_b u_frame_ctrl u_axis_out u_ahb_bridge u_regs
 
+# Sites of the clock trunk's buffers in the band: a root and four levels
+# of taps, sixteen leaves.
+export TRUNK_LEVELS = 4
+export TRUNK_SITE_WIDTH = 2.16
+
 # PINS
 # Lane pins stand south, under the partition pins that they feed. The core
 # clock and reset are at the middle of the north edge, the stream, strobes
-# and AHB-Lite above the east region, the test pins above the west region.
+# and AHB-Lite above the east region. Each scan port stands on the north
+# edge near the flops at its end of the chain: the lane chains above their
+# partition, chains 16 and 17 from partitions 0 and 4 to the west and east
+# regions, chain 18 in the middle and the hclk chain 19 in the east.
 export IO_PLACER_V = M5
 export PIN_LENGTH = 0.384
-export NORTH_MIDDLE_PINS = core_rst_n core_clk
-export NORTH_WEST_PINS = scan_mode scan_en scan_in[19:0] scan_out[19:0]
-export NORTH_EAST_PINS = strobe_frame_start strobe_chirp_done strobe_frame_done m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdata[63:0] hclk hresetn ahb_hsel ahb_haddr[11:0] ahb_htrans[1:0] ahb_hwrite ahb_hsize[2:0] ahb_hready ahb_hwdata[31:0] ahb_hreadyout ahb_hresp ahb_hrdata[31:0]
+export NORTH_MIDDLE_PINS = scan_mode scan_en scan_in[18] core_rst_n core_clk scan_out[18]
+export NORTH_WEST_PINS = scan_out[16]
+export NORTH_EAST_PINS = strobe_frame_start strobe_chirp_done strobe_frame_done m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdata[63:0] hclk hresetn ahb_hsel ahb_haddr[11:0] ahb_htrans[1:0] ahb_hwrite ahb_hsize[2:0] ahb_hready ahb_hwdata[31:0] ahb_hreadyout ahb_hresp ahb_hrdata[31:0] scan_in[19] scan_out[19] scan_out[17]
+export NORTH_PARTITION_PINS = scan_in[2N] scan_out[2N] scan_in[2N+1] scan_out[2N+1]
+export NORTH_PARTITION_0_PINS = scan_in[16]
+export NORTH_PARTITION_4_PINS = scan_in[17]
 
 # WIRING
 # Horizontal buses on M6 at every vertical cut: each port's partials to every
@@ -58,3 +73,19 @@ export TAPCELL_DISTANCE = 25
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# The top's flops are stitched by location in columns of SCAN_BAND um.
+export SCAN_ENABLE = scan_en
+export SCAN_BAND = 10
+
+# PLACEMENT
+export PLACE_DENSITY = 0.6
+export OR_SEED = 1
+
+# REPORTS
+# Endpoints within 5% of the core period are listed by unit, and the wires
+# across the strip are counted every CUT_STEP um.
+export REPORT_SCENES = func_slow shift_slow
+export REPORT_SLACK = 47
+export CUT_STEP = 10

@@ -63,17 +63,16 @@ foreach slot $plan_srams {
 
 # LOGIC REGIONS
 # The units of each end region are held inside it; other cells may share it.
-foreach {side box} $plan_regions {
-  set units $::env([string toupper $side]_REGION_UNITS)
+foreach {side area} $plan_regions {
   set region [odb::dbRegion_create $block ${side}_region]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  foreach unit $units {
+  lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region ${side}_units]
+  foreach unit $::env([string toupper $side]_REGION_UNITS) {
     set members 0
     foreach inst [$block getInsts] {
       if {[string match "$unit.*" [$inst getName]]} {
-        $region addInst $inst
+        $group addInst $inst
         incr members
       }
     }
@@ -81,6 +80,13 @@ foreach {side box} $plan_regions {
       error "floorplan: the region unit $unit matches no instance"
     }
   }
+}
+
+# BLOCKAGES
+# Channels too narrow for useful cells.
+foreach area $plan_blockages {
+  lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
 # PINS
@@ -95,9 +101,35 @@ foreach entry $plan_pins {
     -pin_size [list 0.024 $length] -force_to_die_boundary
 }
 
+# SCAN FLOPS
+source [file join [file dirname [info script]] .. scan_insert.tcl]
+
 # TAPS
-tapcell -distance $::env(TAPCELL_DISTANCE) -halo_width_x 1 -halo_width_y 1 \
+# The rows stop MACRO_HALO short of every macro, which keeps the SRAMs'
+# pin edges clear of cells.
+tapcell -distance $::env(TAPCELL_DISTANCE) -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+
+# CLOCK TRUNK SITES
+# Each buffer site of the trunk is kept clear of cells until the trunk is
+# built; a site that meets a tap moves east past it.
+set taps [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) ? [$inst getBBox] : [continue]} }]
+foreach site $plan_trunk {
+  lassign [lmap value [lindex $site 1] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach tap $taps {
+      if {[$tap xMin] < $x1 && $x0 < [$tap xMax] && [$tap yMin] < $y1 && $y0 < [$tap yMax]} {
+        set shift [expr {[$tap xMax] - $x0}]
+        incr x0 $shift
+        incr x1 $shift
+        set moved 1
+      }
+    }
+  }
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]

@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] .. read_design.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# REPAIR
+estimate_parasitics -placement
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+detailed_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+source [file join [file dirname [info script]] .. reports.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
+source [file join [file dirname [info script]] place_reports.tcl]
+
+write_db $::env(RESULTS_DIR)/placed.odb
+write_def $::env(RESULTS_DIR)/placed.def
+write_verilog $::env(RESULTS_DIR)/placed.v

@@ -20,12 +20,13 @@ sdc = ["constraints/kaslo_rda.shift.sdc"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
-# The partition's views are written by its own flow, one corner a session.
+# The partition's timing views are written from its placed database, one
+# corner a session, by the top's flow.
 [[macro]]
 name = "rda_port"
 lef = "build/rda_port/abstract/rda_port.lef"
 gds = "build/rda_port/final/rda_port.gds"
-lib = { slow = "build/rda_port/abstract/rda_port_slow.lib", typical = "build/rda_port/abstract/rda_port_typical.lib", fast = "build/rda_port/abstract/rda_port_fast.lib" }
+lib = { slow = "build/kaslo_rda/views/rda_port_slow.lib", typical = "build/kaslo_rda/views/rda_port_typical.lib", fast = "build/kaslo_rda/views/rda_port_fast.lib" }
 
 # PORT BUDGETS
 # Scan chains are timed on their own clocks with 60% of the period outside,

@@ -52,7 +52,8 @@ place-kaslo_rda: global-kaslo_rda
 	  $(TOP)/global/global.odb flow/kaslo_rda/place.tcl flow/kaslo_rda/place_reports.tcl $(TOP_FLOW) $(SETTINGS))
 
 # PICTURE
+# Macros in grey and cells coloured by unit, half a micron a pixel.
+TOP_IMAGE ?= doc/images/kaslo_rda_placed.png
 image-kaslo_rda: place-kaslo_rda
-	env QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(SRAM_LEF) $(PORT)/abstract/rda_port.lef" \
-	  IMAGE_DEF=$(TOP)/place/placed.def IMAGE_RESOLUTION=0.6 IMAGE_PNG=doc/images/kaslo_rda_placed.png \
-	  openroad -exit -no_splash flow/kaslo_rda/image.tcl > $(TOP)/place/image.log 2>&1
+	python3 flow/kaslo_rda/picture.py --def $(TOP)/place/placed.def \
+	  --lef $(SC_LEF) $(SRAM_LEF) $(PORT)/abstract/rda_port.lef --scale 0.5 --png $(TOP_IMAGE)

@@ -10,13 +10,13 @@ from pathlib import Path
 # Colours of the units, by the first level of the instance name; the rest
 # of the top's cells are white, taps and fillers are left out.
 UNITS = [
-    (r"u_fft_a\b", (230, 80, 80)),
-    (r"u_fft_b\b", (240, 150, 60)),
-    (r"u_bank\d", (80, 160, 240)),
-    (r"u_port_bus\d|u_bus\d", (90, 210, 120)),
+    (r"u_fft_a\.", (230, 80, 80)),
+    (r"u_fft_b\.", (240, 150, 60)),
+    (r"g_bank", (80, 160, 240)),
+    (r"g_port_bus", (90, 210, 120)),
     (r"u_frame_ctrl|u_regs|u_cfg", (220, 200, 60)),
     (r"u_axis_out", (200, 110, 220)),
-    (r"u_ahb_bridge|u_bridge", (150, 230, 230)),
+    (r"u_ahb_bridge", (150, 230, 230)),
 ]
 OTHER = (245, 245, 245)
 MACRO = (90, 90, 100)

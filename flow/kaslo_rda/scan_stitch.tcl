@@ -127,14 +127,14 @@ foreach inst [$block getInsts] {
 }
 
 # SYNCHRONIZER STAGES
-# Registers named as in rda_sync (stage, q) and rda_reset_sync (stage1,
-# stage2), inside instances whose names end in _sync.
+# Register pairs named as in rda_sync (stage, q) and rda_reset_sync
+# (stage1, stage2) under one instance.
 set second_of [dict create]
 set is_second [dict create]
 dict for {name inst} $by_name {
-  if {[regexp {^(.*_sync)\.stage(\[\d+\])?$} $name -> path bit]} {
+  if {[regexp {^(.*)\.stage(\[\d+\])?$} $name -> path bit]} {
     set partner "$path.q$bit"
-  } elseif {[regexp {^(.*_sync)\.stage1$} $name -> path]} {
+  } elseif {[regexp {^(.*)\.stage1$} $name -> path]} {
     set partner "$path.stage2"
   } else {
     continue

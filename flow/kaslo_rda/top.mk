@@ -15,6 +15,11 @@ views-rda_port: place-rda_port
 	$(call stage,$(PORT_VIEWS),$(foreach corner,$(VIEW_CORNERS),$(call view,$(corner)) &&) true,\
 	  $(PORT)/place/placed.odb flow/kaslo_rda/partition_views.tcl constraints/rda_port.*.sdc $(SETTINGS))
 
+# TOP SYNTHESIS
+# The partitions stay black boxes, timed by their slow view.
+TOP_SYNTH_ENV += MACRO_LIB_FILES="$(SRAM_LIB) $(PORT_VIEW_SLOW)"
+synth-kaslo_rda: views-rda_port
+
 # TOP LAYOUT
 # The partitions stand in as their abstract and slow view.
 TOP_LAYOUT_ENV = $(shell sed -n 's/^export \([A-Z0-9_]*\) *= *\(.*\)$$/\1="\2"/p' flow/kaslo_rda/config.mk) \

@@ -61,11 +61,19 @@ export CFG_BUS_BITS = 74
 # M1 and M2 rails, M5 straps in the logic regions, M6 straps along the strip
 # over partitions and SRAMs, and M7 straps, which are the supply pins. The
 # partitions' M5 pins and the SRAMs' M4 rails (through M5 straps) join M6.
+# M6 carries the buses along the strip, so its straps are kept sparse: a
+# pair every 8.64 um takes 8% of its tracks.
 export PDN_M5_PITCH = 5.952
 export PDN_M6_WIDTH = 0.288
-export PDN_M6_PITCH = 4.32
+export PDN_M6_PITCH = 8.64
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_PITCH = 10.8
+
+# The drop estimate after placement takes each SRAM at the specification's
+# 3 mW and each partition at an estimate of its own power.
+export SUPPLY_VOLTS = 0.63
+export SRAM_POWER_MW = 3
+export PARTITION_POWER_MW = 10
 
 # TAPS
 export TAPCELL_DISTANCE = 25

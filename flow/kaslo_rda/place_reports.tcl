@@ -140,3 +140,23 @@ set summary [format "worst cut at x = %.1f um: %d wires on %d tracks (%.0f%%)" \
 puts $file $summary
 close $file
 puts "Placement: $total_cells cells of the top's own; $summary"
+
+# SUPPLY DROP
+# Static drop at the slow corner's supply, fed over the M7 straps, with the
+# SRAMs at the specification's power and each partition at an estimate of
+# its own. The top's cells take the timer's default activity.
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    rda_port {
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(PARTITION_POWER_MW) / 1000.0}]
+    }
+    fakeram7_256x256 {
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(SRAM_POWER_MW) / 1000.0}]
+    }
+  }
+}
+set_pdnsim_net_voltage -net VDD -voltage $::env(SUPPLY_VOLTS)
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type FULL -voltage_file $reports/ir_$net.csv
+}

@@ -109,7 +109,7 @@ that no control output is unknown once ``stat_ready`` is high, and that every
      -
    * - ``lane_reset``
      - sixteen lane resets in mid-chirp, alternating lanes, at random bins and
-       random points of the lane cycle, four of them of minimum length; four
+       random points of the lane cycle, some of them of minimum length; four
        resets held until the next sync word, which is then sampled at the
        first to fourth lane clock edge after the release. Every partial must
        be the model's, each chirp a prefix of its bins (see below), and
@@ -170,7 +170,8 @@ hangs.
      - 1, 13
    * - ``lost_lane``
      - chip 5 lane b held in reset from bin 128 of the last chirp with
-       ``TIMEOUT`` set: the frame closes after exactly ``TIMEOUT`` cycles with
+       ``TIMEOUT`` set: the frame closes 18,000 to 18,300 cycles after its
+       start (``TIMEOUT`` plus the polling interval), with
        ``MISSING`` = 0x20 and ``TIMED_OUT``, three chirp strobes, the map
        against the model. The next frame is clean while ``FRAME_CFG`` is
        rewritten after its second chirp, and closes after its own four chirps.

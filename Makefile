@@ -71,21 +71,10 @@ abstract-rda_port: place-rda_port
 	  $(PORT)/place/placed.odb flow/rda_port/abstract.tcl $(SETTINGS))
 
 # TOP LAYOUT
-TOP_LAYOUT_ENV = $(shell sed -n 's/^export \([A-Z0-9_]*\) *= *\(.*\)$$/\1="\2"/p' flow/kaslo_rda/config.mk) \
-  ADDITIONAL_LEFS="$(SRAM_LEF) $(PORT)/abstract/rda_port.lef" ADDITIONAL_LIBS="$(SRAM_LIB)" SDC_DIR=constraints
-TOP_FLOW = flow/read_design.tcl flow/kaslo_rda/config.mk flow/kaslo_rda/floorplan.py flow/kaslo_rda/floorplan.tcl \
-  flow/kaslo_rda/pdn.tcl constraints/kaslo_rda.*.sdc
-
-floorplan-kaslo_rda: synth-kaslo_rda abstract-rda_port
-	$(call stage,$(TOP)/floorplan,python3 flow/kaslo_rda/floorplan.py --config flow/kaslo_rda/config.mk \
-	  --partition-lef $(PORT)/abstract/rda_port.lef --sram-lef $(SRAM_LEF) --tcl $(TOP)/floorplan/plan.tcl \
-	  --report $(TOP)/floorplan/cuts.txt > $(TOP)/floorplan/plan.log \
-	  && env $(TOP_LAYOUT_ENV) NETLIST=$(TOP)/synth/netlist.v PLAN_TCL=$(TOP)/floorplan/plan.tcl \
-	  RESULTS_DIR=$(TOP)/floorplan REPORTS_DIR=$(TOP)/floorplan $(PNR) flow/kaslo_rda/floorplan.tcl \
-	  > $(TOP)/floorplan/floorplan.log 2>&1,$(TOP)/synth/netlist.v $(PORT)/abstract/rda_port.lef $(TOP_FLOW) $(SETTINGS))
+include flow/kaslo_rda/top.mk
 
 floorplan: floorplan-rda_port floorplan-kaslo_rda
-place: place-rda_port
+place: place-rda_port place-kaslo_rda
 
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL in functional mode.

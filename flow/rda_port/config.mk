@@ -6,11 +6,11 @@ export MODES = func shift
 # specification's utilization. Its height follows from the top's strip:
 # eight partitions, the band and the SRAM row at the top's utilization, in
 # an outline of STRIP_ASPECT to one. TOP_CELL_AREA is the top's own cell
-# area, estimated from its units until the top is synthesized.
+# area with scan flops, from its synthesis.
 export CORE_UTILIZATION = 58
 export CORE_MARGIN = 1.08
 export TOP_UTILIZATION = 52
-export TOP_CELL_AREA = 9000
+export TOP_CELL_AREA = 12880
 export STRIP_ASPECT = 6
 export PARTITION_COUNT = 8
 export BAND_HEIGHT = 12

@@ -12,6 +12,8 @@ from placement.
 Results
 -------
 
+The partition is 67.45 x 58.32 um (see the outline record).
+
 .. list-table::
    :header-rows: 1
 
@@ -19,29 +21,29 @@ Results
      - func
      - shift
    * - worst setup slack, core_clk
-     - +19.1 ps
-     - +3,514 ps
+     - +8.2 ps
+     - +3,425 ps
    * - worst setup slack, rxa_clk / rxb_clk
-     - +995 / +1,025 ps
-     - +3,511 / +3,541 ps
+     - +996 / +1,010 ps
+     - +3,512 / +3,526 ps
    * - total negative setup slack
      - 0
      - 0
    * - worst hold slack (ideal clocks)
-     - +18.9 ps
-     - +19.7 ps
+     - +19.0 ps
+     - +19.9 ps
 
-Cells rose from 12,375 to 12,952 (577 buffers and resized cells of the
-placer's timing passes and repair), the cell area to 2,169 um2, 59.6% of the
-core with taps. SLVT cells are 3.7% of all, well under the 32% limit. The
-three chains hold 674 (rxa_clk), 674 (rxb_clk) and 1,705 (core_clk) flops,
-and the scan enable drives two buffers of its tree.
+Cells rose from 12,375 to 12,929 (buffers and resized cells of the placer's
+timing passes and repair), the cell area to 2,169 um2, 59.6% of the core
+with taps. SLVT cells are 3.8% of all, well under the 32% limit. The three
+chains hold 674 (rxa_clk), 674 (rxb_clk) and 1,705 (core_clk) flops, and the
+scan enable drives one buffer of its tree.
 
 Worst paths by unit
 -------------------
 
 The core clock's target at this stage is a slack no worse than -47 ps, 5% of
-the period. It is met with 19 ps to spare. The endpoints within 47 ps of
+the period. It is met with 8 ps to spare. The endpoints within 47 ps of
 their limit:
 
 .. list-table::
@@ -51,28 +53,23 @@ their limit:
      - endpoints under 47 ps
      - worst slack
      - path
-   * - ``u_tracker``
-     - 6
-     - +19.1 ps
-     - ``REF_PHASE`` through the phase error and the loop update into
-       ``theta``, 26 cells deep
-   * - ``u_regs``
-     - 4
-     - +21.2 ps
-     - lost-chirp event into the saturating ``LOST_CHIRPS`` count
    * - ``u_rotator``
-     - 15
-     - +22.5 ps
-     - second stage of the complex products (``s2_rr_high``, ``s2_ri_low``)
+     - 33
+     - +8.2 ps
+     - second stage of the complex products (``s2_ir_high``, ``s2_rr_high``,
+       ``s2_ri_low``), the partial products' sum
    * - ``u_nco``
-     - 7
-     - +33.6 ps
-     - one CORDIC iteration into ``x`` and ``y``
+     - 1
+     - +42.9 ps
+     - one CORDIC iteration into ``x``
 
-Earlier runs on previous versions of the same RTL ended between -27.7 and
-+19.1 ps on the same units, all inside the 5% bound. The tracker's loop
-update is the path most likely to need a pipeline stage once the clock tree
-adds skew.
+On the earlier outline of 72.9 x 54.0 um the same RTL ended at +17.0 to +19.1 ps, with
+the tracker's loop update (``REF_PHASE`` through the phase error into
+``theta``, 26 cells deep) and the saturating ``LOST_CHIRPS`` count among the
+worst; earlier versions of the RTL ended between -27.7 and +19.1 ps on the
+rotator, tracker and NCO, all inside the 5% bound. The rotator's second
+product stage and the tracker's loop update are the paths most likely to
+need a pipeline stage once the clock tree adds skew.
 
 Not checked at this stage: clock tree latency and skew, hold at the fast
 corner, routing congestion and parasitics from extraction.

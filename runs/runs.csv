@@ -3,3 +3,6 @@ synth-1,rda_port,synthesis,12375,3053,1902.8,-40.5,-321.0,,,,,slack by ideal clo
 synth-1,kaslo_rda units,synthesis,32234,7276,4639.5,,,,,,,"two rda_fft, rda_frame_ctrl, rda_axis_out, rda_regs, one rda_cfg_pipe, rda_ahb_bridge, each alone; banks, port buses and kaslo_rda not written yet"
 floorplan-1,rda_port,floorplan,12375,3053,2125.4,,,,,,57.96,"scan flops in place; die 72.900 x 54.000 um"
 place-1,rda_port,global placement,12952,3053,2169.1,19.1,0.0,18.9,0.0997,,59.6,"ideal clocks, SS, func; lane clocks +995 and +1025 ps; shift +3510 ps; SLVT 3.7%"
+synth-2,kaslo_rda,synthesis,74363,20502,11386.2,-5,,,,,,"own cells, partitions as boxes on their slow view; 12855.8 um2 with scan flops; slack by the layout estimate; SLVT 6.0%"
+floorplan-2,rda_port,floorplan,12375,3053,2125.4,,,,,,57.97,"outline from the top's synthesized area; die 67.446 x 58.320 um"
+place-2,rda_port,global placement,12929,3053,2168.6,8.2,0.0,19.0,0.0986,,59.6,"ideal clocks, SS, func; lane clocks +996 and +1010 ps; shift +3425 ps; SLVT 3.8%"

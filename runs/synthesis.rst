@@ -3,10 +3,11 @@ First synthesis
 
 We synthesized the partition at the slow corner with all three threshold
 flavours, register names and polarity kept, and the crossings bounded as in
-its functional constraints (``make synth-rda_port``). The top's RTL is not
-complete yet (``kaslo_rda``, ``rda_bank``, ``rda_port_bus`` and the SRAM
-wrapper are still missing), so we synthesized each of its finished units on
-its own, with a 941.2 ps clock and 300 ps port delays, to size the top.
+its functional constraints (``make synth-rda_port``). Before the top's RTL
+was complete we synthesized each of its finished units on its own, with a
+941.2 ps clock and 300 ps port delays, to size the top; the whole top
+followed with ``NUM_BANKS`` = 4 (``make synth-kaslo_rda``), its partitions
+kept as boxes timed by their slow view.
 
 Partition
 ---------
@@ -34,8 +35,40 @@ register 87, synchronizers 10.
 The partition has about half of the 24,000 cells that the plan gives it, so
 the plan's sizes should be corrected before the outline is frozen.
 
-Top units
----------
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells of its own
+     - 74,363, besides 8 partitions and 16 SRAMs
+   * - flip-flops
+     - 20,502
+   * - cell area
+     - 11,386 um2 (12,856 um2 with scan flops)
+   * - threshold mix
+     - RVT 63,495, LVT 6,438, SLVT 4,430 (6.0%)
+   * - estimated slack, core clock
+     - -5 ps, on a partition's core chain to ``scan_out[17]``
+
+Flip-flops by unit: each FFT unit 3,024, each bank 2,804 to 2,888 (11,300 in
+all), readout 581, the port buses 1,778, frame controller 206, registers
+189, bridge 167, the register bus stages 229.
+
+The top holds almost four times the 19,000 cells that the plan gives it and
+twice the 38,000 of its locked limits, well past the 1.5 times that the
+sign-off's size check allows. The banks (holding registers and
+read-modify-write pipelines) and the two FFT units make most of it. With
+eight partitions of 12,375 cells the block has about 173,000 cells before
+placement, against the 211,000 planned, so more banks would widen the gap
+at the top while closing it for the whole; the choice of ``NUM_BANKS`` and
+the planned sizes belong to the plan's owner.
+
+Top units alone
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -81,13 +114,8 @@ Top units
      - 7,276
      - 4,639.5
 
-The two FFT units alone hold 26,600 cells, well over the 19,000 that the plan
-gives the whole top. For the partition's outline we take the top's own cell
-area as 9,000 um2: the 4,640 um2 above, about 3,300 um2 for the banks'
-holding registers and read-modify-write pipelines and for the port buses
-(some 7,900 flip-flops with their adders and selects), and 1,100 um2 for the
-scan flops of about 15,000 flip-flops. The top's floorplan check compares
-this figure with the synthesized top once it exists, within 15%.
-
-Not yet done: the count of ``kaslo_rda`` as a whole, and with it the choice
-of ``NUM_BANKS`` against the planned 211,000 placed cells.
+From these we first estimated the top's own area at 9,000 um2 with scan
+flops. The whole top came out at 12,856 um2, mainly because the banks hold
+more flip-flops than we allowed for, and the partition's outline now uses
+12,880 um2. The top's floorplan check compares this figure with the
+synthesized top within 15%.

@@ -152,19 +152,32 @@ module rda_frame_ctrl #(
   end
 
   // TIME-OUT
-  logic [31:0] remaining;
+  // TIMEOUT is not latched at the start, so a write during the frame moves
+  // its end. The limit is kept one below TIMEOUT to leave a plain compare.
+  logic [31:0] passed;                  // accumulate cycles before this one
+  logic [31:0] timeout_limit;
+  logic        timeout_armed;
   logic        timeout_hit;
 
-  assign timeout_hit = (remaining == 32'd1);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_limit <= '0;
+      timeout_armed <= 1'b0;
+    end
+    else begin
+      timeout_limit <= cfg_timeout - 32'd1;
+      timeout_armed <= (cfg_timeout != '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      remaining <= '0;
-    else if (begin_frame)
-      remaining <= cfg_timeout;
-    else if (phase == PH_ACCUM && remaining != '0)
-      remaining <= remaining - 32'd1;
+    if (!rst_n || phase != PH_ACCUM)
+      passed <= '0;
+    else if (passed != '1)
+      passed <= passed + 32'd1;
   end
+
+  assign timeout_hit = timeout_armed && (passed >= timeout_limit);
 
   // STATE MACHINE
   logic [3:0]           drain_count;

@@ -325,6 +325,23 @@ module rda_frame_ctrl_tb;
     run_to_idle("time-out frame");
     check(status_missing == 8'h0C, "MISSING held after the frame");
 
+    // TIMEOUT written during the frame moves its end
+    cfg_timeout = 32'd0;
+    cycles_in_accum = 0;
+    pulse_start();
+    tick(50);
+    check(status_state == ST_ACCUM, "no time-out with TIMEOUT 0");
+    cfg_timeout = 32'd120;
+    wait_state(ST_FFT, 200, "time-out set during the frame");
+    check(cycles_in_accum == 120, $sformatf("late time-out after %0d cycles", cycles_in_accum));
+    cycles_in_accum = 0;
+    run_to_idle("late time-out frame");
+    cfg_timeout = 32'd1;
+    pulse_start();
+    tick(3);
+    check(cycles_in_accum == 1, $sformatf("TIMEOUT 1 gave %0d cycles", cycles_in_accum));
+    run_to_idle("shortest time-out frame");
+
     // a start in accumulate closes the frame and is kept pending
     cfg_timeout = 32'd0;
     cfg_chirps = 7'd6;

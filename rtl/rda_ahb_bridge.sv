@@ -64,6 +64,9 @@ module rda_ahb_bridge (
   );
 
   // HCLK SIDE
+  // HREADYOUT is low in reset. The reset synchronizer releases the bridge two
+  // cycles after hresetn rises, and a transfer that the master starts in
+  // those cycles must wait rather than complete unseen.
   typedef enum logic [2:0] {
     HS_IDLE,
     HS_DATA,        // first data-phase cycle, write data captured
@@ -126,7 +129,7 @@ module rda_ahb_bridge (
     if (!hclk_rst_n) begin
       bus_state <= HS_IDLE;
       request_h <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
     end
     else begin

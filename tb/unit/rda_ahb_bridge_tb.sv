@@ -140,7 +140,7 @@ module rda_ahb_bridge_tb;
         check(ahb_hresp && ahb_hreadyout, "ERROR first cycle not followed by the second");
     end
     else if (reset_before)
-      check(ahb_hreadyout && !ahb_hresp, "bus outputs not at rest in reset");
+      check(!ahb_hreadyout && !ahb_hresp, "HREADYOUT not held low in reset");
     reset_before = (hclk_rst_n === 1'b0);
     hresp_before = ahb_hresp;
     hreadyout_before = ahb_hreadyout;
@@ -358,7 +358,8 @@ module rda_ahb_bridge_tb;
       ahb_hwdata = 'x;
       repeat (32) hclk_edge();
       hresetn = 1'b1;
-      repeat (2) hclk_edge();
+      if (offset % 2 == 0)
+        repeat (2) hclk_edge();
       if (core_writes > writes_before)
         expect_read(12'h080, 32'h7700_0000 + offset, 1'b0, $sformatf("hresetn at offset %0d: write finished", offset));
       else
@@ -368,6 +369,14 @@ module rda_ahb_bridge_tb;
       expect_read(12'h084, 32'h6600_0000 + offset, 1'b0, "read after hresetn");
     end
     core_latency = 1;
+
+    // a transfer in the first cycle after hresetn waits for the synchronizer
+    hresetn = 1'b0;
+    repeat (32) hclk_edge();
+    hresetn = 1'b1;
+    accesses_before = core_accesses;
+    expect_read(12'h084, 32'h6600_000F, 1'b0, "read in the first cycle after hresetn");
+    check(core_accesses == accesses_before + 1, "read in the first cycle after hresetn reached the core once");
 
     // both resets together, then a transfer in the first cycle after
     fork

@@ -52,9 +52,15 @@ module rda_bank #(
       return 32'h7fff_ffff;
   endfunction
 
-  // lowest set bit, one-hot
-  function automatic logic [7:0] first_one(input logic [7:0] v);
-    return v & (~v + 8'd1);
+  // bits above the lowest set bit
+  function automatic logic [15:0] above_first(input logic [15:0] v);
+    logic [15:0] seen;
+    seen = {v[14:0], 1'b0};
+    seen = seen | {seen[14:0], 1'b0};
+    seen = seen | {seen[13:0], 2'b0};
+    seen = seen | {seen[11:0], 4'b0};
+    seen = seen | {seen[7:0], 8'b0};
+    return seen;
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] onehot);
@@ -76,6 +82,19 @@ module rda_bank #(
   logic [31:0]   hold_i     [8];
   logic [31:0]   hold_q     [8];
   logic [7:0]    granted;
+  logic [7:0]    hit_select;       // holding register's word is in the select stage
+  logic [7:0]    hit_add;          // and in the add stage
+  logic [7:0]    hit_grant;        // and in the grant stage, compared now
+  logic [7:0]    slot_grant;       // same slot as the grant stage
+  logic [7:0]    hold_next;
+  logic [7:0]    hit_select_next;
+  logic [7:0]    hit_add_next;
+
+  logic          grant_valid;
+  logic [AW-1:0] grant_word;
+  logic [5:0]    grant_chirp;      // the grant stage drives the SRAM read
+  logic          select_valid;
+  logic [AW-1:0] select_word;
 
   for (genvar p = 0; p < 8; p++) begin : g_hold
     logic [7:0]    range;
@@ -85,6 +104,10 @@ module rda_bank #(
     logic          last_q;
     logic [31:0]   i_q;
     logic [31:0]   q_q;
+    logic [AW-1:0] in_word;
+    logic          held_hits_grant;
+    logic          new_hits_grant;
+    logic          new_hits_select;
 
     assign range = port_range[8*p +: 8];
     assign chirp = port_chirp[6*p +: 6];
@@ -98,7 +121,7 @@ module rda_bank #(
     );
 
     always_ff @(posedge hold_clk[p]) begin
-      word_q  <= {range[7:BANK_BITS], chirp[5:2]};
+      word_q  <= in_word;
       chirp_q <= chirp;
       last_q  <= &range;
       i_q     <= port_i[32*p +: 32];
@@ -111,31 +134,42 @@ module rda_bank #(
     assign hold_i[p]     = i_q;
     assign hold_q[p]     = q_q;
 
+    // The word of a waiting partial moves down the pipeline stage by stage,
+    // so its matches are known a cycle ahead and the arbiter compares nothing.
+    assign in_word = {range[7:BANK_BITS], chirp[5:2]};
+    assign held_hits_grant = grant_valid & (word_q == grant_word);
+    assign hit_grant[p] = held_hits_grant;
+    assign slot_grant[p] = chirp_q[1:0] == grant_chirp[1:0];
+    assign new_hits_grant = grant_valid & (in_word == grant_word);
+    assign new_hits_select = select_valid & (in_word == select_word);
+
+    assign hit_select_next[p] = load[p] ? new_hits_grant : held_hits_grant;
+    assign hit_add_next[p] = load[p] ? new_hits_select : hit_select[p];
+
+    always_ff @(posedge clk) begin
+      hit_select[p] <= hit_select_next[p];
+      hit_add[p]    <= hit_add_next[p];
+    end
+
     // A partial that meets a full holding register overwrites it, which the
     // 12-cycle spacing of every port rules out; holding_overflow reports it.
+    assign hold_next[p] = load[p] | (hold_valid[p] & ~granted[p]);
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         hold_valid[p] <= 1'b0;
       else
-        hold_valid[p] <= load[p] | (hold_valid[p] & ~granted[p]);
+        hold_valid[p] <= hold_next[p];
     end
   end
 
   // PIPELINE REGISTERS
-  logic          grant_valid;      // drives the SRAM read
-  logic [AW-1:0] grant_word;
-  logic [5:0]    grant_chirp;
   logic [2:0]    grant_port;
   logic          grant_last;
   logic [31:0]   grant_i;
   logic [31:0]   grant_q;
-  logic          grant_read;
-  logic [1:0]    grant_dist;       // distance 2 or 1 to an earlier grant of the word, else 3 or a read
-  logic          grant_same_slot;
 
-  logic          select_valid;     // read data arrives, forwarded word chosen
-  logic [AW-1:0] select_word;
-  logic [5:0]    select_chirp;
+  logic [5:0]    select_chirp;     // read data arrives, forwarded word chosen
   logic [2:0]    select_port;
   logic          select_last;
   logic [31:0]   select_i;
@@ -168,37 +202,39 @@ module rda_bank #(
   logic [255:0]  delayed_data;     // write register one cycle later
 
   // ARBITER
-  logic [7:0] match_near;
-  logic [7:0] match_mid;
-  logic [7:0] match_far;
-  logic [7:0] same_slot;
-  logic [7:0] eligible;
-  logic [7:0] upper;
-  logic [7:0] winner;
-  logic [2:0] pointer;             // round robin, first port to look at
+  logic [7:0]  eligible;
+  logic [15:0] request;            // ports after the last winner, then all
+  logic [15:0] passed;
+  logic [15:0] first;
+  logic [7:0]  winner;
+  logic [7:0] rotate;              // round robin: ports after the last winner
   logic       any_grant;
 
-  for (genvar p = 0; p < 8; p++) begin : g_match
-    assign match_near[p] = grant_valid & (hold_word[p] == grant_word);
-    assign match_mid[p]  = select_valid & (hold_word[p] == select_word);
-    assign match_far[p]  = add_valid & (hold_word[p] == add_word);
-    assign same_slot[p]  = hold_chirp[p][1:0] == grant_chirp[1:0];
+  // A read at g+1 would meet the write of the grant made at g-3, which is
+  // in the add stage then. A partial whose word is in the select or add stage
+  // will be forwarded; one that matches only the grant just made waits a
+  // cycle while a write is due, and is then forwarded at distance 2. The
+  // select stage moves into the add stage, so all of this is known a cycle
+  // ahead and kept in a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      eligible <= '0;
+    else
+      eligible <= hold_next & (hit_select_next | hit_add_next | {8{~select_valid}});
   end
 
-  // A read at g+1 would meet the write of the grant made at g-3, which is
-  // in the add stage now; a forwarded partial needs no read.
-  assign eligible = hold_valid & (match_near | match_mid | match_far | {8{~add_valid}});
-
-  assign upper = eligible & ~((8'd1 << pointer) - 8'd1);
-  assign winner = (upper != '0) ? first_one(upper) : first_one(eligible);
+  assign request = {eligible, eligible & rotate};
+  assign passed = above_first(request);
+  assign first = request & ~passed;
+  assign winner = first[7:0] | first[15:8];
   assign any_grant = eligible != '0;
   assign granted = winner;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      pointer <= '0;
+      rotate <= '1;
     else if (any_grant)
-      pointer <= encode(winner) + 3'd1;
+      rotate <= passed[7:0] | (passed[15:8] & {8{~passed[8]}});
   end
 
   // CROSSBAR SELECT
@@ -207,10 +243,6 @@ module rda_bank #(
   logic          pick_last;
   logic [31:0]   pick_i;
   logic [31:0]   pick_q;
-  logic          pick_near;
-  logic          pick_mid;
-  logic          pick_far;
-  logic          pick_same_slot;
 
   always_comb begin
     pick_word = '0;
@@ -218,20 +250,12 @@ module rda_bank #(
     pick_last = 1'b0;
     pick_i = '0;
     pick_q = '0;
-    pick_near = 1'b0;
-    pick_mid = 1'b0;
-    pick_far = 1'b0;
-    pick_same_slot = 1'b0;
     for (int p = 0; p < 8; p++) begin
-      pick_word      |= hold_word[p] & {AW{winner[p]}};
-      pick_chirp     |= hold_chirp[p] & {6{winner[p]}};
-      pick_last      |= hold_last[p] & winner[p];
-      pick_i         |= hold_i[p] & {32{winner[p]}};
-      pick_q         |= hold_q[p] & {32{winner[p]}};
-      pick_near      |= match_near[p] & winner[p];
-      pick_mid       |= match_mid[p] & winner[p];
-      pick_far       |= match_far[p] & winner[p];
-      pick_same_slot |= same_slot[p] & winner[p];
+      pick_word  |= hold_word[p] & {AW{winner[p]}};
+      pick_chirp |= hold_chirp[p] & {6{winner[p]}};
+      pick_last  |= hold_last[p] & winner[p];
+      pick_i     |= hold_i[p] & {32{winner[p]}};
+      pick_q     |= hold_q[p] & {32{winner[p]}};
     end
   end
 
@@ -246,14 +270,38 @@ module rda_bank #(
   always_ff @(posedge clk) begin
     grant_word      <= pick_word;
     grant_chirp     <= pick_chirp;
-    grant_port      <= encode(winner);
     grant_last      <= pick_last;
     grant_i         <= pick_i;
     grant_q         <= pick_q;
-    grant_read      <= ~(pick_near | pick_mid | pick_far);
-    grant_dist      <= {pick_mid & ~pick_near, pick_near};
-    grant_same_slot <= pick_near & pick_same_slot;
   end
+
+  // FORWARDING DISTANCE
+  // The grants of g-1, g-2 and g-3 sit in the grant, select and add stages
+  // while the winner is picked. Every holding register's matches are kept
+  // with the one-hot winner and picked in the grant stage, off the arbiter.
+  logic [7:0] grant_onehot;
+  logic [7:0] grant_hits_near;
+  logic [7:0] grant_hits_mid;
+  logic [7:0] grant_hits_far;
+  logic [7:0] grant_hits_slot;
+  logic       grant_near;
+  logic       grant_mid;
+  logic       grant_read;
+  logic       grant_same_slot;
+
+  always_ff @(posedge clk) begin
+    grant_onehot    <= winner;
+    grant_hits_near <= hit_grant;
+    grant_hits_mid  <= hit_select;
+    grant_hits_far  <= hit_add;
+    grant_hits_slot <= slot_grant;
+  end
+
+  assign grant_near = |(grant_onehot & grant_hits_near);
+  assign grant_mid = |(grant_onehot & grant_hits_mid & ~grant_hits_near);
+  assign grant_read = ~|(grant_onehot & (grant_hits_near | grant_hits_mid | grant_hits_far));
+  assign grant_same_slot = |(grant_onehot & grant_hits_near & grant_hits_slot);
+  assign grant_port = encode(grant_onehot);
 
   // SRAM PORT
   logic [SRAMS-1:0]     sram_ce;
@@ -263,9 +311,11 @@ module rda_bank #(
   logic [255:0]         sram_rdata [SRAMS];
   logic [SRAM_BITS-1:0] sram_index;
   logic [SRAM_BITS-1:0] read_index;
-  logic [SRAM_BITS-1:0] read_index_late;
+  logic [SRAMS-1:0]     read_pick;       // one-hot, the SRAM whose read data is held
+  logic [4*SRAMS-1:0]   cell_pick;       // one-hot, that SRAM's cell for the add stage
   logic                 read_req;
   logic [255:0]         read_word;
+  logic [63:0]          read_cell;
 
   assign read_req = grant_valid & grant_read;
 
@@ -310,7 +360,7 @@ module rda_bank #(
   logic sram_read;
   logic read_done;
 
-  assign sram_read = |sram_ce & ~sram_we;
+  assign sram_read = ext_en ? ~ext_we : read_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -321,12 +371,23 @@ module rda_bank #(
 
   always_ff @(posedge clk) begin
     if (sram_read)
-      read_index <= sram_index;
+      read_index <= ext_en ? ext_addr[AW-1:8] : grant_word[AW-1:8];
     if (read_done)
-      read_index_late <= read_index;
+      read_pick <= SRAMS'(1) << read_index;
   end
 
-  assign read_word = sram_rdata[read_index_late];
+  // the read word and the adder's cell are AND-OR selects on registered
+  // one-hot picks, which keeps the decode out of the add cycle
+  always_comb begin
+    read_word = '0;
+    read_cell = '0;
+    for (int k = 0; k < SRAMS; k++) begin
+      read_word |= sram_rdata[k] & {256{read_pick[k]}};
+      for (int slot = 0; slot < 4; slot++)
+        read_cell |= sram_rdata[k][64*slot +: 64] & {64{cell_pick[4*k + slot]}};
+    end
+  end
+
   assign ext_rdata = read_word;
 
   // SLOT-SELECT STAGE
@@ -375,7 +436,7 @@ module rda_bank #(
     select_i         <= grant_i;
     select_q         <= grant_q;
     select_read      <= grant_read;
-    select_dist      <= grant_dist;
+    select_dist      <= {grant_mid & ~grant_near, grant_near};
     select_same_slot <= grant_same_slot;
 
     add_word      <= select_word;
@@ -388,7 +449,14 @@ module rda_bank #(
     add_near      <= select_dist[0];
     add_same_slot <= select_same_slot;
     add_forward   <= forward_word;
-    add_cell      <= forward_word[64*select_slot +: 64];
+    add_cell      <= select_read ? 64'd0 : forward_word[64*select_slot +: 64];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cell_pick <= '0;
+    else
+      cell_pick <= (select_valid & select_read) ? (4*SRAMS)'(1) << {read_index, select_slot} : '0;
   end
 
   // ADD STAGE
@@ -401,7 +469,7 @@ module rda_bank #(
   logic         clip_q;
 
   assign add_slot = add_chirp[1:0];
-  assign cell_in = add_read ? read_word[64*add_slot +: 64] : add_cell;
+  assign cell_in = read_cell | add_cell;
 
   // the one-cycle loop: the adder's own result back through a 2:1 select
   assign operand = (add_near & add_same_slot) ? sum : cell_in;
@@ -449,16 +517,21 @@ module rda_bank #(
   end
 
   // STATUS
-  logic overflow;
+  logic       overflow;
+  logic [7:0] load_full;
 
   assign overflow = |(load & hold_valid & ~granted);
+
+  always_ff @(posedge clk) begin
+    load_full <= load & hold_valid;
+  end
   assign busy = |load | |hold_valid | grant_valid | select_valid | add_valid | write_valid | ev_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       holding_overflow <= 1'b0;
     else
-      holding_overflow <= overflow;
+      holding_overflow <= |(load_full & ~grant_onehot);
   end
 
   // ASSERTIONS

@@ -101,10 +101,17 @@ begin
   end;
 end;
 
--- a read at g+1 collides with the write of the grant made at g-3
+-- A read at g+1 collides with the write of the grant made at g-3. While
+-- that write is due, only a partial whose word is two or three grants back
+-- may go, since the arbiter knows those matches a cycle ahead.
 function eligible(p: port_t): boolean;
+var d: dist_t;
 begin
-  return holding[p].full & (distance(holding[p].word) != 0 | !adder.full | MUTANT = 1);
+  if !holding[p].full then
+    return false;
+  end;
+  d := distance(holding[p].word);
+  return d = 2 | d = 3 | !adder.full | MUTANT = 1;
 end;
 
 function winner(): 0..PORTS;

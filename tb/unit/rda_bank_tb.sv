@@ -71,6 +71,7 @@ module rda_bank_tb #(
   int          hold_age [8];
   int          grant_log [$];
   int          grant_kinds [4];   // read, distance 1, 2 and 3
+  int          case_kinds [5];    // the same in this case, and distance 1 into another slot
 
   function automatic logic [31:0] sat32(input logic [31:0] a, input logic [31:0] b, inout int clips);
     logic [32:0] sum;
@@ -97,6 +98,7 @@ module rda_bank_tb #(
 
   // events, saturations and holding time, seen between edges
   always @(negedge clk) begin
+    int kind;
     if (rst_n) begin
       if (ev_valid) begin
         int key;
@@ -110,14 +112,11 @@ module rda_bank_tb #(
       sat_seen += sat_count;
       if (dut.grant_valid) begin
         grant_log.push_back(cycle);
-        if (dut.grant_read)
-          grant_kinds[0]++;
-        else if (dut.grant_dist[0])
-          grant_kinds[1]++;
-        else if (dut.grant_dist[1])
-          grant_kinds[2]++;
-        else
-          grant_kinds[3]++;
+        kind = dut.grant_read ? 0 : dut.grant_near ? 1 : dut.grant_mid ? 2 : 3;
+        grant_kinds[kind]++;
+        case_kinds[kind]++;
+        if (dut.grant_near && !dut.grant_same_slot)
+          case_kinds[4]++;
       end
       if (holding_overflow)
         fail("holding register overflow");
@@ -240,6 +239,8 @@ module rda_bank_tb #(
     sat_seen = 0;
     max_hold = 0;
     grant_log.delete();
+    for (int k = 0; k < 5; k++)
+      case_kinds[k] = 0;
   endtask
 
   // a bin of this bank, n banks' worth of bins above bin
@@ -259,7 +260,7 @@ module rda_bank_tb #(
     step();
     send(3, bin(5), 8, 32'd400, 32'd4);
     wait_idle();
-    if (grant_log.size() != 4 || grant_log[3] - grant_log[0] != 3)
+    if (grant_log.size() != 4 || grant_log[3] - grant_log[0] != 3 || case_kinds[3] != 1)
       fail("distance 3: the four partials were not granted in four cycles running");
     check_map("distance 3");
   endtask
@@ -279,6 +280,8 @@ module rda_bank_tb #(
     step();
     send(4, bin(5), 4, 32'h90, 32'ha0);
     wait_idle();
+    if (case_kinds[4] < 2)
+      fail("slot below: chirp 4 was not forwarded from chirp 5 at distance 1");
     check_map("slot below at distance 1");
   endtask
 

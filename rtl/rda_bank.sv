@@ -53,9 +53,9 @@ module rda_bank #(
   endfunction
 
   // bits above the lowest set bit
-  function automatic logic [15:0] above_first(input logic [15:0] v);
+  function automatic logic [15:0] above_first(input logic [14:0] v);
     logic [15:0] seen;
-    seen = {v[14:0], 1'b0};
+    seen = {v, 1'b0};
     seen = seen | {seen[14:0], 1'b0};
     seen = seen | {seen[13:0], 2'b0};
     seen = seen | {seen[11:0], 4'b0};
@@ -224,7 +224,7 @@ module rda_bank #(
   end
 
   assign request = {eligible, eligible & rotate};
-  assign passed = above_first(request);
+  assign passed = above_first(request[14:0]);
   assign first = request & ~passed;
   assign winner = first[7:0] | first[15:8];
   assign any_grant = eligible != '0;

@@ -102,14 +102,14 @@ module rda_bank_tb #(
     if (rst_n) begin
       if (ev_valid) begin
         int key;
-        key = (ev_port * 64 + ev_chirp) * 2 + int'(ev_last);
+        key = (int'(ev_port) * 64 + int'(ev_chirp)) * 2 + int'(ev_last);
         event_count++;
         if (pending_events[key] == 0)
           fail($sformatf("write event of port %0d chirp %0d last %0d not expected", ev_port, ev_chirp, ev_last));
         else
           pending_events[key]--;
       end
-      sat_seen += sat_count;
+      sat_seen += int'(sat_count);
       if (dut.grant_valid) begin
         grant_log.push_back(cycle);
         kind = dut.grant_read ? 0 : dut.grant_near ? 1 : dut.grant_mid ? 2 : 3;

@@ -1,7 +1,7 @@
 # Murphi models of the frame sequencing and of the bank pipeline
 
 MURPHI_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MURPHI_BUILD ?= build/murphi
+MURPHI_BUILD ?= $(or $(BUILD),build)/murphi
 MURPHI_THREADS ?= 2
 MURPHI_CC ?= cc
 MURPHI_CFLAGS ?= -O2 -mcx16

@@ -40,7 +40,7 @@ Pipeline
      - select stage
      - SRAM read taken, forwarding distance and read request picked
    * - 5
-     - add stage, wrapper read data
+     - add stage, captured read data
      - forwarded word and its cell chosen (distance 1, 2 or 3)
    * - 6
      - write register
@@ -126,13 +126,15 @@ The access port serves the clearing pass, the FFT and readout. It is used only
 outside accumulate, and it takes the SRAMs whenever ``ext_en`` is set. The
 request goes to the SRAM pins through a select only, so a request in cycle
 ``t`` is taken at the end of ``t``, which the plan's section "Inner
-interfaces" calls reaching the SRAM at ``t+1``. Its read data are held by the SRAM wrapper from cycle ``t+2`` until
-the next read of any SRAM in the bank, and ``ext_rdata`` follows them. A read
+interfaces" calls reaching the SRAM at ``t+1``. Its read data are held by the bank's read
+register from cycle ``t+2`` until the next read of any SRAM in the bank, and
+``ext_rdata`` is that register. A read
 requested at ``t+1`` or later sees a write requested at ``t``.
 
 The SRAM macro's output is undefined after any cycle without ``ce``. The
-wrapper therefore loads its read data register only in the cycle after a read
-(``ce`` high and ``we`` low) and holds it otherwise.
+bank therefore captures the selected SRAM's word in one read register in the
+cycle after a read and holds it otherwise, with the add stage's cell captured
+beside it. The wrapper passes the macro's output straight through.
 
 Ports of the bank
 ~~~~~~~~~~~~~~~~~
@@ -348,5 +350,7 @@ estimated by fan-out, gave:
 
 The worst path is the add cycle, from the read data through the adder and the
 merge into the write register. At four banks the banks alone come to about
-41,000 cells, over the plan's 19,000 for all of the top's own logic. A quarter
-of the registers are the SRAM wrappers' read data (256 for each SRAM).
+41,000 cells, over the plan's 19,000 for all of the top's own logic. These
+figures are from a first version that held read data in every SRAM wrapper
+(256 registers for each SRAM); the bank now captures only the selected word
+and its cell, 320 registers a bank.

@@ -310,12 +310,12 @@ module rda_bank #(
   logic [255:0]         sram_wdata;
   logic [255:0]         sram_rdata [SRAMS];
   logic [SRAM_BITS-1:0] sram_index;
-  logic [SRAM_BITS-1:0] read_index;
-  logic [SRAMS-1:0]     read_pick;       // one-hot, the SRAM whose read data is held
-  logic [4*SRAMS-1:0]   cell_pick;       // one-hot, that SRAM's cell for the add stage
+  logic [SRAMS-1:0]     read_pick;       // one-hot, the SRAM being read
   logic                 read_req;
-  logic [255:0]         read_word;
-  logic [63:0]          read_cell;
+  logic [255:0]         macro_word;
+  logic [63:0]          macro_cell;
+  logic [255:0]         read_word;       // held from the cycle after a read
+  logic [63:0]          read_cell;       // the add stage's cell of it, or zero
 
   assign read_req = grant_valid & grant_read;
 
@@ -355,8 +355,10 @@ module rda_bank #(
     );
   end
 
-  // The SRAM read in cycle t is held by its wrapper from cycle t+2 until
-  // the next read, and the index follows it, so ext_rdata stays put too.
+  // READ CAPTURE
+  // The macros' read data is valid only in the cycle after the read, so the
+  // selected word is captured then and held until the next read; ext_rdata
+  // is that register. The add stage's cell is captured beside it.
   logic sram_read;
   logic read_done;
 
@@ -371,21 +373,23 @@ module rda_bank #(
 
   always_ff @(posedge clk) begin
     if (sram_read)
-      read_index <= ext_en ? ext_addr[AW-1:8] : grant_word[AW-1:8];
-    if (read_done)
-      read_pick <= SRAMS'(1) << read_index;
+      read_pick <= SRAMS'(1) << (ext_en ? ext_addr[AW-1:8] : grant_word[AW-1:8]);
   end
 
-  // the read word and the adder's cell are AND-OR selects on registered
-  // one-hot picks, which keeps the decode out of the add cycle
   always_comb begin
-    read_word = '0;
-    read_cell = '0;
-    for (int k = 0; k < SRAMS; k++) begin
-      read_word |= sram_rdata[k] & {256{read_pick[k]}};
-      for (int slot = 0; slot < 4; slot++)
-        read_cell |= sram_rdata[k][64*slot +: 64] & {64{cell_pick[4*k + slot]}};
-    end
+    macro_word = '0;
+    for (int k = 0; k < SRAMS; k++)
+      macro_word |= sram_rdata[k] & {256{read_pick[k]}};
+    macro_cell = macro_word[64*select_chirp[1:0] +: 64];
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done)
+      read_word <= macro_word;
+  end
+
+  always_ff @(posedge clk) begin
+    read_cell <= (select_valid & select_read) ? macro_cell : 64'd0;
   end
 
   assign ext_rdata = read_word;
@@ -452,12 +456,6 @@ module rda_bank #(
     add_cell      <= select_read ? 64'd0 : forward_word[64*select_slot +: 64];
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      cell_pick <= '0;
-    else
-      cell_pick <= (select_valid & select_read) ? (4*SRAMS)'(1) << {read_index, select_slot} : '0;
-  end
 
   // ADD STAGE
   logic [1:0]   add_slot;

@@ -1,4 +1,4 @@
-// SRAM wrapper that holds the read data of the 256 x 256 macro.
+// SRAM wrapper of the 256 x 256 single-port macro.
 module rda_sram_256x256 (
   input  logic         clk,
   input  logic         ce,
@@ -8,28 +8,15 @@ module rda_sram_256x256 (
   output logic [255:0] rdata
 );
 
-  logic [255:0] macro_rdata;
-  logic         read_done;
-
+  // The read data is valid only in the cycle after a read; the user must
+  // capture it then, since the macro gives none after a cycle without ce.
   fakeram7_256x256 u_macro (
-    .rd_out  (macro_rdata),
+    .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
     .clk     (clk),
     .ce_in   (ce)
   );
-
-  // CAPTURE AFTER EACH READ
-  // The macro's output is undefined after any cycle without ce, so it is
-  // taken only in the cycle right after a read and held from then on.
-  always_ff @(posedge clk) begin
-    read_done <= ce & ~we;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_done)
-      rdata <= macro_rdata;
-  end
 
 endmodule

@@ -24,39 +24,43 @@ From a fresh clone on 8 threads:
    * - ``eqcheck-rda_port``
      - placed netlist against the RTL in functional mode
      - passed (equivalent)
-     - 6 s
+     - 7 s
    * - ``check-floorplan-rda_port``
      - floorplan and scan targets on the placed partition
      - passed
-     - 2 s
+     - 1 s
    * - ``early-rda_port``
      - sign-off's early run on the placed DEF
      - passed (PARTIAL)
-     - 56 s
+     - 45 s
    * - ``synth-kaslo_rda``
-     - top synthesis
-     - failed: ``rtl/kaslo_rda.sv`` does not exist yet
-     - 1 s
+     - the partition's timing views, then top synthesis
+     - passed
+     - 12 s
    * - ``early-kaslo_rda``
      - sign-off's early run on the top's netlist
-     - failed, for the same reason
-     - 1 s
+     - passed (PARTIAL)
+     - 124 s
    * - ``check-floorplan-kaslo_rda``
-     - the top's floorplan and its checks
-     - failed, for the same reason
-     - 0 s
+     - the top's floorplan, and the floorplan check on both levels
+     - passed
+     - 6 s
    * - ``function-rda_port``
      - lock, design and bench of the partition
      - failed: the bench's ``core_reset`` run reports a partial one cycle into a core reset
-     - 35 s
+     - 29 s
    * - ``function-kaslo_rda``
-     - lock, design and bench of the top
-     - failed: the top's RTL files and bench are missing
-     - 1 s
+     - lock, design and bench of the top (the workload run)
+     - passed
+     - 88 s
 
-The whole run took 2 minutes. The partition's part is well inside the
-20-minute aim; the top's synthesis, early run and bench will add to it once
-they can run.
+The whole run took 5.5 minutes, inside the 20-minute aim.
+
+Mutants are not in CI yet. A trial run of the top's mutants stopped before
+drawing any, since the workload run failed on the RTL as Yosys reads it
+(``beat 0 ... E 3 I 22854 Q -9688, expected ... E 6 I -3238 Q -8062``), while
+it passes in the simulator; the RTL or bench must agree on both readers
+first.
 
 Failures seen while the flow was brought up
 -------------------------------------------

@@ -24,7 +24,7 @@ foreach module $::env(SYNTH_BLACKBOXES) {
   lappend options -blackbox $module
 }
 read_rtl {*}$options {*}$::env(VERILOG_FILES)
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
+read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FILE)
 
 # CLOCK GATES
 # An instantiated gate whose enable synthesis finds constant would go, so all

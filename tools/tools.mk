@@ -5,8 +5,8 @@ SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -exit
 
 # EQUIVALENCE
-EQUIV = eqcheck
-EQUIV_REFERENCE = gatesyn ref
+# Reference from the RTL, then the proof, as one script.
+EQUIV = tools/equiv.sh
 
 # LOG CHECKS
 # Messages by which the layout tool tells of a constraint that matched nothing.

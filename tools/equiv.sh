@@ -21,6 +21,6 @@ gatesyn ref --top "$design" $(printf -- "--lib %s " $LIB_FILES) --remove-port sc
 libraries=$(printf "'%s', " $LIB_FILES)
 sed -e "s/DESIGN/$design/g" -e "s|LIBRARIES|${libraries%, }|" \
   -e "s/CLOCKS/$(echo $clocks | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")/" \
-  "$(dirname "$0")/eqcheck.yaml" > "$work/job.yaml"
+  "$(dirname "$0")/equiv.yaml" > "$work/job.yaml"
 cd "$work"
 eqcheck --config job.yaml > eqcheck.log 2>&1

@@ -12,7 +12,7 @@ TOP_RTL := $(call design_files,designs/kaslo_rda.json)
 PORT = $(BUILD)/rda_port
 TOP = $(BUILD)/kaslo_rda
 
-.PHONY: all ci synth floorplan place eqcheck early bench clean
+.PHONY: all ci synth floorplan place equiv early bench clean
 
 all: place
 
@@ -35,13 +35,13 @@ SETTINGS = Makefile flow/platform.mk tools/tools.mk
 
 # SYNTHESIS
 PORT_SYNTH_ENV = DESIGN_NAME=rda_port VERILOG_FILES="$(PORT_RTL)" VERILOG_TOP_PARAMS= SYNTH_BLACKBOXES= \
-  MACRO_LIB_FILES= SDC_HELPER_DIR=/opt/signoff SDC_FILE=constraints/rda_port.func.sdc RESULTS_DIR=$(PORT)/synth
+  MACRO_LIB_FILES= SDC_INCLUDE_DIR=/opt/signoff SDC_FILE=constraints/rda_port.func.sdc RESULTS_DIR=$(PORT)/synth
 synth-rda_port:
 	$(call stage,$(PORT)/synth,env $(PORT_SYNTH_ENV) $(SYNTH) > $(PORT)/synth/synth.log 2>&1,\
 	  $(PORT_RTL) constraints/rda_port.*.sdc tools/synth.tcl $(SETTINGS))
 
 TOP_SYNTH_ENV = DESIGN_NAME=kaslo_rda VERILOG_FILES="$(TOP_RTL)" VERILOG_TOP_PARAMS=NUM_BANKS=4 SYNTH_BLACKBOXES=rda_port \
-  MACRO_LIB_FILES=$(SRAM_LIB) SDC_HELPER_DIR=/opt/signoff SDC_FILE=constraints/kaslo_rda.func.sdc RESULTS_DIR=$(TOP)/synth
+  MACRO_LIB_FILES=$(SRAM_LIB) SDC_INCLUDE_DIR=/opt/signoff SDC_FILE=constraints/kaslo_rda.func.sdc RESULTS_DIR=$(TOP)/synth
 synth-kaslo_rda:
 	$(call stage,$(TOP)/synth,env $(TOP_SYNTH_ENV) $(SYNTH) > $(TOP)/synth/synth.log 2>&1,\
 	  $(TOP_RTL) constraints/kaslo_rda.*.sdc tools/synth.tcl $(SETTINGS))
@@ -78,12 +78,12 @@ place: place-rda_port place-kaslo_rda
 
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL in functional mode.
-eqcheck-rda_port: place-rda_port
-	$(call stage,$(PORT)/eqcheck,tools/eqcheck.sh rda_port $(PORT)/place/functional.v $(PORT)/synth/stages \
-	  $(PORT)/eqcheck "core_clk rxa_clk rxb_clk" -- $(PORT_RTL),$(PORT)/place/functional.v $(PORT_RTL) \
-	  tools/eqcheck.sh tools/eqcheck.yaml $(SETTINGS))
+equiv-rda_port: place-rda_port
+	$(call stage,$(PORT)/equiv,$(EQUIV) rda_port $(PORT)/place/functional.v $(PORT)/synth/stages \
+	  $(PORT)/equiv "core_clk rxa_clk rxb_clk" -- $(PORT_RTL),$(PORT)/place/functional.v $(PORT_RTL) \
+	  tools/equiv.sh tools/equiv.yaml $(SETTINGS))
 
-eqcheck: eqcheck-rda_port
+equiv: equiv-rda_port
 
 # CHECKS
 # Sign-off runs each have a folder of their own. CI_FUNCTION grows by mutants
@@ -116,7 +116,7 @@ bench: function-rda_port function-kaslo_rda
 
 # CI
 # Each step runs and is timed on its own, and the closing line counts them.
-CI_STEPS = place-rda_port eqcheck-rda_port check-floorplan-rda_port early-rda_port synth-kaslo_rda early-kaslo_rda \
+CI_STEPS = place-rda_port equiv-rda_port check-floorplan-rda_port early-rda_port synth-kaslo_rda early-kaslo_rda \
   check-floorplan-kaslo_rda function-rda_port function-kaslo_rda
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci.log; passed=0; failed=0; \

@@ -21,7 +21,7 @@ From a fresh clone on 8 threads:
      - partition synthesis, floorplan with scan flops, placement with stitched chains; fails on an endpoint that no mode times, a constraint that matches nothing, an illegal macro or an unconnected supply
      - passed
      - 16 s
-   * - ``eqcheck-rda_port``
+   * - ``equiv-rda_port``
      - placed netlist against the RTL in functional mode
      - passed (equivalent)
      - 7 s
@@ -80,4 +80,4 @@ before they passed:
 
 The equivalence step was seen to fail once too: in a copy of the placed
 netlist the inverter that drives ``cfg_rdata[19]`` was made a buffer, and
-``tools/eqcheck.sh`` ended with exit 1 and the verdict ``NOT-EQUIVALENT``.
+the equivalence script ended with exit 1 and the verdict ``NOT-EQUIVALENT``.

@@ -182,12 +182,26 @@ def main():
     sram_x1 = sram_x0 + sram_row
 
     # LOGIC REGIONS
-    # Each end of the SRAM row and the band under it.
+    # The end units above the band's lower half at each end of the SRAM
+    # row; each port's input and transport registers in the band's lower
+    # half over its partition; each bank in the band's upper half under its
+    # SRAMs and in its pin channels.
     band_y = core[1] + part_height
+    band_middle = band_y + snap(band / 2, ROW)
     regions = {
-        "west": (core[0], band_y, sram_x0, core[3]),
-        "east": (sram_x1, band_y, core[2], core[3]),
+        "west": (settings["WEST_REGION_UNITS"], [(core[0], band_middle, sram_x0, core[3])]),
+        "east": (settings["EAST_REGION_UNITS"], [(sram_x1, band_middle, core[2], core[3])]),
     }
+    for index, (x, _) in enumerate(partitions):
+        regions[f"port{index}"] = (settings["PORT_REGION_UNITS"].replace("N", str(index)),
+                                   [(x, band_y, x + part_width, band_middle)])
+    for bank in range(banks):
+        left = sram_x0 + bank * per_bank // 2 * pair
+        boxes = [(left, band_middle, left + per_bank // 2 * pair, sram_y)]
+        for pair_index in range(per_bank // 2):
+            channel_x = left + pair_index * pair + sram_width
+            boxes.append((channel_x, sram_y, channel_x + number("PIN_CHANNEL"), core[3]))
+        regions[f"bank{bank}"] = (settings["BANK_REGION_UNITS"].replace("B", str(bank)), boxes)
 
     # CHANNELS
     # Every space between two macros, or a macro and the core's edge, that
@@ -239,9 +253,9 @@ def main():
                 if name.startswith(f"rx{lane}_") and pin_y < part_height / 2:
                     pins.append((f"phy{index}_{name}", x + pin_x, die[1]))
     spans = [
-        (settings["NORTH_WEST_PINS"], regions["west"][0], regions["west"][2]),
+        (settings["NORTH_WEST_PINS"], core[0], sram_x0),
         (settings["NORTH_MIDDLE_PINS"], middle - 5, middle + 5),
-        (settings["NORTH_EAST_PINS"], regions["east"][0], regions["east"][2]),
+        (settings["NORTH_EAST_PINS"], sram_x1, core[2]),
     ]
     for index, (x, _) in enumerate(partitions):
         names = settings["NORTH_PARTITION_PINS"].replace("2N+1", str(2 * index + 1)).replace("2N", str(2 * index))
@@ -255,8 +269,8 @@ def main():
     # WIRING AT EACH VERTICAL CUT
     bank_centre = [sram_x0 + (bank + 0.5) * (per_bank // 2) * pair for bank in range(banks)]
     port_centre = [x + part_width / 2 for x, _ in partitions]
-    west_centre = (regions["west"][0] + regions["west"][2]) / 2
-    east_centre = (regions["east"][0] + regions["east"][2]) / 2
+    west_centre = (core[0] + sram_x0) / 2
+    east_centre = (sram_x1 + core[2]) / 2
     buses = []
     for port in port_centre:
         west_banks = [x for x in bank_centre if x < port]
@@ -302,7 +316,9 @@ def main():
             plan.write(f"set plan_partition_cells {part_cells:.1f}\n")
         plan.write("set plan_partitions {\n" + "".join(f"  {{{x:.3f} {y:.3f}}}\n" for x, y in partitions) + "}\n")
         plan.write("set plan_srams {\n" + "".join(f"  {{{b} {i} {x:.3f} {y:.3f} {o}}}\n" for b, i, x, y, o in srams) + "}\n")
-        plan.write("set plan_regions {\n" + "".join(f"  {name} {box(area)}\n" for name, area in regions.items()) + "}\n")
+        plan.write("set plan_regions {\n" + "".join(
+            f"  {name} {{{units}}} {{{' '.join(box(area) for area in boxes)}}}\n"
+            for name, (units, boxes) in regions.items()) + "}\n")
         plan.write("set plan_blockages {\n" + "".join(f"  {box(area)}\n" for area in blockages) + "}\n")
         plan.write("set plan_trunk {\n" + "".join(f"  {{{level} {box((x, y, x + site_width, y + site_height))}}}\n"
                                                 for level, x, y in trunk_sites) + "}\n")

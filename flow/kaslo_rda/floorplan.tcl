@@ -61,18 +61,21 @@ foreach slot $plan_srams {
   $inst setPlacementStatus FIRM
 }
 
+# SCAN FLOPS
+# Swapped ahead of the regions, since a swapped flop is a new instance.
+source [file join [file dirname [info script]] .. scan_insert.tcl]
+
 # LOGIC REGIONS
-# The units of each end region are held inside it; other cells may share it.
-foreach {side area} $plan_regions {
-  set region [odb::dbRegion_create $block ${side}_region]
-  lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region ${side}_units]
-  foreach unit $::env([string toupper $side]_REGION_UNITS) {
+# Each region holds the registers and macros of its units, which carry
+# their names (matched without the escapes of their brackets), and the
+# unnamed gates whose outputs reach that region's registers alone.
+set region_of [dict create]
+foreach {name units boxes} $plan_regions {
+  foreach unit $units {
     set members 0
     foreach inst [$block getInsts] {
-      if {[string match "$unit.*" [$inst getName]]} {
-        $group addInst $inst
+      if {[string match "$unit.*" [string map {\\ {}} [$inst getName]]]} {
+        dict set region_of [$inst getName] $name
         incr members
       }
     }
@@ -81,6 +84,74 @@ foreach {side area} $plan_regions {
     }
   }
 }
+
+# The regions that a gate's outputs reach, through other gates up to the
+# first register, macro or port; "free" stands for any of these outside
+# every region.
+proc sink_regions {inst} {
+  global region_of sinks
+  set name [$inst getName]
+  if {[dict exists $sinks $name]} {
+    return [dict get $sinks $name]
+  }
+  dict set sinks $name {}
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend found free
+    }
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {$other eq $inst || ![$load isInputSignal]} {
+        continue
+      }
+      if {[dict exists $region_of [$other getName]]} {
+        lappend found [dict get $region_of [$other getName]]
+      } elseif {[regexp {^(SDFH|DFF|ICG)} [[$other getMaster] getName]] || [[$other getMaster] isBlock]} {
+        lappend found free
+      } else {
+        lappend found {*}[sink_regions $other]
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set sinks $name $found
+  return $found
+}
+
+set sinks [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $region_of [$inst getName]] || [regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]
+      || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set reached [sink_regions $inst]
+  if {[llength $reached] == 1 && $reached ne "free"} {
+    dict set region_of [$inst getName] $reached
+  }
+}
+
+set counts [dict create]
+foreach {name units boxes} $plan_regions {
+  set region [odb::dbRegion_create $block $name]
+  foreach area $boxes {
+    lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  dict set groups $name [odb::dbGroup_create $region $name]
+}
+dict for {inst_name name} $region_of {
+  set inst [$block findInst $inst_name]
+  if {![[$inst getMaster] isBlock]} {
+    [dict get $groups $name] addInst $inst
+    dict incr counts $name
+  }
+}
+puts "Regions: [join [lmap {name count} $counts { string cat "$name $count" }] {, }] cells"
 
 # BLOCKAGES
 # Channels too narrow for useful cells.
@@ -100,9 +171,6 @@ foreach entry $plan_pins {
   place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x $y] \
     -pin_size [list 0.024 $length] -force_to_die_boundary
 }
-
-# SCAN FLOPS
-source [file join [file dirname [info script]] .. scan_insert.tcl]
 
 # TAPS
 # The rows stop MACRO_HALO short of every macro, which keeps the SRAMs'

@@ -10,4 +10,19 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)
 
+# REGIONS
+# The regions only guide global placement. Legalization would take them as
+# fences: it pulls the members' repair buffers, wherever their wires need
+# them, into the region, and pushes the units' unnamed gates out of it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 write_db $::env(RESULTS_DIR)/global.odb

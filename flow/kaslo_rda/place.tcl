@@ -2,8 +2,10 @@ source [file join [file dirname [info script]] .. read_design.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # REPAIR
+# Wires that cross the strip need timing repair ahead of the clock tree.
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -80,11 +80,11 @@ foreach {unit entry} [lsort -stride 2 -index 0 $worst] {
   lassign $entry pin slack
   puts $file [format "%-20s %10.1f  %s" $unit $slack $pin]
 }
-foreach {unit entry} [lsort -stride 2 -index 0 $worst] {
-  puts $file "\n# $unit"
-  puts $file [report_checks -path_delay max -to [lindex $entry 0] -fields {fanout capacitance} -digits 1 -format full]
-}
 close $file
+foreach {unit entry} [lsort -stride 2 -index 0 $worst] {
+  report_checks -path_delay max -to [lindex $entry 0] -fields {fanout capacitance} -digits 1 -format full \
+    >> $reports/worst_by_unit.rpt
+}
 
 # WIRES ACROSS VERTICAL CUTS
 # Signal nets whose pins lie on both sides of a cut, every CUT_STEP um,

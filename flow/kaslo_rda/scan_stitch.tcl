@@ -169,6 +169,29 @@ proc walk {entries second_of is_second} {
   return $order
 }
 
+# A walk turned so that it ends at the group nearest a scan output port:
+# the last flop drives the port in functional mode too, while the one jump
+# that the turn adds is timed only in shift mode.
+proc end_near {block groups port} {
+  if {![llength $groups]} {
+    return $groups
+  }
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  set nearest 0
+  set best Inf
+  set index 0
+  foreach group $groups {
+    lassign [[lindex $group end] getLocation] gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  return [concat [lrange $groups [expr {$nearest + 1}] end] [lrange $groups 0 $nearest]]
+}
+
 # Links a list of elements, each a flop or a partition chain {inst in out},
 # from a scan input port to a scan output port.
 proc stitch {block chain elements} {
@@ -216,14 +239,17 @@ set middle {}
 set taken 0
 foreach group $core {
   if {$taken < $share} {
-    lappend west {*}$group
+    lappend west $group
   } elseif {$taken >= $count - $share} {
-    lappend east {*}$group
+    lappend east $group
   } else {
-    lappend middle {*}$group
+    lappend middle $group
   }
   incr taken [llength $group]
 }
+set west [join [end_near $block $west "scan_out\[16\]"]]
+set east [join [end_near $block $east "scan_out\[17\]"]]
+set middle [join [end_near $block $middle "scan_out\[18\]"]]
 set ports_west [lmap index {0 1 2 3} { list [dict get $partitions $index] "scan_in\[2\]" "scan_out\[2\]" }]
 set ports_east [lmap index {4 5 6 7} { list [dict get $partitions $index] "scan_in\[2\]" "scan_out\[2\]" }]
 puts "Scan chain 16: partitions 0 to 3, [stitch $block 16 [concat $ports_west $west]] top flops"
@@ -231,5 +257,5 @@ puts "Scan chain 17: partitions 4 to 7, [stitch $block 17 [concat $ports_east $e
 puts "Scan chain 18: [stitch $block 18 $middle] top flops"
 
 # BUS CHAIN
-set bus [join [walk [dict get $flops hclk] $second_of $is_second]]
+set bus [join [end_near $block [walk [dict get $flops hclk] $second_of $is_second] "scan_out\[19\]"]]
 puts "Scan chain 19: [stitch $block 19 $bus] hclk flops"

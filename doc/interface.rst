@@ -574,7 +574,7 @@ Global registers
    * - ``0x004``
      - ``FRAME_CFG``
      - RW
-     - ``0x000400FF``
+     - ``0x000040FF``
      - ``[7:0] PORT_EN``, ``[14:8] CHIRPS`` (4 to 64, a multiple of 4;
        other values are taken as 64), ``[19:16] FRAME_NUM``
    * - ``0x008``
@@ -726,7 +726,11 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a synchronizer in its domain. Every clock must run while its reset is
-low.
+low. A reset acts once it has passed its two-stage synchronizer, so the logic
+behind it is cleared at the second edge of its clock after assertion, and a
+registered output (``part_valid``, ``m_axis_tvalid``, a strobe) may still
+change at the first three edges of a reset. From the third edge on, outputs
+hold their reset values and no input is taken.
 
 .. list-table::
    :header-rows: 1

@@ -533,11 +533,11 @@ module rda_bank #(
   end
 
   // ASSERTIONS
-  holding_free: assert property (@(posedge clk) disable iff (!rst_n) !overflow)
+  holding_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !overflow)
     else $error("rda_bank %0d: a partial reached a full holding register", BANK);
-  one_sram_access: assert property (@(posedge clk) disable iff (!rst_n) !(read_req & write_valid))
+  one_sram_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_req & write_valid))
     else $error("rda_bank %0d: read and write in one cycle", BANK);
-  access_port_alone: assert property (@(posedge clk) disable iff (!rst_n) !(ext_en & (read_req | write_valid)))
+  access_port_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ext_en & (read_req | write_valid)))
     else $error("rda_bank %0d: access port used while the pipeline runs", BANK);
 
 endmodule

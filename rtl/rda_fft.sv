@@ -612,8 +612,8 @@ module rda_fft #(
   // Reads and writes share the port and a write is never delayed. A normalize
   // pass ends at least 16 cycles after the stage before it, so the two kinds
   // of step end never meet in one cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue && write_next));
-  assert property (@(posedge clk) disable iff (!rst_n) !(normalize_done && stage_done));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue && write_next));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(normalize_done && stage_done));
 
   // EXPONENT TABLE
   logic [6:0] table_entry [128];

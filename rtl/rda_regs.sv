@@ -59,8 +59,8 @@ module rda_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_port_en <= 8'hFF;
-      cfg_chirps <= 7'h00;
-      cfg_frame_num <= 4'h4;
+      cfg_chirps <= 7'h40;
+      cfg_frame_num <= 4'h0;
       cfg_timeout <= '0;
     end
     else if (global_write) begin

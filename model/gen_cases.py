@@ -663,15 +663,17 @@ def make_port_errors(writer):
 
 
 def make_port_clean(writer):
-    """Twenty-four clean chirps for the reset and overflow runs."""
+    """Twenty-four clean chirps for the reset and overflow runs, then three more
+    at other bit offsets."""
     rng = random.Random(808)
     regs = random_port_regs(rng, 0)
-    (lane_a, lane_b), _ = port_segment(rng, regs, 1, list(range(24)), None, CHIRP_GAP)
-    port_model = model.PortModel(**port_regs_kwargs(regs))
-    partials = port_model.run(lane_a.words, lane_b.words)
-    assert len(partials) == 24 * model.RANGE_BINS
     port_set = PortSet()
-    port_set.add_segment(regs, lane_a, lane_b, partials, port_model)
+    for chirp_numbers in (list(range(24)), [24, 25, 26]):
+        (lane_a, lane_b), _ = port_segment(rng, regs, 1, chirp_numbers, None, CHIRP_GAP)
+        port_model = model.PortModel(**port_regs_kwargs(regs))
+        partials = port_model.run(lane_a.words, lane_b.words)
+        assert len(partials) == len(chirp_numbers) * model.RANGE_BINS
+        port_set.add_segment(regs, lane_a, lane_b, partials, port_model)
     port_set.write(writer, 'clean')
 
 

@@ -476,7 +476,12 @@ module rda_bank #(
     new_sum[31:0]  = sat_add(operand[31:0], add_i, clip_i);
     new_sum[63:32] = sat_add(operand[63:32], add_q, clip_q);
     merged = add_base;
-    merged[64*add_slot +: 64] = new_sum;
+    case (add_slot)
+      2'd0: merged[63:0] = new_sum;
+      2'd1: merged[127:64] = new_sum;
+      2'd2: merged[191:128] = new_sum;
+      default: merged[255:192] = new_sum;
+    endcase
   end
 
   always_ff @(posedge clk) begin

@@ -95,10 +95,22 @@ module rda_unpack (
   // SAMPLE REGISTER
   // Lane a fills channels 0 and 1, lane b channels 2 and 3, I before Q.
   always_ff @(posedge clk) begin
-    if (a_take)
-      bin_sample[16*a_count[1:0] +: 16] <= a_word;
-    if (b_take)
-      bin_sample[64 + 16*b_count[1:0] +: 16] <= b_word;
+    if (a_take) begin
+      case (a_count[1:0])
+        2'd0: bin_sample[15:0] <= a_word;
+        2'd1: bin_sample[31:16] <= a_word;
+        2'd2: bin_sample[47:32] <= a_word;
+        default: bin_sample[63:48] <= a_word;
+      endcase
+    end
+    if (b_take) begin
+      case (b_count[1:0])
+        2'd0: bin_sample[79:64] <= b_word;
+        2'd1: bin_sample[95:80] <= b_word;
+        2'd2: bin_sample[111:96] <= b_word;
+        default: bin_sample[127:112] <= b_word;
+      endcase
+    end
   end
 
 endmodule

@@ -218,12 +218,16 @@ Rules the benches apply
 Some outcomes depend on timing that the interface note leaves free. The
 benches accept every outcome the note allows and nothing else:
 
+* A reset acts at the second edge of its clock after assertion, so outputs
+  are judged from the third edge of a core reset on (no partial,
+  ``m_axis_tvalid`` and strobes low), and a lane can still write the two words
+  sampled after its reset asserts.
 * A lane reset in mid-chirp keeps a prefix of the chirp's bins. The upper
   bound is the number of bins whose words on the reset lane were all sampled
-  before the reset asserted, and the lower bound is 12 bins fewer (the
-  elastic buffer holds eight bins, plus the lane skew). At the top the range
-  bins in that window are compared with the map both with and without the cut
-  chirp's bin, and the bins that hold it must come first.
+  by the second lane edge after the reset asserted, and the lower bound is 12
+  bins fewer (the elastic buffer holds eight bins, plus the lane skew). At the
+  top the range bins in that window are compared with the map both with and
+  without the cut chirp's bin, and the bins that hold it must come first.
 * A core reset in mid-chirp keeps a prefix in the same way, and nothing of
   that chirp may follow the reset.
 * A lane word sampled at the third lane clock edge after a lane reset is
@@ -263,3 +267,95 @@ What is not tested
   they clear.
 * Scan shift, which has its own simulation.
 * The four-state runs are the two register runs only.
+
+Results
+-------
+
+The runs below were made with the simulator of the sign-off flow on the RTL
+as of this note's last change, one run at a time on one thread. The sustained
+run prints ``FIGURE fft_cycles 27156``, ``FIGURE overflows 0`` and
+``FIGURE cycles 85692``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - run
+     - simulated
+     - wall time
+     - result
+   * - ``rda_port_tb`` ``regs``
+     - 0.5 us
+     - 0.01 s
+     - pass
+   * - ``tracking``
+     - 55 us
+     - 0.38 s
+     - pass
+   * - ``offsets``
+     - 54 us
+     - 0.28 s
+     - pass
+   * - ``errors``
+     - 41 us
+     - 0.15 s
+     - pass
+   * - ``lane_reset``
+     - 81 us
+     - 0.33 s
+     - pass
+   * - ``core_reset``
+     - 63 us
+     - 0.25 s
+     - fail: the three chirps after a core reset and a loss of lock emit
+       nothing and count three header mismatches
+   * - ``overflow``
+     - 14 us
+     - 0.09 s
+     - pass
+   * - ``kaslo_rda_tb`` ``workload``
+     - 85 us
+     - 12.1 s
+     - pass
+   * - ``registers``
+     - 7 us
+     - 1.0 s
+     - pass
+   * - ``forwarding``
+     - 61 us
+     - 8.5 s
+     - pass
+   * - ``lane_reset``
+     - 58 us
+     - 8.1 s
+     - pass
+   * - ``lost_lane``
+     - 119 us
+     - 16.7 s
+     - pass
+   * - ``core_reset``
+     - 220 us
+     - 31.4 s
+     - fail: after a core reset in the last chirp of a frame, no partial
+       reaches the top in the next frame, whose lanes run at other bit
+       offsets (the same fault as the partition's ``core_reset``)
+   * - ``saturation``
+     - 73 us
+     - 11.0 s
+     - pass
+   * - ``resets``
+     - 65 us
+     - 11.4 s
+     - pass
+   * - ``sequencing``
+     - 83 us
+     - 12.0 s
+     - pass
+
+The partition's runs take under 2 s together. The top's take about 100 s
+(about 80 s once ``core_reset`` no longer runs into its time-out), against the
+sign-off's 40 s. The top simulates at about 7 us a second, and most of that
+time goes to the 512 clock gates on the rows of the sixteen elastic buffers,
+whose latches and gated clocks are evaluated at every lane and core clock
+edge. With the rows written through an enable instead (a trial copy, not the
+design), the same runs took about 29 s together, the sustained run 3.7 s.

@@ -402,9 +402,10 @@ def make_saturation(writer):
 
 
 def lost_bins(frame, port, lane, chirp, word):
-    """Range bins of a chirp whose words on one lane were all sampled by PHY word 'word'."""
+    """Range bins of a chirp that a lane can still deliver when its reset asserts
+    after PHY word 'word': the reset acts two lane clock edges later."""
     payload = frame['lanes'][(port, lane)].payload[chirp]
-    return max(0, min(model.RANGE_BINS, (word - payload) // 4))
+    return max(0, min(model.RANGE_BINS, (word + 2 - payload) // 4))
 
 
 def write_events(writer, name, frame, events, leave_out_all):
@@ -457,7 +458,7 @@ def make_lane_events(writer, frames):
         chirp = (port + lane_number % 2) % 3
         high = 16 + 15 * slot
         payload = frame['lanes'][(port, lane)].payload[chirp]
-        word = payload + 4 * high + rng.randint(0, 3)
+        word = payload + 4 * high - 2 + rng.randint(0, 3)
         assert lost_bins(frame, port, lane, chirp, word) == high
         events.append((port, lane, chirp, word, high - 12, high))
     events.sort(key=lambda event: event[4])
@@ -471,7 +472,8 @@ def make_lost_lane(writer, frames):
     lane = 'b'
     chirp = frame['chirps'] - 1
     high = 128
-    word = frame['lanes'][(port, lane)].payload[chirp] + 4 * high + 1
+    word = frame['lanes'][(port, lane)].payload[chirp] + 4 * high - 1
+    assert lost_bins(frame, port, lane, chirp, word) == high
     write_events(writer, 'lost_lane', frame, [(port, lane, chirp, word, high - 12, high)], [])
 
 

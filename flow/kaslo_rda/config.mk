@@ -23,12 +23,15 @@ export BANKS = 4
 export MACRO_HALO = 1
 export WEST_REGION_SHARE = 0.4
 
-# Placement regions by instance name: the end units, and in the band each
-# port's bus stage (N is the port) and each bank (B is the bank).
-export WEST_REGION_UNITS = u_fft_a
-export EAST_REGION_UNITS = u_fft_b u_frame_ctrl u_axis_out u_ahb_bridge u_regs u_cfg_east
-export PORT_REGION_UNITS = g_port_bus?N?
-export BANK_REGION_UNITS = g_bank?B?
+# Placement regions by the start of instance names: the end units, and in
+# the band each port's input registers (N is the port) over the west
+# PORT_REGION_SHARE of its partition, where the partial pins stand, and
+# each bank (B is the bank).
+export WEST_REGION_UNITS = u_fft_a.
+export EAST_REGION_UNITS = u_fft_b. u_frame_ctrl. u_axis_out. u_ahb_bridge. u_regs. u_cfg_east.
+export PORT_REGION_UNITS = g_port_bus?N?.u_port_bus.in_
+export PORT_REGION_SHARE = 0.4
+export BANK_REGION_UNITS = g_bank?B?.
 
 # Sites of the clock trunk's buffers in the band: a root and four levels
 # of taps, sixteen leaves.
@@ -67,8 +70,10 @@ export CFG_BUS_BITS = 74
 # over partitions and SRAMs, and M7 straps, which are the supply pins. The
 # partitions' M5 pins and the SRAMs' M4 rails (through M5 straps) join M6.
 # M6 carries the buses along the strip, so its straps are kept sparse: a
-# pair every 8.64 um takes 8% of its tracks.
-export PDN_M5_PITCH = 5.952
+# pair every 8.64 um takes 8% of its tracks. The drop gathers on the rails
+# of the dense bank logic in the pin channels, which M5 straps at half the
+# partition's pitch relieve.
+export PDN_M5_PITCH = 2.976
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_PITCH = 8.64
 export PDN_M7_WIDTH = 0.544
@@ -94,6 +99,7 @@ export SCAN_BAND = 10
 
 # PLACEMENT
 export PLACE_DENSITY = 0.6
+export ESTIMATE_LAYERS = M6 M5
 export OR_SEED = 1
 
 # REPORTS

@@ -66,15 +66,15 @@ foreach slot $plan_srams {
 source [file join [file dirname [info script]] .. scan_insert.tcl]
 
 # LOGIC REGIONS
-# Each region holds the registers and macros of its units, which carry
-# their names (matched without the escapes of their brackets), and the
+# Each region holds the registers and macros whose names begin with one of
+# its units (matched without the escapes of their brackets), and the
 # unnamed gates whose outputs reach that region's registers alone.
 set region_of [dict create]
 foreach {name units boxes} $plan_regions {
   foreach unit $units {
     set members 0
     foreach inst [$block getInsts] {
-      if {[string match "$unit.*" [string map {\\ {}} [$inst getName]]]} {
+      if {[string match "$unit*" [string map {\\ {}} [$inst getName]]]} {
         dict set region_of [$inst getName] $name
         incr members
       }

@@ -265,6 +265,10 @@ What is not tested
 * ``STATUS.MISSING`` and ``STATUS.TIMED_OUT`` after a frame that closed
   normally following one that timed out, since the note does not say when
   they clear.
+* The first frame after power-up starts from whatever the SRAM models hold:
+  zeros in the RTL runs, random data in the sign-off's gate-level runs from
+  random starts. In the RTL runs the clearing pass is shown by the frames
+  that follow a core reset with old sums in the map (``core_reset``).
 * Scan shift, which has its own simulation.
 * The four-state runs are the two register runs only.
 
@@ -290,23 +294,23 @@ run prints ``FIGURE fft_cycles 27156``, ``FIGURE overflows 0`` and
      - pass
    * - ``tracking``
      - 55 us
-     - 0.38 s
+     - 0.19 s
      - pass
    * - ``offsets``
      - 54 us
-     - 0.28 s
+     - 0.21 s
      - pass
    * - ``errors``
      - 41 us
-     - 0.15 s
+     - 0.14 s
      - pass
    * - ``lane_reset``
      - 81 us
-     - 0.33 s
+     - 0.31 s
      - pass
    * - ``core_reset``
      - 63 us
-     - 0.25 s
+     - 0.32 s
      - fail: the three chirps after a core reset and a loss of lock emit
        nothing and count three header mismatches
    * - ``overflow``
@@ -315,7 +319,7 @@ run prints ``FIGURE fft_cycles 27156``, ``FIGURE overflows 0`` and
      - pass
    * - ``kaslo_rda_tb`` ``workload``
      - 85 us
-     - 12.1 s
+     - 12.2 s
      - pass
    * - ``registers``
      - 7 us
@@ -323,37 +327,38 @@ run prints ``FIGURE fft_cycles 27156``, ``FIGURE overflows 0`` and
      - pass
    * - ``forwarding``
      - 61 us
-     - 8.5 s
+     - 8.7 s
      - pass
    * - ``lane_reset``
      - 58 us
-     - 8.1 s
+     - 7.5 s
      - pass
    * - ``lost_lane``
      - 119 us
-     - 16.7 s
+     - 17.4 s
      - pass
    * - ``core_reset``
      - 220 us
-     - 31.4 s
+     - 32.7 s
      - fail: after a core reset in the last chirp of a frame, no partial
        reaches the top in the next frame, whose lanes run at other bit
-       offsets (the same fault as the partition's ``core_reset``)
+       offsets, so that, as in the partition's ``core_reset``, a loss of
+       lock follows the reset
    * - ``saturation``
      - 73 us
-     - 11.0 s
+     - 11.8 s
      - pass
    * - ``resets``
-     - 65 us
-     - 11.4 s
+     - 76 us
+     - 12.1 s
      - pass
    * - ``sequencing``
      - 83 us
-     - 12.0 s
+     - 13.4 s
      - pass
 
-The partition's runs take under 2 s together. The top's take about 100 s
-(about 80 s once ``core_reset`` no longer runs into its time-out), against the
+The partition's runs take under 2 s together. The top's take about 117 s
+(about 95 s once ``core_reset`` no longer runs into its time-out), against the
 sign-off's 40 s. The top simulates at about 7 us a second, and most of that
 time goes to the 512 clock gates on the rows of the sixteen elastic buffers,
 whose latches and gated clocks are evaluated at every lane and core clock

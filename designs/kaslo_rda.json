@@ -74,7 +74,15 @@
     "data": ["tests/cases/kaslo_rda"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=forwarding",
+      "+test=lane_reset",
+      "+test=lost_lane",
+      "+test=core_reset",
+      "+test=saturation",
+      "+test=resets",
+      "+test=sequencing"
     ]
   },
   "spec": "doc/interface.rst",

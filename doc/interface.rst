@@ -274,9 +274,11 @@ has started, any of these happens before its 256th bin is emitted:
 On a lost chirp, the bins already emitted stand, the rest of the chirp is
 dropped, both buffers are read and discarded up to their next headers, and the
 next chirp starts from a matching pair of headers. No bin with a word after
-the abort entry or the reset is emitted. Of the bins whose words all came
-before it, the last two may or may not be emitted, depending on lane skew and
-on the rotator's spacing. A core reset clears deskew,
+the abort entry or the reset is emitted. After an abort entry, the last two
+of the bins whose words all came before it may or may not be emitted,
+depending on lane skew and on the rotator's spacing. A reset also empties the
+buffer, so after a lane reset up to twelve bins before it may be lost (eight
+in the buffer and the lane skew). A core reset clears deskew,
 unpack, the rotator and the tracker; a chirp in progress then is lost too but is
 not counted, since the counters reset.
 
@@ -453,7 +455,9 @@ Frame sequencing
 
 A frame starts on ``strobe_frame_start`` or a write of 1 to ``FRAME_CMD[0]``.
 ``PORT_EN``, ``CHIRPS`` and ``FRAME_NUM`` are latched then, so a later write
-changes only the next frame. A start in accumulate closes the running frame as
+changes only the next frame. ``TIMEOUT`` is not latched: a write during the
+frame moves its end, and a value at or below the cycles already passed closes
+the frame at once. With ``PORT_EN`` of 0 the frame closes at once. A start in accumulate closes the running frame as
 a time-out does and is kept pending, as is a start during clear, fft or
 readout. One start is kept; further ones are ignored. A pending start begins
 the next frame as soon as the state machine would enter idle.
@@ -466,13 +470,19 @@ cycles. The frame closes when every enabled port has written chirp
 ``CHIRPS - 1``, or when ``TIMEOUT`` core cycles have passed since the start
 (``TIMEOUT`` of 0 means none), or on a frame start. On a time-out or a start,
 ``STATUS.MISSING`` shows the enabled ports that had not written the last chirp,
-and ``STATUS.TIMED_OUT`` is set. Partials still in the banks' pipelines are
-written before the FFT begins.
+and ``STATUS.TIMED_OUT`` is set; both are cleared at the next start. A close
+by completion in the same cycle as a time-out or a start counts as a
+completion. Chirp strobes that are still owed may follow into the fft state.
+Partials still in the banks' pipelines are written before the FFT begins, and
+``FFT_CYCLES`` counts that drain too.
 
 After every core reset the block runs a clearing pass before idle, since the
 SRAMs have no reset. After an abort (``FRAME_CMD[1]``) in accumulate, fft or
-readout it also runs one. In readout, an abort takes effect after the beat on
-the bus has been accepted.
+readout it also runs one; an abort in clear or idle is ignored. In readout, an
+abort takes effect after the beat on the bus has been accepted, and
+``strobe_frame_done`` does not pulse. Strobes still owed stop at an abort, and
+``CHIRPS_DONE`` keeps its value. An FFT cut by an abort runs on in the
+background without touching the map, and the next frame's FFT waits for it.
 
 Doppler FFT
 -----------
@@ -704,6 +714,12 @@ transfer gets ERROR and reaches no register. A transfer that is waiting for the
 core side when the flag falls ends with ERROR, and both sides of the handshake
 return to rest.
 
+``ahb_hreadyout`` is held low while ``hresetn`` is low and for the two
+``hclk`` cycles in which its release passes the synchronizer, so a transfer
+started then waits rather than being lost. This departs from the usual
+AHB-Lite habit of a high ``HREADYOUT`` in reset; masters reset by the same
+``hresetn`` do not start transfers then.
+
 Concurrent accesses
 -------------------
 
@@ -763,6 +779,17 @@ hold their reset values and no input is taken.
 The lengths cover every synchronizer in the path (two stages of the slowest
 clock involved), the clearing of both sides of the elastic buffers, and the
 return of the AHB handshake to rest. ``scan_mode`` holds every reset inactive.
+
+The first cycles after a release are settled as follows. A lane word sampled
+at the third lane clock edge after a lane reset is released, or later, is
+taken; a sync word at the first or second edge gets that chirp whole or not
+at all, and a chirp that is not taken counts one header mismatch. A frame
+start at the third core edge after a core reset is released, or later, is
+kept pending until the clearing pass ends; one at the first or second edge may
+be taken or not. An AHB transfer answered OKAY has acted and one answered ERROR
+has not, from the first ``hclk`` cycle after ``hresetn`` rises and after the
+core-ready flag rises. After ``hresetn`` cuts a write, the write may or may not
+have reached its register.
 
 Scan
 ----

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reviewers who saw only the
+requirements and the plan. Each hunted one kind of fault across the design:
+ordinary operation, limits and error cases, and budgets. A second review of the
+plan followed with five more cases (rows 11 to 15). Every row below gives the
+failing case as it was shown, its severity, what the design now does about it,
+and the bench run or layout run that covers it. Bench runs are named by their
+plusargs (``kaslo_rda_tb +test=NAME`` at the top, ``rda_port_tb +test=NAME`` in
+the partition).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 36
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Lane reset in mid-chirp (read pointer 9, write pointer 11): the write
+       pointer jumps to 0 through three Gray bits at once, and the core side
+       reads 15 or 23 stale words, which reach the map as five bins of wrong
+       partials. A core reset alone is the mirror case.
+     - serious
+     - Each side's reset is synchronized into the other and clears both
+       pointers. The framer writes only once the core side is out of reset. A
+       core reset clears deskew and unpack, and a lane reset loses the chirp
+       in progress, which is counted.
+     - ``kaslo_rda_tb`` ``lane_reset``, ``core_reset``, ``resets``; ``rda_port_tb`` ``lane_reset``, ``core_reset``
+   * - 2
+     - Port 5 lane b drops during chirp 63: the frame never closes, frame N+1
+       adds into frame N's cells, and the next frame start is ignored. A
+       chirp-count change mid-frame hangs the same way.
+     - serious
+     - Partials carry their frame number, and partials of other frames are
+       dropped and counted. A programmed time-out or the next frame start
+       closes the frame and reports the missing ports. The chirp count and
+       port enables are latched at the start.
+     - ``kaslo_rda_tb`` ``lost_lane``, ``sequencing``
+   * - 3
+     - The SRAMs have no reset: the first frame adds into unknown data, and a
+       core reset in mid-frame leaves old sums under the next frame.
+     - serious
+     - A clearing pass writes zeros to every word after every core reset and
+       after a frame that ends without readout. Idle is entered only after it,
+       and ``STATUS.STATE`` shows it.
+     - ``kaslo_rda_tb`` ``core_reset``, ``resets``. A first frame from random SRAM contents is run only by the sign-off's gate-level runs, which have not been run yet
+   * - 4
+     - An AHB access during a 20 us core reset holds ``ahb_hreadyout`` low for
+       8,000 ``hclk`` cycles, and forever if ``core_clk`` stops. The port
+       accepts a transfer while the logic behind it is in reset.
+     - serious
+     - A core-ready flag, passed into ``hclk``, gates the bridge: ERROR while
+       it is clear, and a waiting request ends with ERROR, both handshake
+       sides returning to rest.
+     - ``kaslo_rda_tb`` ``core_reset``, ``resets``; the bridge's unit testbench
+   * - 5
+     - Full-scale samples with aligned weights give 2^32.5 per partial, and
+       eight partials wrap the 32-bit map. A bit-exact model wraps the same
+       way, so no comparison sees it.
+     - serious
+     - The rotator rounds and saturates the channel sum to 29 bits. The bank
+       adder saturates and counts.
+     - ``kaslo_rda_tb`` ``saturation``; the reference model's self-tests
+   * - 6
+     - Port buses overflow M6 over the partitions: 8 x 79 bits from every port
+       to every bank, plus the cycle-0 runs to a mid-strip register, give up to
+       948 wires at one cut against about 500 usable tracks over a 50 um
+       partition.
+     - serious
+     - Port buses use M6 over the whole strip height. Each port bus has one
+       transport register on its west branch and one on its east branch, so it
+       crosses any cut once. The floorplan script counts wires against tracks
+       at every cut.
+     - the top floorplan's wire count at every cut (1,810 wires on 2,226 M6 tracks at the worst cut). Global routing of the top has not been run yet
+   * - 7
+     - Port 1's bypassed write for word W at grant + 4 is not reserved; port 5,
+       four bins ahead, reads W2 in the same bank in that cycle, and the
+       single port loses one of them.
+     - moderate
+     - Every grant reserves its write slot, and a read is granted only when its
+       read and write slots are both free.
+     - the bank pipeline model (``make model``); ``kaslo_rda_tb`` ``forwarding``; the bank's unit testbench
+   * - 8
+     - ``NUM_BANKS`` of 3, 5, 6 or 7 cannot hold the map: at 3 banks one bank
+       holds 1,376 words, more than five SRAMs.
+     - moderate
+     - Only 2, 4 and 8 are accepted, checked at elaboration.
+     - elaboration at 3 stops with a message (seen in both simulators); synthesis at 2, 4 and 8 banks (run record on the bank count)
+   * - 9
+     - 4,256 SRAM input pins each 30 to 70 ps short of hold at FF with balanced
+       clocks need two to four buffers each, 8,500 to 21,000 cells that the
+       first synthesis does not count.
+     - moderate
+     - SRAM clocks run 60 to 80 ps ahead of the registers that drive them, and
+       the cell count for ``NUM_BANKS`` includes the growth seen at the first
+       placed run.
+     - not run yet: hold at FF on the SRAM pins after the clock tree
+   * - 10
+     - Logic regions between banks break the 12 um channel limit: eight pairs
+       take 628 of 915 um, leaving three 96 um gaps.
+     - moderate
+     - Banks abut with no gap over 12 um, and the logic regions lie at the
+       row's west and east ends.
+     - the floorplan check in CI (channel widths)
+   * - 11
+     - Bins 20, 24, 28 and 20 reach bank 0 and are granted in cycles 0 to 3.
+       The second bin-20 partial skips its read, but by its add cycle the write
+       register holds bin 28's sum, so it adds to another bin's sum and the
+       first update to bin 20 is lost.
+     - serious
+     - Forwarding covers grant distances 1, 2 and 3. At distance 3 the word
+       comes from a register that keeps each written word and its address
+       for one more cycle.
+     - the bank pipeline model; the bank's unit testbench (bins 20, 24, 28, 20); ``kaslo_rda_tb`` ``forwarding``
+   * - 12
+     - The tracking loop is driven by the chirp-to-chirp phase error, so at
+       lock the phase left between tone and NCO is the loop's history (+120
+       and -120 degrees for chips at +30 and -30 degrees a chirp). Two equal
+       partials then add to amplitude 1 instead of 2, and a model written from
+       the same plan agrees.
+     - serious
+     - The loop is driven by the wrapped phase of the tone after rotation,
+       against a programmed reference phase. The chirp-to-chirp difference
+       gives only the first frequency estimate.
+     - ``rda_port_tb`` ``tracking`` (chips at +30 and -30 degrees a chirp within 2 degrees of each other); ``kaslo_rda_tb`` ``workload``; the model's loop self-test
+   * - 13
+     - Lane a loses lock after word 502 of chirp 5. Its buffer is emptied, but
+       deskew and unpack keep two of bin 125's words, lane b's buffer
+       overflows, and when lane a comes back its words of a later chirp are
+       paired with old lane b words.
+     - serious
+     - A lane reset, an abort entry or an unexpected header on either lane
+       loses the port's chirp: the rest is dropped and counted, both buffers
+       are read up to their next headers, and the next chirp starts from a
+       matching pair.
+     - ``rda_port_tb`` ``lane_reset``, ``core_reset``; ``kaslo_rda_tb`` ``lane_reset``
+   * - 14
+     - The core-ready flag is cleared asynchronously by the core reset and
+       falls inside the setup window of the bridge's registers, which can then
+       disagree and give an illegal state or a malformed ERROR.
+     - serious
+     - The flag reaches the bridge only through a two-stage ``hclk``
+       synchronizer that the core reset does not clear. The core reset's
+       minimum length covers that delay and the handshake's return to rest.
+     - ``kaslo_rda_tb`` ``core_reset``, ``resets``; the bridge's unit testbench
+   * - 15
+     - Port 0 sends chirp 5 bin 20 and port 1 chirp 4 bin 20, back to back:
+       both address word {20, 1}, slots 1 and 0. Forwarding the adder's own
+       result gives chirp 4's cell chirp 5's sum plus port 1's partial.
+     - serious
+     - The whole 256-bit word is forwarded and the partial is added into its
+       own slot of it; the adder's own result is used only for the same slot.
+     - the bank pipeline model; the bank's unit testbench (chirp 5 then chirp 4 of one word); ``kaslo_rda_tb`` ``forwarding``
+
+Checked and found sound by the first review, by arithmetic only: the 13.6-cycle
+range-bin rate and 12-cycle partial spacing at 300 ppm, bank load (59% at two
+banks, 29% at four), one holding register a port in each bank, the FFT time
+against 52,000 cycles, the clock trunk at 160 to 250 ps against 300, the
+port-bus stage at about 250 ps against 680, the bank adder loop and SRAM read
+path within 941 ps, the 800 ps crossing bounds, hold at the lane capture
+registers, and the 6:1 outline. Not checked by either review: IR drop, the SLVT
+share, scan entry and exit, clock gating and the tracking loop's dynamics.

@@ -5,6 +5,7 @@ export NUM_CORES ?= 8
 
 include flow/platform.mk
 include tools/tools.mk
+include tb/unit/unit.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PORT_RTL := $(call design_files,designs/rda_port.json)
@@ -116,8 +117,8 @@ bench: function-rda_port function-kaslo_rda
 
 # CI
 # Each step runs and is timed on its own, and the closing line counts them.
-CI_STEPS = place-rda_port equiv-rda_port check-floorplan-rda_port early-rda_port synth-kaslo_rda early-kaslo_rda \
-  check-floorplan-kaslo_rda function-rda_port function-kaslo_rda
+CI_STEPS = model-test unit place-rda_port equiv-rda_port check-floorplan-rda_port early-rda_port synth-kaslo_rda \
+  early-kaslo_rda check-floorplan-kaslo_rda function-rda_port function-kaslo_rda
 ci:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/ci.log; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

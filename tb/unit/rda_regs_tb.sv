@@ -220,7 +220,7 @@ module rda_regs_tb;
 
     // reset values and read-only registers
     expect_reg(12'h000, 32'h4B52_4441);
-    expect_reg(12'h004, 32'h0004_00FF);
+    expect_reg(12'h004, 32'h0000_40FF);
     expect_reg(12'h008, 32'h0000_0000);
     expect_reg(12'h00C, 32'h0001_A50A);
     expect_reg(12'h010, 32'h0000_0000);
@@ -228,7 +228,7 @@ module rda_regs_tb;
     expect_reg(12'h018, 32'd25017);
     expect_reg(12'h01C, 32'd37);
     expect_reg(12'h020, 32'h0000_0000);
-    check(cfg_port_en == 8'hFF && cfg_chirps == 7'd0 && cfg_frame_num == 4'd4, "FRAME_CFG fields after reset");
+    check(cfg_port_en == 8'hFF && cfg_chirps == 7'd64 && cfg_frame_num == 4'd0, "FRAME_CFG fields after reset");
 
     // read-write registers keep only their fields
     write_reg(12'h004, 32'hFFFF_FFFF);

@@ -21,20 +21,29 @@ constraints and floorplan scripts.
 
    * - level
      - module
-     - planned cells
+     - cells at first synthesis
      - routing
    * - partition
      - ``rda_port``
-     - 24,000 each
+     - 12,375 each
      - M1 to M5
    * - top
      - ``kaslo_rda``
-     - 19,000 of its own, 16 SRAMs
+     - 65,432 of its own, 16 SRAMs
      - M1 to M7
 
-The sizing parameter is ``NUM_BANKS`` (2, 4 or 8; planned 4). Other values
-would leave a bank without a whole number of SRAMs, so the RTL stops at
-elaboration.
+The requirements estimated 24,000 cells a partition and 19,000 at the top. The
+partition came out at half of that and the top at more than three times,
+mostly in the banks' read-modify-write pipelines (17,960 registers at the top
+in all) and the two FFT units, so the sizes above replace the estimate. The
+block holds about 164,000 cells before placement.
+
+The sizing parameter is ``NUM_BANKS`` (2, 4 or 8). Other values would leave a
+bank without a whole number of SRAMs, so the RTL stops at elaboration. Eight
+banks would come nearer the 211,000 placed cells of the requirements, but
+their FFT buses need half as many wires again as the M6 tracks hold at the
+inner edge of each FFT region, so ``NUM_BANKS`` stays at 4 (run record on the
+bank count).
 
 Units
 -----

@@ -208,8 +208,8 @@ Framer states
   offsets for the 32-bit sync pattern (two aligned words). When one offset
   matches, it locks to that offset.
 * **Header.** The next aligned word is the header. If its parity fails or bit 5
-  is not the lane's own, the chirp is dropped: an abort entry with reason 2 is
-  written and the framer waits for the next sync pattern at the locked offset.
+  is not the lane's own, the chirp is dropped and an abort entry with reason 2
+  is written.
 * **Payload.** The next 1024 aligned words are written to the elastic buffer.
 * **Idle.** The framer expects idle words or the sync pattern at the locked
   offset. A sync pattern starts the next chirp. Any other word, or a first
@@ -218,11 +218,27 @@ Framer states
   falls. Payload words are not checked, so lock can only be lost between
   chirps.
 
-If the elastic buffer is full when the framer must write, the word is lost: the
-framer drops the rest of the chirp, writes an abort entry with reason 1 as soon
-as the buffer has room, and then waits at the locked offset for the next sync
-pattern. After a bad header it waits in the same way. In both cases the framer
-stays locked and ignores every word until that sync pattern.
+A chirp is dropped in any of these cases:
+
+* its header is bad (all 1024 payload words are dropped);
+* the elastic buffer is full when the framer must write. The word is lost, and
+  an abort entry with reason 1 is written as soon as the buffer has room;
+* the core side is in reset when the framer must write.
+  Nothing is written for the rest of the chirp.
+
+The framer stays locked through a dropped chirp. It counts the rest of the
+chirp's 1024 payload words at the locked offset without writing them, and then
+enters idle, where the idle check applies as usual. A lane that has come back
+at another bit offset in the meantime is therefore seen as a loss of lock, and
+the framer hunts again.
+
+Entries stay in order on the lane. If an abort entry still waits for room when
+the next sync pattern is found, that chirp is dropped as well: its header and
+its 1024 payload words are counted without being written, and the abort entry
+goes into the buffer as soon as there is room. A loss of lock while an abort
+entry waits adds no second entry, and the waiting entry keeps its reason. An
+abort entry that waits when the core side enters reset is discarded, as the
+buffer is emptied.
 
 Lock status (``stat_lock``) is set from the first sync pattern found in hunt and
 cleared by a loss of lock or a lane reset.

@@ -30,7 +30,7 @@ module rda_lane_framer #(
     HEADER,
     PAYLOAD,
     IDLE,
-    SKIP                                     // chirp dropped, wait for sync
+    SKIP                                     // rest of a dropped chirp
   } state_t;
 
   state_t      state;
@@ -47,10 +47,10 @@ module rda_lane_framer #(
   logic [15:0] sync_match;
   logic [3:0]  match_offset;
   logic        sync_any;
-  logic        sync_locked;
   logic [15:0] aligned;
   logic        header_good;
   logic        abort_held;
+  logic        last_word;
   logic        need_write;
   logic        write_lost;
   logic        idle_ok;
@@ -83,17 +83,15 @@ module rda_lane_framer #(
     end
   end
 
-  assign sync_any    = |sync_match;
-  assign sync_locked = sync_match[offset];
-  assign aligned     = window[31-offset -: 16];
+  assign sync_any = |sync_match;
+  assign aligned  = window[31-offset -: 16];
 
   // WORD CHECKS
   assign header_good = !(^aligned) && aligned[5] == LANE;
   assign idle_ok     = aligned == IDLE_WORD || aligned == SYNC_FIRST;
 
-  // An abort still waiting for room blocks the next chirp, so entries stay
-  // in order on the lane.
   assign abort_held = abort_pending & wr_ready & wr_full;
+  assign last_word  = payload_count == 10'd1023;
 
   // BUFFER WRITE
   always_comb begin
@@ -101,8 +99,9 @@ module rda_lane_framer #(
     wr_data    = {KIND_ABORT, 14'd0, abort_reason};
     case (state)
       HEADER: begin
-        need_write = header_good;
-        wr_data    = {KIND_HEADER, aligned};
+        need_write = abort_pending | header_good;
+        if (!abort_pending)
+          wr_data = {KIND_HEADER, aligned};
       end
       PAYLOAD: begin
         need_write = 1'b1;
@@ -138,13 +137,18 @@ module rda_lane_framer #(
           if (sync_any) begin
             offset <= match_offset;
             locked <= 1'b1;
-            state  <= abort_held ? SKIP : HEADER;
+            state  <= HEADER;
           end
         end
 
+        // An abort that still waits for room drops this chirp unread, so it
+        // reaches the buffer ahead of any later header.
         HEADER: begin
           payload_count <= '0;
-          if (!header_good) begin
+          if (abort_pending) begin
+            state <= SKIP;
+          end
+          else if (!header_good) begin
             abort_pending <= 1'b1;
             abort_reason  <= REASON_HEADER;
             state         <= SKIP;
@@ -164,23 +168,35 @@ module rda_lane_framer #(
 
         PAYLOAD: begin
           payload_count <= payload_count + 10'd1;
-          if (!wr_ready) begin
-            state <= SKIP;
-          end
-          else if (write_lost) begin
+          if (write_lost) begin
             abort_pending <= 1'b1;
             abort_reason  <= REASON_OVERFLOW;
-            state         <= SKIP;
           end
-          else if (payload_count == 10'd1023) begin
+
+          if (last_word) begin
+            sync_first_seen <= 1'b0;
+            state           <= IDLE;
+          end
+          else if (!wr_ready || write_lost) begin
+            state <= SKIP;
+          end
+        end
+
+        // The dropped chirp's payload is counted out at the locked offset, so
+        // that idle after it is checked and a lane that came back at another
+        // offset loses lock.
+        SKIP: begin
+          payload_count <= payload_count + 10'd1;
+          if (last_word) begin
             sync_first_seen <= 1'b0;
             state           <= IDLE;
           end
         end
 
-        // Both sync words must fall inside idle, and a first sync word must be
-        // followed by the second.
-        IDLE: begin
+        // Idle, and the unused state codes. Both sync words must fall inside
+        // idle, and a first sync word must be followed by the second. An abort
+        // still held at a loss of lock keeps its own reason, which deskew counts.
+        default: begin
           sync_first_seen <= aligned == SYNC_FIRST;
           if (sync_first_seen && aligned == SYNC_SECOND) begin
             state <= HEADER;
@@ -188,14 +204,10 @@ module rda_lane_framer #(
           else if (sync_first_seen || !idle_ok) begin
             locked        <= 1'b0;
             abort_pending <= 1'b1;
-            abort_reason  <= REASON_LOCK;
             state         <= HUNT;
+            if (!abort_held)
+              abort_reason <= REASON_LOCK;
           end
-        end
-
-        default: begin
-          if (sync_locked && !abort_held)
-            state <= HEADER;
         end
       endcase
     end

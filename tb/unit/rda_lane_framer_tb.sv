@@ -126,15 +126,22 @@ module rda_lane_framer_tb;
       push_idle(3);
       expected_locks++;
 
-      // A good chirp, then two bad headers whose chirps are skipped.
+      // A good chirp, then two bad headers whose chirps are skipped. The
+      // skipped payloads hold a sync pattern off the locked offset and one at
+      // it with a good header, and the framer must take neither.
       push_chirp(chirp, 1, LANE, 1'b0, 1024, 1'b1, 1'b0);
       chirp++;
       push_idle(2);
       push_chirp(chirp, 1, LANE, 1'b1, 20, 1'b1, 1'b0);
-      chirp++;
       push_sync_misaligned(3 + offset % 11);
+      push_chirp_tail_unwritten(1001);
+      chirp++;
       push_idle(1);
-      push_chirp(chirp, 1, !LANE, 1'b0, 20, 1'b1, 1'b0);
+      push_chirp(chirp, 1, !LANE, 1'b0, 20 + offset, 1'b1, 1'b0);
+      push_word(16'hF628);
+      push_word(16'h1D3B);
+      push_word(header_word(chirp, 1, LANE, 1'b0));
+      push_chirp_tail_unwritten(1001 - offset);
       chirp++;
 
       // A full buffer in mid-payload drops the rest with an overflow abort.
@@ -170,16 +177,23 @@ module rda_lane_framer_tb;
         set_control(1'b1, 1'b1);
         push_chirp(chirp, 2, LANE, 1'b1, 30, 1'b1, 1'b0);
         set_control(1'b1, 1'b0);
+        push_chirp_tail_unwritten(994);
         chirp++;
       end
 
       // Core side in reset: a chirp cut in mid-payload, then a whole chirp
-      // with nothing written.
+      // with nothing written. The lane comes back two bits later in the cut
+      // chirp, as after a relock of the PHY, so the framer loses lock in idle
+      // and hunts again while the core side is still in reset.
       if (offset % 4 == 3) begin
         push_idle(2);
         push_chirp(chirp, 3, LANE, 1'b0, 200, 1'b1, 1'b1);
         set_control(1'b0, 1'b0);
-        push_chirp_tail(824);
+        push_chirp_tail(300 + 50 * (offset / 4));
+        push_bits(2);
+        expected_losses++;
+        expected_locks++;
+        push_chirp_tail(524 - 50 * (offset / 4));
         chirp++;
         push_idle(2);
         push_chirp(chirp, 3, LANE, 1'b0, 1024, 1'b0, 1'b0);
@@ -218,20 +232,22 @@ module rda_lane_framer_tb;
         push_idle(3);
         expected_locks++;
         push_chirp(chirp, 6, LANE, 1'b1, 30, 1'b0, 1'b0);
-        chirp++;
         set_control(1'b1, 1'b0);
+        push_chirp_tail_unwritten(994);
+        chirp++;
         push_idle(3);
         push_chirp(chirp, 6, LANE, 1'b0, 1024, 1'b1, 1'b0);
         chirp++;
         push_idle(3);
       end
 
-      // Loss of lock in idle, then a shift of one bit to the next offset.
+      // Loss of lock in idle, then a shift to the next offset. The two bits
+      // of the core reset case count towards the shift.
       push_word(16'h1234);
       expect_entry(2'd2, 16'd0, 1'b0);
       expected_losses++;
       push_idle(2);
-      push_bits(1);
+      push_bits((offset % 4 == 3) ? 15 : 1);
     end
     push_idle(40);
   end

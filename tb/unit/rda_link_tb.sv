@@ -27,6 +27,7 @@ module rda_link_tb;
   end
 
   int errors = 0;
+  bit settled = 1'b0;                         // every reset has acted once
 
   task automatic fail(input string message);
     errors++;
@@ -241,6 +242,12 @@ module rda_link_tb;
     end
 
     for (int j = 0; j < CHIRPS; j++) begin
+      // Lane a comes back three bits later after the core reset, as after a
+      // relock of its PHY, and its framer must lose lock and hunt again.
+      if (j > 0 && scenario[j - 1] == RESET_CORE)
+        for (int i = 0; i < 3; i++)
+          stream_a.push_back(1'b0);
+
       start = ((words_a > words_b - skew[j]) ? words_a : words_b - skew[j]) + gap[j];
       if (scenario[j] == LOCK_A) begin
         push_word(0, 16'h1234);
@@ -333,7 +340,7 @@ module rda_link_tb;
     int index;
     logic [127:0] sample;
 
-    if (core_rst_sync_n) begin
+    if (settled && core_rst_sync_n) begin
       seen_lost       <= seen_lost + ev_lost;
       seen_mismatch   <= seen_mismatch + ev_mismatch;
       seen_bad_header <= seen_bad_header + ev_bad_header;
@@ -344,7 +351,7 @@ module rda_link_tb;
       next_range <= 0;
     end
 
-    if (core_rst_sync_n && bin_valid && bin_ready) begin
+    if (settled && core_rst_sync_n && bin_valid && bin_ready) begin
       index = bin_chirp;
       bins_seen <= bins_seen + 1;
       if (index >= CHIRPS || bin_frame != FRAME)
@@ -386,7 +393,7 @@ module rda_link_tb;
       end
     end
 
-    if (core_rst_sync_n && chirp_abort) begin
+    if (settled && core_rst_sync_n && chirp_abort) begin
       if (current < 0)
         fail("chirp abort with no chirp open");
       else begin
@@ -447,7 +454,7 @@ module rda_link_tb;
   assign b_head_header = !b_rd_empty && b_rd_data[17:16] == 2'd1;
 
   always @(posedge core_clk) begin
-    if (core_rst_sync_n && !u_deskew.active && (a_head_header ^ b_head_header)) begin
+    if (settled && core_rst_sync_n && !u_deskew.active && (a_head_header ^ b_head_header)) begin
       if ((a_head_header && a_rd_en) || (b_head_header && b_rd_en)) begin
         timeouts_seen <= timeouts_seen + 1;
         if (lone_cycles != 63)
@@ -461,6 +468,26 @@ module rda_link_tb;
     else begin
       lone_cycles <= 0;
     end
+  end
+
+  // LOCK LOSSES
+  // Lane a loses lock at its two resets, at the offset change after the core
+  // reset and in the idle of chirp 20. Lane b loses it at its two resets.
+  int  a_lock_falls = 0;
+  int  b_lock_falls = 0;
+  bit  a_locked_last = 1'b0;
+  bit  b_locked_last = 1'b0;
+
+  always @(posedge rxa_clk) begin
+    if (a_locked_last && a_locked !== 1'b1)
+      a_lock_falls++;
+    a_locked_last <= settled && a_locked === 1'b1;
+  end
+
+  always @(posedge rxb_clk) begin
+    if (b_locked_last && b_locked !== 1'b1)
+      b_lock_falls++;
+    b_locked_last <= settled && b_locked === 1'b1;
   end
 
   // EVENTS IN MID-CHIRP
@@ -542,6 +569,7 @@ module rda_link_tb;
 
     $timeformat(-9, 3, " ns", 0);
     #(10 * LANE_PERIOD + 3.7);
+    settled = 1'b1;
     core_rst_n = 1'b1;
     #(1.3 * LANE_PERIOD);
     rxa_rst_n = 1'b1;
@@ -561,6 +589,8 @@ module rda_link_tb;
       if (completed[j])
         complete_count++;
     end
+    if (a_lock_falls != 4 || b_lock_falls != 2)
+      fail($sformatf("lane a lost lock %0d times and lane b %0d, expected 4 and 2", a_lock_falls, b_lock_falls));
     if (timeouts_seen != 3)
       fail($sformatf("%0d header time-outs seen, expected 3", timeouts_seen));
     if (reset_checks != 1)

@@ -20,7 +20,7 @@ module rda_elastic_buffer (
 
   // TEST
   input  logic        scan_mode,
-  input  logic        scan_en
+  input  logic        scan_en          // unused, the rows have no clock gates
 );
 
   localparam int DEPTH = 32;
@@ -44,7 +44,6 @@ module rda_elastic_buffer (
   logic [5:0] rd_binary_next;
 
   logic [17:0] storage [DEPTH];
-  logic [DEPTH-1:0] row_clk;
 
   // CROSS RESETS
   // Either side's reset clears both pointers, so neither side ever sees the
@@ -92,20 +91,12 @@ module rda_elastic_buffer (
   );
 
   // STORAGE ROWS
-  // Each row is clocked only when it is written, which replaces an enable
-  // multiplexer on each of the 576 storage flops.
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
     logic [17:0] entry;
 
-    rda_clock_gate u_row_gate (
-      .clk     (wr_clk),
-      .en      (wr_write && wr_binary[4:0] == row),
-      .scan_en (scan_en),
-      .gclk    (row_clk[row])
-    );
-
-    always_ff @(posedge row_clk[row]) begin
-      entry <= wr_data;
+    always_ff @(posedge wr_clk) begin
+      if (wr_write && wr_binary[4:0] == row)
+        entry <= wr_data;
     end
 
     assign storage[row] = entry;

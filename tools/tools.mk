@@ -16,3 +16,8 @@ PNR_UNMATCHED = \[WARNING STA-[0-9]+\] .*(not found|does nothing|is dropped)
 # Repair also buffers the nets of ports under case analysis, which gives the
 # scan enable its tree.
 export REPAIR_DESIGN_ARGS = -case_ports
+
+# UNIT TESTBENCHES
+# Compiles and runs a testbench in one call, in four states; exits 1 on an
+# error or a failed assertion.
+UNIT_SIM = poppy sim

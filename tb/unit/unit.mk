@@ -1,33 +1,33 @@
 # UNIT TESTBENCHES
-# Each unit testbench is built by the simulator with every RTL file and the
-# kit models, once for each parameter set, and passes when its last line of
-# output is BENCH PASS. A run is named TESTBENCH or TESTBENCH.SET.
+# Each unit testbench runs in the four-state simulator (UNIT_SIM, from the
+# tools' make include) with every RTL file and the kit models, once for each
+# parameter set, and passes when its last line of output is BENCH PASS. A run
+# is named TESTBENCH or TESTBENCH.SET.
 UNIT = $(BUILD)/unit
-UNIT_SOURCES = $(wildcard rtl/*.sv) tb/models/fakeram7_256x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
-UNIT_SIM = verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
+UNIT_SOURCES = $(abspath $(wildcard rtl/*.sv) tb/models/fakeram7_256x256.sv tb/models/ICGx1_ASAP7_75t_R.sv)
 
 UNIT_RUNS = \
-  rda_lane_framer_tb.lane0:-GLANE=0 \
-  rda_lane_framer_tb.lane1:-GLANE=1 \
+  rda_lane_framer_tb.lane0:LANE=0 \
+  rda_lane_framer_tb.lane1:LANE=1 \
   rda_elastic_buffer_tb \
   rda_link_tb \
   rda_dsp_tb \
   rda_port_bus_tb \
-  rda_bank_tb.banks4:-GNUM_BANKS=4:-GBANK=0 \
-  rda_bank_tb.banks2:-GNUM_BANKS=2:-GBANK=1 \
-  rda_bank_tb.banks8:-GNUM_BANKS=8:-GBANK=7 \
-  rda_fft_tb.banks4:-GNUM_BANKS=4:-GUNIT=0 \
-  rda_fft_tb.banks2:-GNUM_BANKS=2:-GUNIT=1 \
-  rda_fft_tb.banks8:-GNUM_BANKS=8:-GUNIT=1 \
-  rda_axis_out_tb.banks4:-GNUM_BANKS=4 \
-  rda_axis_out_tb.banks8:-GNUM_BANKS=8 \
-  rda_frame_ctrl_tb.banks4:-GNUM_BANKS=4 \
+  rda_bank_tb.banks4:NUM_BANKS=4:BANK=0 \
+  rda_bank_tb.banks2:NUM_BANKS=2:BANK=1 \
+  rda_bank_tb.banks8:NUM_BANKS=8:BANK=7 \
+  rda_fft_tb.banks4:NUM_BANKS=4:UNIT=0 \
+  rda_fft_tb.banks2:NUM_BANKS=2:UNIT=1 \
+  rda_fft_tb.banks8:NUM_BANKS=8:UNIT=1 \
+  rda_axis_out_tb.banks4:NUM_BANKS=4 \
+  rda_axis_out_tb.banks8:NUM_BANKS=8 \
+  rda_frame_ctrl_tb.banks4:NUM_BANKS=4 \
   rda_regs_tb \
   rda_ahb_bridge_tb
 
 unit_name = $(firstword $(subst :, ,$(1)))
 unit_bench = $(firstword $(subst ., ,$(call unit_name,$(1))))
-unit_params = $(wordlist 2,9,$(subst :, ,$(1)))
+unit_params = $(foreach parameter,$(wordlist 2,9,$(subst :, ,$(1))),-G $(parameter))
 
 UNIT_TARGETS = $(foreach run,$(UNIT_RUNS),unit-$(call unit_name,$(run)))
 
@@ -38,13 +38,12 @@ unit:
 define unit_rule
 unit-$(call unit_name,$(1)):
 	@mkdir -p $(UNIT)/$(call unit_name,$(1))
-	@$(UNIT_SIM) $(call unit_params,$(1)) --Mdir $(UNIT)/$(call unit_name,$(1)) \
-	  --top-module $(call unit_bench,$(1)) tb/unit/$(call unit_bench,$(1)).sv $(UNIT_SOURCES) \
-	  > $(UNIT)/$(call unit_name,$(1))/build.log 2>&1 || { tail -n 20 $(UNIT)/$(call unit_name,$(1))/build.log; exit 1; }
-	@$(UNIT)/$(call unit_name,$(1))/V$(call unit_bench,$(1)) > $(UNIT)/$(call unit_name,$(1))/run.log 2>&1; \
-	  last=$$$$(grep -v '^- ' $(UNIT)/$(call unit_name,$(1))/run.log | grep -v '^$$$$' | tail -n 1); \
+	@cd $(UNIT)/$(call unit_name,$(1)) && $(UNIT_SIM) $(call unit_params,$(1)) \
+	  --top $(call unit_bench,$(1)) $(abspath tb/unit/$(call unit_bench,$(1)).sv) $(UNIT_SOURCES) \
+	  > run.log 2>&1; status=$$$$?; \
+	  last=$$$$(grep -v '^$$$$' run.log | tail -n 1); \
 	  echo "$(call unit_name,$(1)): $$$$last"; \
-	  case "$$$$last" in "BENCH PASS"*) ;; *) exit 1;; esac
+	  test $$$$status -eq 0 && case "$$$$last" in "BENCH PASS"*) ;; *) exit 1;; esac
 endef
 $(foreach run,$(UNIT_RUNS),$(eval $(call unit_rule,$(run))))
 

@@ -91,14 +91,15 @@ stated here.
 
 * In the idle state ``16'hF628`` is accepted as the first word of the sync
   pattern. Any word other than ``16'h1D3B`` after it is a loss of lock.
-* A loss of lock writes no entry. It can only occur between chirps, and an
-  abort entry there could mark a chirp lost that has already arrived in full.
-  Abort reason 0 is therefore never produced by the model.
-* After a bad header, and after an overflow, the framer waits for the sync
-  pattern at the locked offset and ignores every other word, without a loss of
-  lock.
+* A loss of lock writes an abort entry with reason 0. It can only occur
+  between chirps, after a complete payload, so deskew meets it while pairing
+  headers and drops it.
+* After a bad header the framer counts out the chirp's 1024 payload words
+  without writing them, then checks idle words again, so a lane that moved
+  its offset meanwhile is seen as a loss of lock.
 * In the pairing state deskew discards payload and abort entries at the head of
-  either buffer, without counting them.
+  either buffer. The model counts bad headers at the framer, which gives the
+  same figure as counting them there.
 * The 64-cycle header time-out is taken as 18 PHY words. A header is paired
   with the other lane's header when the two arrived at most 18 words apart.
   Otherwise the earlier one is discarded and counted as a mismatch. A header

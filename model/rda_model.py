@@ -160,7 +160,7 @@ class LaneFramer:
         self.state = self.HUNT
         self.locked = False
         self.lock_losses += 1
-        return []
+        return [(KIND_ABORT, ABORT_LOSS_OF_LOCK)]
 
     def feed(self, word):
         word &= 0xFFFF
@@ -203,6 +203,7 @@ class LaneFramer:
                 return [(KIND_HEADER, aligned)]
             self.bad_headers += 1
             self.state = self.WAIT
+            self._remaining = PAYLOAD_WORDS
             return [(KIND_ABORT, ABORT_BAD_HEADER)]
 
         if state == self.IDLE:
@@ -219,9 +220,10 @@ class LaneFramer:
                 return []
             return self._lose_lock()
 
-        # dropped chirp, waiting at the locked offset
-        if last == SYNC[0] and aligned == SYNC[1]:
-            self.state = self.HEADER
+        # dropped chirp: its payload is counted out unwritten, then idle
+        self._remaining -= 1
+        if self._remaining == 0:
+            self.state = self.IDLE
         return []
 
 

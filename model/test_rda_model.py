@@ -170,8 +170,9 @@ def test_loss_of_lock_and_relock():
         assert framer.lock_losses == 1
         assert False in lock_trace[gap - 1:gap + 6]
         assert framer.locked
-        assert len(entries) == 2 + 2 * model.PAYLOAD_WORDS
-        assert not any(kind == model.KIND_ABORT for kind, _ in entries)
+        assert len(entries) == 3 + 2 * model.PAYLOAD_WORDS
+        aborts = [entry for entry in entries if entry[0] == model.KIND_ABORT]
+        assert aborts == [(model.KIND_ABORT, model.ABORT_LOSS_OF_LOCK)]
 
 
 def test_half_sync_in_idle_loses_lock():
@@ -775,3 +776,19 @@ def test_track_disable_clears_loop():
     assert (port.state, port.theta, port.freq, port.integrator) == (model.ACQUIRE0, 0, 0, 0)
     port.set_track_en(1)
     assert port.state == model.ACQUIRE0
+
+
+def test_bad_header_skips_its_payload():
+    rng = random.Random(15)
+    chirps = [(chirp, 2, random_payload(rng)) for chirp in range(2)]
+    aligned_words = model.encode_lane(chirps, 0)
+    first = aligned_words.index(model.header_word(0, 2, 0))
+    aligned_words[first] ^= 1
+    framer = model.LaneFramer(0)
+    entries = []
+    for word in shift_stream(aligned_words, 5):
+        entries.extend(framer.feed(word))
+    assert entries[0] == (model.KIND_ABORT, model.ABORT_BAD_HEADER)
+    assert entries[1] == (model.KIND_HEADER, model.header_word(1, 2, 0))
+    assert len(entries) == 2 + model.PAYLOAD_WORDS
+    assert framer.lock_losses == 0 and framer.locked

@@ -330,7 +330,9 @@ For range bin ``r`` with samples ``x_k = (xi_k, xq_k)``::
     part_q = sat29((Si + 8) >>> 4), sign-extended to 32 bits
 
 ``part_frame``, ``part_chirp`` are those of the chirp's headers and
-``part_range`` is ``r``. Eight partials of at most ``2^28`` in size cannot leave
+``part_range`` is ``r``. These three may change before ``part_valid`` rises
+and are defined only with it. ``part_i`` and ``part_q`` hold the last
+partial's values until the next partial, and are 0 after a core reset. Eight partials of at most ``2^28`` in size cannot leave
 the 32-bit range of the map.
 
 NCO phasor
@@ -761,8 +763,9 @@ through a synchronizer in its domain. Every clock must run while its reset is
 low. A reset acts once it has passed its two-stage synchronizer, so the logic
 behind it is cleared at the second edge of its clock after assertion, and a
 registered output (``part_valid``, ``m_axis_tvalid``, a strobe) may still
-change at the first three edges of a reset. From the third edge on, outputs
-hold their reset values and no input is taken.
+change at the first three edges of a reset. From the third edge on, the valid
+outputs and strobes are low and no input is taken; data outputs such as
+``part_i`` reach their reset values one edge later.
 
 .. list-table::
    :header-rows: 1

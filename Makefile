@@ -87,9 +87,9 @@ equiv-rda_port: place-rda_port
 equiv: equiv-rda_port
 
 # CHECKS
-# Sign-off runs each have a folder of their own. CI_FUNCTION grows by mutants
-# once the benches pass.
-CI_FUNCTION ?= lock,design,bench
+# Sign-off runs each have a folder of their own. Coverage joins CI_FUNCTION
+# at RTL freeze.
+CI_FUNCTION ?= lock,design,bench,mutants
 SIGNOFF_OUT = $(BUILD)/signoff
 
 function-rda_port function-kaslo_rda: function-%:

@@ -73,3 +73,42 @@ need a pipeline stage once the clock tree adds skew.
 
 Not checked at this stage: clock tree latency and skew, hold at the fast
 corner, routing congestion and parasitics from extraction.
+
+Elastic buffer without row clock gates
+--------------------------------------
+
+The elastic buffers' 32 storage rows each had a clock gate, 64 in a
+partition. The top's testbench then spent most of its time evaluating them,
+and its nine runs took about 95 s against the sign-off's 40 s. The rows are
+now loaded through a write enable (commit "Write the elastic buffer's rows
+through a write enable"), which also takes 64 gated branches out of the
+partition's clock tree. Synthesis gives 14,527 cells instead of 12,375 (a
+select for every storage bit), and the outline grows to 70.96 x 59.40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - with row gates (place-2)
+     - with write enables (place-3)
+   * - cells after placement
+     - 12,929
+     - 15,147
+   * - worst setup slack, core_clk
+     - +8.2 ps
+     - -24.6 ps
+   * - total negative slack
+     - 0
+     - -136.5 ps
+   * - worst hold slack (ideal clocks)
+     - +19.0 ps
+     - +18.5 ps
+
+The core clock now misses by 24.6 ps at placement, within the 47 ps (5% of
+the period) allowed at this stage. Sixty rotator endpoints lie within 47 ps
+of their limit and eleven fail, all on the sum of the split partial
+products (``s2_*`` into ``s3_re``, ``s3_im``), and four tracker endpoints
+fail on the loop update. The next change is a second pipeline stage in the
+rotator's product sum; placement did not move the blame to wires. Not run
+here: the top was not placed again on this partition, whose outline is 3.5
+um wider.

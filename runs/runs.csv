@@ -6,3 +6,4 @@ place-1,rda_port,global placement,12952,3053,2169.1,19.1,0.0,18.9,0.0997,,59.6,"
 synth-2,kaslo_rda,synthesis,74363,20502,11386.2,-5,,,,,,"own cells, partitions as boxes on their slow view; 12855.8 um2 with scan flops; slack by the layout estimate; SLVT 6.0%"
 floorplan-2,rda_port,floorplan,12375,3053,2125.4,,,,,,57.97,"outline from the top's synthesized area; die 67.446 x 58.320 um"
 place-2,rda_port,global placement,12929,3053,2168.6,8.2,0.0,19.0,0.0986,,59.6,"ideal clocks, SS, func; lane clocks +996 and +1010 ps; shift +3425 ps; SLVT 3.8%"
+place-3,rda_port,global placement,15147,3053,2332.1,-24.6,-136.5,18.5,,,,"elastic buffer rows on write enables instead of clock gates (14,527 cells at synthesis); die 70.956 x 59.400 um; ideal clocks, SS, func; worst in the rotator's product sum"

@@ -276,91 +276,88 @@ Results
 -------
 
 The runs below were made with the simulator of the sign-off flow on the RTL
-as of this note's last change, one run at a time on one thread. The sustained
-run prints ``FIGURE fft_cycles 27156``, ``FIGURE overflows 0`` and
-``FIGURE cycles 85692``.
+after the framer's dropped-chirp fix and the elastic buffer's write enables,
+one run at a time. The sustained run prints ``FIGURE fft_cycles 27156``,
+``FIGURE overflows 0`` and ``FIGURE cycles 85692``. Every run passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 50
+   :widths: 30 20 50
 
    * - run
-     - simulated
      - wall time
      - result
-   * - ``rda_port_tb`` ``regs``
-     - 0.5 us
-     - 0.01 s
-     - pass
-   * - ``tracking``
-     - 55 us
-     - 0.19 s
-     - pass
-   * - ``offsets``
-     - 54 us
-     - 0.21 s
-     - pass
-   * - ``errors``
-     - 41 us
-     - 0.14 s
-     - pass
-   * - ``lane_reset``
-     - 81 us
-     - 0.31 s
-     - pass
-   * - ``core_reset``
-     - 63 us
-     - 0.32 s
-     - fail: the three chirps after a core reset and a loss of lock emit
-       nothing and count three header mismatches
-   * - ``overflow``
-     - 14 us
-     - 0.09 s
+   * - ``rda_port_tb``, all seven runs
+     - 0.01 to 0.27 s each
      - pass
    * - ``kaslo_rda_tb`` ``workload``
-     - 85 us
-     - 12.2 s
+     - 4.1 s
      - pass
    * - ``registers``
-     - 7 us
-     - 1.0 s
+     - 0.6 s
      - pass
    * - ``forwarding``
-     - 61 us
-     - 8.7 s
+     - 2.2 s
      - pass
    * - ``lane_reset``
-     - 58 us
-     - 7.5 s
+     - 3.6 s
      - pass
    * - ``lost_lane``
-     - 119 us
-     - 17.4 s
+     - 4.7 s
      - pass
    * - ``core_reset``
-     - 220 us
-     - 32.7 s
-     - fail: after a core reset in the last chirp of a frame, no partial
-       reaches the top in the next frame, whose lanes run at other bit
-       offsets, so that, as in the partition's ``core_reset``, a loss of
-       lock follows the reset
+     - 3.2 s
+     - pass
    * - ``saturation``
-     - 73 us
-     - 11.8 s
+     - 2.9 s
      - pass
    * - ``resets``
-     - 76 us
-     - 12.1 s
+     - 4.8 s
      - pass
    * - ``sequencing``
-     - 83 us
-     - 13.4 s
+     - 4.0 s
      - pass
 
-The partition's runs take under 2 s together. The top's take about 117 s
-(about 95 s once ``core_reset`` no longer runs into its time-out), against the
-sign-off's 40 s. The top simulates at about 7 us a second, and most of that
-time goes to the 512 clock gates on the rows of the sixteen elastic buffers,
-whose latches and gated clocks are evaluated at every lane and core clock
-edge. With the rows written through an enable instead (a trial copy, not the
-design), the same runs took about 29 s together, the sustained run 3.7 s.
+The top's nine runs take 22 to 30 s together, within the sign-off's 40 s.
+Before the elastic buffer's rows were written through an enable, their 512
+clock gates took the same runs to about 95 s. The ``core_reset`` runs of both
+benches failed until the framer counted out a dropped chirp before checking
+idle words; a core reset followed by a lane that came back at another bit
+offset had stopped the partition for good.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check passes at both levels, in CI too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - ``rda_port``
+     - 27 of 30
+     - 16 of 20
+   * - ``kaslo_rda``
+     - 27 of 30
+     - 18 of 20
+
+Two partition survivors led to better tests: a clear of ``LINK_ERRORS`` on any
+access to its address (now a second read must return the same count), and
+``part_i`` changing between partials (now checked to hold). These survivors
+remain, and each is a weakness of the benches:
+
+* partition: the lane b write side left out of the core reset (a core reset
+  that catches a header in lane b's buffer would show it); the coefficient
+  issue's step comparison with bit 3 inverted (it reissues a coefficient job
+  at rest with the same inputs); ``wr_ready`` left out of the framer's held
+  abort; the lane reset left out of the read side's clear; the framer's sync
+  search matched in every state; the abort reason's payload case; the deskew
+  wait count's bit 3;
+* top: a Gray pointer synchronizer's reset value; a framer state constant; a
+  bank holding register's clock gate held open by its test enable (it changes
+  only power); the deskew wait count's stop; the rotator's tag timing at step
+  11.
+
+Coverage is not yet measured; it joins CI at RTL freeze.

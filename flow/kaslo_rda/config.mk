@@ -24,13 +24,11 @@ export MACRO_HALO = 1
 export WEST_REGION_SHARE = 0.4
 
 # Placement regions by the start of instance names: the end units, and in
-# the band each port's input registers (N is the port) over the west
-# PORT_REGION_SHARE of its partition, where the partial pins stand, and
-# each bank (B is the bank).
+# the band each port's bus stage (N is the port) and each bank (B is the
+# bank).
 export WEST_REGION_UNITS = u_fft_a.
 export EAST_REGION_UNITS = u_fft_b. u_frame_ctrl. u_axis_out. u_ahb_bridge. u_regs. u_cfg_east.
-export PORT_REGION_UNITS = g_port_bus?N?.u_port_bus.in_
-export PORT_REGION_SHARE = 0.4
+export PORT_REGION_UNITS = g_port_bus?N?.
 export BANK_REGION_UNITS = g_bank?B?.
 
 # Sites of the clock trunk's buffers in the band: a root and four levels

@@ -183,10 +183,9 @@ def main():
 
     # LOGIC REGIONS
     # The end units above the band's lower half at each end of the SRAM
-    # row; each port's input registers in the band's lower half over its
-    # partition's partial pins; each bank in the band's upper half under its
-    # SRAMs and in its pin channels. The transport registers stay free, so
-    # that they can stand between a port and the banks that they feed.
+    # row; each port's bus stage in the band's lower half over its
+    # partition; each bank in the band's upper half under its SRAMs and in
+    # its pin channels.
     band_y = core[1] + part_height
     band_middle = band_y + snap(band / 2, ROW)
     regions = {
@@ -194,9 +193,8 @@ def main():
         "east": (settings["EAST_REGION_UNITS"], [(sram_x1, band_middle, core[2], core[3])]),
     }
     for index, (x, _) in enumerate(partitions):
-        share = number("PORT_REGION_SHARE")
         regions[f"port{index}"] = (settings["PORT_REGION_UNITS"].replace("N", str(index)),
-                                   [(x, band_y, x + snap(share * part_width, SITE), band_middle)])
+                                   [(x, band_y, x + part_width, band_middle)])
     for bank in range(banks):
         left = sram_x0 + bank * per_bank // 2 * pair
         boxes = [(left, band_middle, left + per_bank // 2 * pair, sram_y)]

@@ -2,15 +2,15 @@ source [file join [file dirname [info script]] .. read_design.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # WIRE ESTIMATE
-# The top's long wires run east-west on M6 and north-south on M5 and M7,
-# so signal wires are estimated with those layers' values, not with the
-# platform's average over M2 to M7.
 set_wire_rc -signal -layers $::env(ESTIMATE_LAYERS)
 
-# REPAIR
-# Wires that cross the strip need timing repair ahead of the clock tree.
+# SECOND REPAIR
+# The first repair starts far from the target and takes few steps; a new
+# session from the legal placement closes what is then within reach.
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 estimate_parasitics -placement
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -124,8 +124,11 @@ foreach net [$block getNets] {
     lset crossings $cut [expr {[lindex $crossings $cut] + 1}]
   }
 }
+# M4 runs east-west in the band too, beside the SRAMs' and partitions' own
+# layers, and is counted as a second figure.
+set band_tracks [expr {int(floor($::env(BAND_HEIGHT) / 0.27) * 0.27 / ([[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)))}]
 set file [open $reports/cuts.txt w]
-puts $file "$::env(BUS_LAYER): $usable tracks beside the grid over [format %.2f $height] um"
+puts $file "$::env(BUS_LAYER): $usable tracks beside the grid over [format %.2f $height] um, and $band_tracks on M4 in the band"
 set worst_cut 0
 for {set cut 0} {$cut < $count} {incr cut} {
   set wires [lindex $crossings $cut]
@@ -135,8 +138,9 @@ for {set cut 0} {$cut < $count} {incr cut} {
   }
 }
 set wires [lindex $crossings $worst_cut]
-set summary [format "worst cut at x = %.1f um: %d wires on %d tracks (%.0f%%)" \
-  [expr {$x0 + $worst_cut * $step}] $wires $usable [expr {100.0 * $wires / $usable}]]
+set summary [format "worst cut at x = %.1f um: %d wires on %d tracks (%.0f%%), %.0f%% with M4 in the band" \
+  [expr {$x0 + $worst_cut * $step}] $wires $usable [expr {100.0 * $wires / $usable}] \
+  [expr {100.0 * $wires / ($usable + $band_tracks)}]]
 puts $file $summary
 close $file
 puts "Placement: $total_cells cells of the top's own; $summary"

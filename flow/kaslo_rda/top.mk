@@ -50,11 +50,16 @@ global-kaslo_rda: floorplan-kaslo_rda
 	  > $(TOP)/global/global.log 2>&1,$(TOP)/floorplan/floorplan.odb flow/kaslo_rda/global_place.tcl \
 	  flow/kaslo_rda/scan_stitch.tcl $(PORT)/place/place.log $(TOP_FLOW) $(SETTINGS))
 
-place-kaslo_rda: global-kaslo_rda
-	$(call stage,$(TOP)/place,env $(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP)/global/global.odb PLAN_TCL=$(TOP)/floorplan/plan.tcl \
+repair-kaslo_rda: global-kaslo_rda
+	$(call stage,$(TOP)/repair,env $(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP)/global/global.odb \
+	  RESULTS_DIR=$(TOP)/repair REPORTS_DIR=$(TOP)/repair $(PNR) flow/kaslo_rda/repair.tcl \
+	  > $(TOP)/repair/repair.log 2>&1,$(TOP)/global/global.odb flow/kaslo_rda/repair.tcl $(TOP_FLOW) $(SETTINGS))
+
+place-kaslo_rda: repair-kaslo_rda
+	$(call stage,$(TOP)/place,env $(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP)/repair/repaired.odb PLAN_TCL=$(TOP)/floorplan/plan.tcl \
 	  RESULTS_DIR=$(TOP)/place REPORTS_DIR=$(TOP)/place $(PNR) flow/kaslo_rda/place.tcl \
 	  > $(TOP)/place/place.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP)/place/place.log,\
-	  $(TOP)/global/global.odb flow/kaslo_rda/place.tcl flow/kaslo_rda/place_reports.tcl $(TOP_FLOW) $(SETTINGS))
+	  $(TOP)/repair/repaired.odb flow/kaslo_rda/place.tcl flow/kaslo_rda/place_reports.tcl $(TOP_FLOW) $(SETTINGS))
 
 # PICTURE
 # Macros in grey and cells coloured by unit, half a micron a pixel.

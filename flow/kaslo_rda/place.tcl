@@ -7,9 +7,6 @@ set_wire_rc -signal -layers $::env(ESTIMATE_LAYERS)
 # SECOND REPAIR
 # The first repair starts far from the target and takes few steps; a new
 # session from the legal placement closes what is then within reach.
-if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
-  source $::env(REPAIR_SETTINGS_TCL)
-}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -9,11 +9,6 @@ set_wire_rc -signal -layers $::env(ESTIMATE_LAYERS)
 
 # REPAIR
 # Wires that cross the strip need timing repair ahead of the clock tree.
-# The layout tool's own repair settings, if any, come from a file that the
-# tool settings name.
-if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
-  source $::env(REPAIR_SETTINGS_TCL)
-}
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup

@@ -59,3 +59,23 @@ export OR_SEED = 1
 # Endpoints within 5% of the core period are listed by unit.
 export REPORT_SCENES = func_slow shift_slow
 export REPORT_SLACK = 47
+
+# CLOCK TREE
+# Setup and hold are repaired at both corners from the tree on.
+export CORNERS = slow fast
+export CTS_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_MAX_SLEW = 60
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export STAGE_REPORT_SCENES = func_slow shift_slow func_fast shift_fast
+
+# ROUTING
+# Clocks keep to M4 and M5. Detailed routing starts only with every scene's
+# worst slack above -ROUTE_SLACK_LIMIT ps after global route.
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTE_SLACK_LIMIT = 10
+export DETAILED_ROUTE_ITERATIONS = 64

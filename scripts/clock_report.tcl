@@ -119,7 +119,7 @@ foreach entry $clocks {
   # The SRAMs are clocked early on purpose, by the window given, against the
   # mean arrival at the registers.
   if {[llength $srams]} {
-    set mean [expr {([join [lmap pair $timed {lindex $pair 1}] +]) / [llength $timed]}]
+    set mean [expr {[tcl::mathop::+ {*}[lmap pair $timed {lindex $pair 1}]] / [llength $timed]}]
     set early [lmap pair [arrivals $srams $port] {expr {$mean - [lindex $pair 1]}}]
     set least [tcl::mathfunc::min {*}$early]
     set most [tcl::mathfunc::max {*}$early]

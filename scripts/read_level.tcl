@@ -41,8 +41,8 @@ set flat [expr {[env_or PARTITION_NETLIST ""] ne ""}]
 if {$flat} {
   read_verilog [need_file [need_env TOP_NETLIST] "the top's netlist"]
   read_verilog [need_file [need_env PARTITION_NETLIST] "the partition's netlist"]
-  link_design $design
-  set instances [get_cells [need_env PARTITION_INSTANCES]]
+  link_design -hier $design
+  set instances [get_cells -quiet -filter "is_hierarchical == 1" [need_env PARTITION_INSTANCES]]
   if {[llength $instances] == 0} {
     error "no partition instance matches $::env(PARTITION_INSTANCES)"
   }

@@ -79,3 +79,6 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_SLACK_LIMIT = 10
 export DETAILED_ROUTE_ITERATIONS = 64
+
+# FINISH
+export RCX_RULES = /opt/orfs/flow/platforms/asap7/rcx_patterns.rules

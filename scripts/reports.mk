@@ -1,8 +1,9 @@
 # PROJECT REPORTS
 # Clock insertion and skew, the Gray pointer buses, the SLVT share, the
 # top's utilization and flat timing, none of which the sign-off measures.
-# Each runs on a level's final layout unless its variable names another,
-# with the level's SPEF where it exists.
+# Each runs on a level's final layout and SPEF unless its variables name
+# others. An empty PORT_REPORT_SPEF times a placed database on the
+# placement estimate instead.
 REPORT_CORNERS = slow typical fast
 SLVT_MAX_PCT = 32
 TOP_UTILIZATION_PCT = $(shell sed -n 's/^export TOP_UTILIZATION *= *//p' flow/kaslo_rda/config.mk)
@@ -42,7 +43,7 @@ FLAT_ENV = DESIGN_NAME=kaslo_rda TOP_NETLIST=$(TOP_REPORT_NETLIST) TOP_SPEF=$(TO
 clock-report-rda_port:
 	$(call need,PORT_REPORT_DB,$(PORT_REPORT_DB),final database of the partition)
 	$(call each_corner,scripts/clock_report.tcl,DESIGN_NAME=rda_port LEVEL_DB=$(PORT_REPORT_DB) \
-	  LEVEL_SPEF=$(wildcard $(PORT_REPORT_SPEF)),$(PORT_REPORTS),clock)
+	  LEVEL_SPEF=$(PORT_REPORT_SPEF),$(PORT_REPORTS),clock)
 
 # The block's skew and the partitions' registers are seen only flat.
 clock-report-kaslo_rda:
@@ -56,7 +57,7 @@ clock-report-kaslo_rda:
 gray-report-rda_port:
 	$(call need,PORT_REPORT_DB,$(PORT_REPORT_DB),final database of the partition)
 	$(call each_corner,scripts/gray_report.tcl,DESIGN_NAME=rda_port LEVEL_DB=$(PORT_REPORT_DB) \
-	  LEVEL_SPEF=$(wildcard $(PORT_REPORT_SPEF)),$(PORT_REPORTS),gray)
+	  LEVEL_SPEF=$(PORT_REPORT_SPEF),$(PORT_REPORTS),gray)
 
 # THRESHOLD FLAVOURS AND UTILIZATION
 # The partition's utilization at the floorplan is held by the floorplan

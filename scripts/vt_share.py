@@ -44,6 +44,8 @@ def read_def(path):
     if not Path(path).is_file():
         raise InputError(f"no DEF file {path}")
     text = Path(path).read_text()
+    if not re.search(r"^END DESIGN\s*$", text, re.M):
+        raise InputError(f"{path} has no END DESIGN line, so it is cut short")
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     components = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
     if not units or not components:

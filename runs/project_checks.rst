@@ -163,5 +163,7 @@ Not checked
   top is routed and extracted.
 * Whether every net of each partition is annotated in a flat run. The
   scripts rely on the timer's warnings for that.
-* The scripts run in the layout tool's session. OpenROAD reads the same
-  scripts from a DEF, but cannot read the layout tool's database.
+* The timing scripts run in the layout tool's session, which the make
+  targets call. OpenROAD 26Q2 reads the final DEF and SPEF with them, but
+  its timer lacks the path and port arrival properties that they ask for,
+  so both stop with an error there.

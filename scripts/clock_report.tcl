@@ -47,7 +47,7 @@ proc figure {value} {
 proc sinks {clock} {
   set registers {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {![regexp {fakeram} [get_property [get_property $pin instance] ref_name]]} {
+    if {![regexp {fakeram} [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend registers $pin
     }
   }

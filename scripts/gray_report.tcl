@@ -41,9 +41,15 @@ foreach bus [lsort [dict keys $buses]] {
   set delays {}
   set arrivals {}
   set problems {}
+  set stages [dict create]
+  foreach pin [get_pins -quiet "$buffer.u_${side}_gray_sync.stage*/D"] {
+    if {[regexp {stage\\?\[(\d+)\\?\]} [get_full_name $pin] -> bit]} {
+      dict lappend stages $bit $pin
+    }
+  }
   foreach bit [lsort -integer [dict keys [dict get $buses $bus]]] {
     set cell [dict get $buses $bus $bit]
-    set capture [get_pins -quiet "$buffer.u_${side}_gray_sync.stage\\\[$bit\\\]*/D"]
+    set capture [expr {[dict exists $stages $bit] ? [dict get $stages $bit] : {}}]
     if {[llength $capture] != 1} {
       lappend problems "bit $bit has [llength $capture] synchronizer inputs"
       continue

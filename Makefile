@@ -7,6 +7,7 @@ include flow/platform.mk
 include tools/tools.mk
 include tb/unit/unit.mk
 include model/murphi/model.mk
+include scripts/reports.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PORT_RTL := $(call design_files,designs/rda_port.json)

@@ -31,3 +31,11 @@ final-rda_port: route-rda_port
 	  RESULTS_DIR=$(PORT)/final REPORTS_DIR=$(PORT)/final $(PNR) flow/rda_port/finish.tcl \
 	  > $(PORT)/final/final.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(PORT)/final/final.log && $(PORT_GDS),\
 	  $(PORT)/route/routed.odb flow/rda_port/finish.tcl $(BACK_FLOW) $(SETTINGS))
+
+# PICTURE
+# The routed partition for the documents, drawn by OpenROAD's viewer.
+PICTURE = doc/images/rda_port_routed.png
+picture-rda_port: final-rda_port
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PORT)/final/final.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=480 \
+	  openroad -no_init -exit flow/rda_port/picture.tcl > $(PORT)/final/picture.log 2>&1
+	klayout -zz -rd picture=$(PICTURE) -r flow/rda_port/palette.py

@@ -63,6 +63,7 @@ export REPORT_SLACK = 47
 # CLOCK TREE
 # Setup and hold are repaired at both corners from the tree on.
 export CORNERS = slow fast
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export CTS_WIRE_LAYER = M5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L

@@ -3,6 +3,21 @@ source [file join [file dirname [info script]] scenes.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, which the top can time and
+# drive alike on each copy. Clock inputs and the case-analysis ports keep the
+# trees that they have.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+# Repair would take the port buffers out again as needless, so they are held.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getMaster] eq [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+detailed_placement
+
 # CLOCK WIRES
 # The platform's clock wire values are those of the lower metals; the tree is
 # estimated on M5, which carries it.

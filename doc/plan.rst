@@ -243,3 +243,125 @@ A partial at ``d`` of 1 to 3 needs no read and takes only its write slot. The
 whole 256-bit word is forwarded, and the partial's own slot is added into it,
 so partials for other slots of the same word are kept. The only one-cycle loop
 is the 32-bit add and the 2:1 select, on the slot sum.
+
+Clocks
+------
+
+All clocks are asynchronous to each other, and none is generated or divided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - period
+     - setup / hold uncertainty
+     - reaches
+   * - ``core_clk``
+     - both
+     - 941.2 ps
+     - 28.3 / 8 ps
+     - everything after the elastic buffers, and the SRAMs
+   * - ``phyN_rxa_clk``, ``phyN_rxb_clk``
+     - top
+     - 3.2 ns
+     - 96 / 8 ps
+     - partition N's framer and buffer write side
+   * - ``rxa_clk``, ``rxb_clk``
+     - partition
+     - 3.2 ns
+     - 96 / 8 ps
+     - as above
+   * - ``hclk``
+     - top
+     - 2.5 ns
+     - 75 / 8 ps
+     - the AHB bridge's slave side
+   * - every clock in ``shift``
+     - both
+     - 10 ns
+     - 300 / 8 ps
+     - the scan chains
+
+The uncertainty is 3% of each period. Every crossing (Gray pointers,
+synchronizer inputs, the bridge's handshake and held data, raw resets) carries
+``set_max_delay -ignore_clock_latency`` of 800 ps and ``set_false_path
+-hold``, with its reason written beside it. There are no clock groups.
+
+The core clock's insertion budget from the block pin is 595 ps: at most 300 ps
+of trunk at the top and 250 ps of tree inside a partition, with 45 ps left
+for the partition's port buffer and pin wire. Skew is held to 80 ps inside a
+partition and 100 ps across the block. The top's trunk is built as placed
+buffers with equal-length taps at every partition's ``core_clk`` pin, the
+banks and the two logic regions; 31 buffer sites are kept free for it along
+the middle of the band. SRAM clock pins are to be clocked 60 to 80 ps ahead of
+the registers that drive them, which covers their 50 ps hold on 4,256 input
+pins without hold buffers and gives the read path the same time back. Lane
+clocks reach only the framer and buffer write side near the south edge, with
+350 ps of insertion and 80 ps of skew at most.
+
+Floorplan
+---------
+
+The block is a strip of about 6:1 between the PHY column (south) and the DSP
+cluster (north). Its height is the partition row, a band of at most 12 um and
+the SRAM row; its width follows from the utilization.
+
+* Partition: standard-cell area (scan flops in place) over the partition core,
+  58%. The partition's height is the strip's height less the band and the SRAM
+  row, so the floorplan script solves both levels together from the
+  synthesized areas.
+* Top: standard-cell area of both levels plus the SRAMs' area over the top
+  core, 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - SRAMs
+     - 16 x 33.25 x 84 um
+     - 44,688 um2
+   * - top core
+     - (8 x partition cells + top cells + SRAMs) / 0.52, about 6:1
+     - 914.0 x 154.4 um
+   * - partition core
+     - partition cells / 0.58, height from the strip
+     - 68.8 x 57.2 um
+   * - band
+     - whole rows under 12 um
+     - 11.88 um
+
+These are the figures of the current RTL (run records on the outline and the
+top floorplan); the floorplan scripts derive them again at every build, and
+the outline is fixed at RTL freeze.
+
+* South row: the eight partitions in PHY lane order at a 12 um gap, each
+  partition's lane pins directly above its PHY pins. Inside a partition the
+  framers and buffer write sides stay along the south edge, and the core
+  pipeline runs north to the output register.
+* Band: the input and transport registers of every port, the banks' holding
+  registers, the register bus stages and the clock trunk.
+* North row: each bank's four SRAMs as two facing pairs (``MY`` and ``R0``,
+  pins on M4 towards a 12 um pin channel), the pairs back to back, banks 0 to
+  3 west to east. The banks' pipelines sit in their pin channels. FFT unit A
+  fills the row's west end; FFT unit B, the frame controller, readout, the
+  bridge and the registers fill its east end under their north-edge pins. No
+  channel between macros is wider than 12 um.
+* Wiring: the port buses (eight of 83 bits, every port to every bank) and the
+  FFT and readout buses run east and west on M6 over the whole strip, each
+  crossing a vertical cut once. The floorplan script counts the wires at every
+  cut against the M6 tracks that the grid leaves, 2,226 over 154.4 um, and
+  stops when they do not fit; the worst cut takes 1,810.
+* Layers: partitions route M1 to M5 with their pins on M5; the top routes to
+  M7.
+
+Power
+-----
+
+Partitions carry M1 and M2 rails and M5 straps, which are their supply pins.
+The top adds M6 and M7 straps, with its supply pins on M7, and reaches the
+SRAMs' M4 rails through M5 straps. The static IR-drop limit of 3% is shared as
+1% in a partition and 2% at the top, since the drops add, with 3 mW for each
+SRAM macro. SLVT cells stay at or under 32% of each level's cells.

@@ -67,8 +67,6 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export CTS_WIRE_LAYER = M5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
-export CTS_MAX_SKEW = 40
-export CTS_MAX_SLEW = 60
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export STAGE_REPORT_SCENES = func_slow shift_slow func_fast shift_fast
@@ -80,6 +78,3 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_SLACK_LIMIT = 10
 export DETAILED_ROUTE_ITERATIONS = 64
-
-# FINISH
-export RCX_RULES = /opt/orfs/flow/platforms/asap7/rcx_patterns.rules

@@ -5,7 +5,7 @@ set_thread_count $::env(NUM_CORES)
 global_connect
 
 # EXTRACTION
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
 

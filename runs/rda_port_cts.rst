@@ -7,14 +7,14 @@ Every switching port first gets a buffer of its own (``BUFx2_ASAP7_75t_R``,
 repair otherwise takes them out again as needless. The clock ports and the two
 case-analysis ports keep the trees that they have.
 
-The trees use LVT buffers from ``BUFx4`` to ``BUFx12``, no inverters, a skew
-bound of 40 ps and a slew aim of 60 ps at the register pins. Clock wires are
-estimated with M5's resistance and capacitance (19 ohm/um), which carries the
-tree, in place of the platform's 51 ohm/um. Once the tree stands, the
-constraints are read again with ``::clock_tree_built`` set, so that the port
-delays count from a reference pin at the mean register arrival. Setup and hold
-are then repaired with the slow (SS) and fast (FF) corners loaded together, in
-both modes, with a hold margin of 10 ps.
+The trees use LVT buffers from ``BUFx4`` to ``BUFx12`` and the common tree
+options alone. Clock wires are estimated with M5's resistance and capacitance
+(19 ohm/um), which carries the tree, in place of the platform's 51 ohm/um.
+Once the tree stands, the constraints are read again with
+``::clock_tree_built`` set, so that the port delays count from a reference pin
+at the mean register arrival. Setup and hold are then repaired with the slow
+(SS) and fast (FF) corners loaded together, in both modes, with a hold margin
+of 10 ps.
 
 Trees
 -----
@@ -35,31 +35,36 @@ late at the high end).
      - limit
    * - ``core_clk``
      - 1,705
-     - 52
-     - 4
-     - 128 to 155 ps
-     - 73 to 92 ps
+     - 54
+     - 3
+     - 111 to 136 ps
+     - 65 to 80 ps
      - 250 ps, skew 80 ps
    * - ``rxa_clk``
      - 674
-     - 13
-     - 2
-     - 92 to 113 ps
-     - 51 to 65 ps
+     - 24
+     - 3
+     - 102 to 122 ps
+     - 57 to 70 ps
      - 350 ps, skew 80 ps
    * - ``rxb_clk``
      - 674
-     - 14
-     - 2
-     - 97 to 118 ps
-     - 53 to 66 ps
+     - 24
+     - 3
+     - 102 to 121 ps
+     - 58 to 69 ps
      - 350 ps, skew 80 ps
 
-The tree builder's own figures (no derates) are 145 to 148 ps for the core
-clock and 105 to 112 ps for the lane clocks, each with 3 ps of skew. Repair
-spends some of that on timing: without derates the core clock spreads over
-about 20 ps. The lane trees stay in the south half, where the framers and the
-buffers' write sides are placed, two levels deep.
+The tree builder's own figures (no derates) are 125 to 128 ps for the core
+clock and 114 to 116 ps for the lane clocks, with 1 to 3 ps of skew and at
+most 33 ps of slew at a register. Nearly all tree buffers are ``BUFx12``.
+Repair spends a little of the balance on timing: without derates the core
+clock spreads over about 11 ps. The lane trees stay in the south half, where
+the framers and the buffers' write sides are placed.
+
+A first build bounded the tree with the layout tool's own skew and slew
+options (40 ps, 60 ps). It gave a four-level core tree of 145 to 148 ps and
+7 ps less setup slack, so the common options stand alone.
 
 Timing
 ------
@@ -72,37 +77,41 @@ Timing
      - clock trees
    * - worst setup slack, ``core_clk``, SS
      - -24.6 ps
-     - +31.2 ps
+     - +38.0 ps
    * - total negative setup slack
      - -136.5 ps
      - 0
    * - worst hold slack, SS
      - +18.5 ps
-     - +25.4 ps
+     - +28.3 ps
    * - worst hold slack, FF
      - not timed
-     - +10.5 ps
+     - +10.2 ps
    * - cells (taps and fill aside)
      - 15,147
-     - 15,662
+     - 15,675
    * - SLVT share
      - 2.4%
-     - 3.2%
+     - 3.3%
 
 Setup repair closed the rotator's product sum by sizing and threshold swaps
-(3,561 cells resized, 2,891 of them to another threshold) and 135 buffers. The
-endpoints within 47 ps of their limit are 17 in ``u_rotator``, 6 in
-``u_tracker`` and 3 in ``u_nco``, none failing.
+(3,198 cells resized, 2,646 of them to another threshold) and 137 buffers. The
+endpoints within 47 ps of their limit are 17 in ``u_rotator`` and 3 in
+``u_tracker``, none failing.
 
-Hold repair added 199 buffers, nearly all on the lane words. These are timed
+Hold repair added 214 buffers, nearly all on the lane words. These are timed
 from the recovered clock at the pin with a minimum input delay of 0, so the
-lane trees' own latency (about 90 ps at FF) is a hold requirement on every
-``rx*_data`` bit. The first repair row shows it::
+lane trees' own latency (up to 122 ps at SS) is a hold requirement on every
+``rx*_data`` bit. Before the repair the worst hold slack was -86.2 ps, with
+-2,530 ps in all, at ``u_framer_a.word_now[14]``; after it, +10.1 ps. The
+worst setup endpoints at the end of the stage, at SS::
 
-        0 |  0 |   0 | 0 | +0.0% | -90.253 | -2487.008 | u_framer_b.word_now\[10\]$_DFF_P_/D
-    final |  1 | 199 | 0 | +0.7% |  10.290 |     0.000 | u_regs.request_data\[11\]$_DFFE_PP_/D
+    Endpoint                                                 Required  Actual   Slack
+    u_rotator.s2_ii_low[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)   1003.66  965.62   38.04 (MET)
+    u_rotator.s2_ri_low[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)   1006.27  967.91   38.35 (MET)
+    u_rotator.s2_rr_high[20]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  1011.90  973.49   38.41 (MET)
 
-The stage took 19 s on 6 threads, 8 s of it in the tree builder.
+The stage took 15 s on 6 threads.
 
 Not checked at this stage: parasitics from routing, and the clock slew at the
-typical corner (sign-off reads 39 ps against 60 after routing).
+typical corner, which sign-off reads after routing.

@@ -12,7 +12,7 @@ Detailed routing starts only when global routing ends without overflow
 is above -10 ps. Fill and decap cells go in before detailed routing, so that
 the router keeps its wires clear of the decaps' M1 shapes. Gaps take fill of
 their neighbours' threshold flavour, since the placer refuses RVT fill next to
-LVT cells (``DPL-0050 No fillers found for LVTN``). The final stage extracts
+LVT cells. The final stage extracts
 parasitics with the platform's rules, writes the database, DEF and netlist,
 and merges the GDS with KLayout on the platform's layer map.
 
@@ -26,21 +26,21 @@ Global route
      - first route
      - after repair
    * - overflow of the first pass
-     - 136 tracks on 109 edges
-     - 124 tracks on 100 edges
+     - 124 tracks on 103 edges
+     - 121 tracks on 102 edges
    * - overflow at the end
      - 0
      - 0
    * - wire length
-     - 96,081 um
-     - 96,827 um
+     - 96,525 um
+     - 96,982 um
    * - tightest area
-     - 90% at (41, 2) um
      - 91% at (41, 2) um
+     - 92% at (41, 2) um
 
-Usage was 19% on M2, 28% on M3, 36% on M4 and 15% on M5. The tightest area
-lies at the south edge between the two lanes' pins. Repair on the routes
-resized 236 cells and added 68 hold buffers. Timing after global route, with
+Usage was 19% on M2, 28% on M3, 36% on M4 and 16% on M5. The tightest area
+lies at the south edge between the two lanes' pins. Setup met on the routes
+at once, and hold repair resized 34 cells and added 58 buffers. Timing after global route, with
 estimated parasitics:
 
 .. list-table::
@@ -50,18 +50,18 @@ estimated parasitics:
      - worst setup slack
      - worst hold slack
    * - func, SS
-     - +12.4 ps
-     - +25.5 ps
+     - +23.6 ps
+     - +29.2 ps
    * - func, FF
-     - +204.4 ps
-     - +11.7 ps
+     - +215.9 ps
+     - +9.8 ps
 
 Detailed route and extraction
 -----------------------------
 
-The router closed in five passes (1,346, 230, 64, 14, 5, then 0 violations)
+The router closed in five passes (1,324, 288, 75, 17, 5, then 0 violations)
 in 2 s. Its checker found no violation on the final database. The routed
-wire is 64,976 um with 151,143 vias.
+wire is 65,077 um with 151,253 vias.
 
 .. list-table::
    :header-rows: 1
@@ -71,35 +71,35 @@ wire is 64,976 um with 151,143 vias.
      - global route
      - final (extracted)
    * - worst setup slack, ``core_clk``, SS
-     - +31.2 ps
-     - +12.4 ps
-     - +18.5 ps
+     - +38.0 ps
+     - +23.6 ps
+     - +35.2 ps
    * - total negative setup slack
      - 0
      - 0
      - 0
    * - worst hold slack, FF
-     - +10.5 ps
-     - +11.7 ps
-     - +5.5 ps
+     - +10.2 ps
+     - +9.8 ps
+     - +9.7 ps
    * - router violations
      -
      -
      - 0
    * - cells (taps and fill aside)
-     - 15,662
-     - 15,730
-     - 15,730
+     - 15,675
+     - 15,733
+     - 15,733
    * - core clock latency at SS
-     - 128 to 155 ps
-     - 127 to 156 ps
-     - 119 to 151 ps
+     - 111 to 136 ps
+     - 112 to 136 ps
+     - 103 to 127 ps
 
-The worst setup paths are still the rotator's product sum (``s3_im[32]`` at
-+18.5 ps, ``s2_rr_low``) and the tracker's loop integrator (+19.6 ps), with 37
-rotator, 4 tracker and 2 NCO endpoints within 47 ps of their limit. The routed partition is shown in ``doc/images/rda_port_routed.png``.
+The worst setup paths are still the rotator's product sum (``s2_ri_low[23]``
+at +35.2 ps, ``s2_rr_high``), with 10 rotator endpoints and 1 tracker endpoint
+within 47 ps of their limit. The routed partition is shown in ``doc/images/rda_port_routed.png``.
 
-Wall times on 6 threads: clock trees 19 s, routing 14 s, final stage with the
+Wall times on 6 threads: clock trees 15 s, routing 15 s, final stage with the
 GDS 9 s.
 
 Not checked here: the kit has no antenna rules, so ``check_antennas`` finds

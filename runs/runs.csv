@@ -10,8 +10,9 @@ place-3,rda_port,global placement,15147,3053,2332.1,-24.6,-136.5,18.5,,,,"elasti
 synth-3,kaslo_rda,synthesis,64595,17960,11364,,,,,,,"single read register in each bank; partitions as boxes"
 floorplan-3,kaslo_rda,floorplan,64595,17960,12856,,,,,,52.0,"die 918.324 x 158.760 um; worst M6 cut 1810 of 2226 tracks"
 place-4,kaslo_rda,placement,79549,17960,12504,30.2,0.0,3.4,,,52.8,"ideal clocks, SS, func; wires at M5/M6 values (-104 ps at average); SLVT 8.6%; grid drop estimate 2.5%"
-cts-1,rda_port,clock trees,15662,3053,2379.0,31.2,0.0,10.5,,,60.9,"SS and FF together, estimated wires; core clock 128 to 155 ps at SS, lane clocks 92 to 118 ps; 201 port buffers, 199 hold buffers; SLVT 3.2%"
-route-1,rda_port,global route,15730,3053,2383.7,12.4,0.0,11.7,0,,61.0,"after repair on the routes and a second global route; 96827 um of routes, tightest area 91%; fill and decap placed before detailed route"
-final-1,rda_port,detailed route,15730,3053,2383.7,18.5,0.0,5.5,0,0,61.0,"extracted, SS and FF; 64976 um of wire, 151143 vias; router closed in five passes"
-signoff-1,rda_port,sign-off,14523,3053,2369.2,23.7,,6.9,,0,,"FAIL: gatesim, electrical (66 ports without a buffer), record; 500 s"
-signoff-2,rda_port,sign-off,14523,3053,2383.7,27.8,,5.0,,0,,"FAIL: gatesim (bench fails partials before the reset reaches part_valid), record; core clock 133 ps mean at SS, skew 7.1 ps; 3.69 mW at TT; drop 0.21%; 465 s"
+cts-1,rda_port,clock trees,15675,3053,2386.3,38.0,0.0,10.2,,,61.1,"SS and FF together, estimated wires; core clock 111 to 136 ps at SS, lane clocks 102 to 122 ps; 201 port buffers, 214 hold buffers; SLVT 3.3%"
+route-1,rda_port,global route,15733,3053,2391.5,23.6,0.0,9.8,0,,61.2,"after repair on the routes and a second global route; 96982 um of routes, tightest area 92%"
+final-1,rda_port,detailed route,15733,3053,2391.5,35.2,0.0,9.7,0,0,61.2,"extracted, SS and FF; 65077 um of wire, 151253 vias; fill and decap placed before detailed route"
+signoff-1,rda_port,sign-off,14523,3053,2369.2,23.7,,6.9,,0,,"FAIL: gatesim, electrical (66 ports without a buffer), record; tree bounded by the layout tool's own options, no port buffers; 500 s"
+signoff-2,rda_port,sign-off,14523,3053,2383.7,27.8,,5.0,,0,,"FAIL: gatesim, record; port buffers, bounded tree; 465 s"
+signoff-3,rda_port,sign-off,14523,3053,2391.5,41.0,,9.7,,0,,"OPEN: gatesim (the bench judged partials before the first reset; all 14 pass alone after its change) and record pending; core clock 114 ps mean at SS, skew 4.7 ps, slew 25 ps at TT; 3.87 mW at TT; drop 0.21%; 557 s"

@@ -20,8 +20,8 @@ check_placement -verbose
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 # ANTENNAS
-# The kit's LEF has no antenna rules, so the check finds nothing and there is
-# nothing to repair; it stays so that a rule added later would stop here.
+# The kit's LEF has no antenna rules and no diode, so the check finds nothing.
+# It stays so that a rule added later stops the stage here.
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt]
 if {$antennas > 0} {
   error "$antennas nets break the antenna rules after global route"
@@ -40,7 +40,8 @@ foreach scene $::env(STAGE_REPORT_SCENES) {
   foreach side {max min} {
     set slack [worst_slack -$side -scene $scene]
     if {$slack < -$::env(ROUTE_SLACK_LIMIT)} {
-      error "worst $side slack at $scene is $slack ps after global route, past -$::env(ROUTE_SLACK_LIMIT) ps"
+      error [format "worst %s slack at %s is %.1f ps after global route, under the limit of %g ps" \
+        $side $scene $slack [expr {-$::env(ROUTE_SLACK_LIMIT)}]]
     }
   }
 }

@@ -59,7 +59,7 @@ The tree builder's own figures (no derates) are 125 to 128 ps for the core
 clock and 114 to 116 ps for the lane clocks, with 1 to 3 ps of skew and at
 most 33 ps of slew at a register. Nearly all tree buffers are ``BUFx12``.
 Repair spends a little of the balance on timing: without derates the core
-clock spreads over about 11 ps. The lane trees stay in the south half, where
+clock spreads over about 13 ps. The lane trees stay in the south half, where
 the framers and the buffers' write sides are placed.
 
 A first build bounded the tree with the layout tool's own skew and slew
@@ -103,7 +103,7 @@ Hold repair added 214 buffers, nearly all on the lane words. These are timed
 from the recovered clock at the pin with a minimum input delay of 0, so the
 lane trees' own latency (up to 122 ps at SS) is a hold requirement on every
 ``rx*_data`` bit. Before the repair the worst hold slack was -86.2 ps, with
--2,530 ps in all, at ``u_framer_a.word_now[14]``; after it, +10.1 ps. The
+-2,530 ps in all, at ``u_framer_a.word_now[14]``, and after it +10.1 ps. The
 worst setup endpoints at the end of the stage, at SS::
 
     Endpoint                                                 Required  Actual   Slack

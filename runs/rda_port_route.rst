@@ -56,6 +56,10 @@ estimated parasitics:
      - +215.9 ps
      - +9.8 ps
 
+The gate was seen to stop once: with ``ROUTE_SLACK_LIMIT = -40`` (a demand
+of 40 ps in hand) the stage ended before detailed routing with ``worst max
+slack at func_slow is 23.6 ps after global route, under the limit of 40 ps``.
+
 Detailed route and extraction
 -----------------------------
 

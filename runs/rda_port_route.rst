@@ -101,7 +101,10 @@ wire is 65,077 um with 151,253 vias.
 
 The worst setup paths are still the rotator's product sum (``s2_ri_low[23]``
 at +35.2 ps, ``s2_rr_high``), with 10 rotator endpoints and 1 tracker endpoint
-within 47 ps of their limit. The routed partition is shown in ``doc/images/rda_port_routed.png``.
+within 47 ps of their limit.
+
+.. image:: ../doc/images/rda_port_routed.png
+   :alt: the routed partition, lane pins on the south edge
 
 Wall times on 6 threads: clock trees 15 s, routing 15 s, final stage with the
 GDS 9 s.

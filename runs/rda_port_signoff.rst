@@ -8,8 +8,8 @@ buffers, so the flow now buffers every switching port ahead of the clock
 trees. The second run found the layout clean but for the gate-level runs and
 the record. The clock trees were then built with the common tree options
 alone (partition clock tree record), and the third run, on the layout that
-the committed flow builds, is the one recorded here. Its excerpt is in
-``runs/rda_port_signoff_excerpt.txt``.
+the committed flow builds, is the one recorded here. An excerpt of its output
+is kept beside this record.
 
 .. list-table::
    :header-rows: 1

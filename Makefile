@@ -73,6 +73,8 @@ abstract-rda_port: place-rda_port
 	  RESULTS_DIR=$(PORT)/abstract $(PNR) flow/rda_port/abstract.tcl > $(PORT)/abstract/abstract.log 2>&1,\
 	  $(PORT)/place/placed.odb flow/rda_port/abstract.tcl $(SETTINGS))
 
+include flow/rda_port/back.mk
+
 # TOP LAYOUT
 include flow/kaslo_rda/top.mk
 

@@ -16,3 +16,4 @@ final-1,rda_port,detailed route,15733,3053,2391.5,35.2,0.0,9.7,0,0,61.2,"extract
 signoff-1,rda_port,sign-off,14523,3053,2369.2,23.7,,6.9,,0,,"FAIL: gatesim, electrical (66 ports without a buffer), record; tree bounded by the layout tool's own options, no port buffers; 500 s"
 signoff-2,rda_port,sign-off,14523,3053,2383.7,27.8,,5.0,,0,,"FAIL: gatesim, record; port buffers, bounded tree; 465 s"
 signoff-3,rda_port,sign-off,14523,3053,2391.5,41.0,,9.7,,0,,"OPEN: gatesim (the bench judged partials before the first reset; all 14 pass alone after its change) and record pending; core clock 114 ps mean at SS, skew 4.7 ps, slew 25 ps at TT; 3.87 mW at TT; drop 0.21%; 557 s"
+signoff-5,rda_port,sign-off,14523,3053,2391.5,41.0,0.0,9.7,0,0,,"SIGNOFF PASS, 27 checks; whole run on make final-rda_port"

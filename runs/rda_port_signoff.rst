@@ -112,3 +112,24 @@ Misses
 
 Not judged: antenna rules (the kit has none), and density rules, which the
 configuration does not ask for.
+
+
+Record and pass
+---------------
+
+The gate-level runs failed because the partition testbench judged
+``part_valid`` from time 0, before the first core reset had passed its
+synchronizer; the testbench now waits for the reset to reach the outputs, and
+a gate-level run alone then passed all 14 runs. A whole run with
+``--record`` wrote the partition's figures to ``runs/signoff.csv``, and the
+next whole run on the same layout, rebuilt by ``make final-rda_port`` from the
+committed flow, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS rda_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Setup slack +41.0 ps at SS, hold +9.7 ps at FF, power 3.87 mW on the
+workload, static drop 0.21% on VDD. The check lines are in
+``runs/rda_port_signoff_excerpt.txt``. The DRC deck ran on 36 of the die's 48
+windows, and density rules were not run.

@@ -106,3 +106,32 @@ export OR_SEED = 1
 export REPORT_SCENES = func_slow shift_slow
 export REPORT_SLACK = 47
 export CUT_STEP = 10
+
+# CLOCK TREE
+# The core clock's trunk is one TRUNK_BUFFER a site, TRUNK_ROOT_BUFFER on the
+# first TRUNK_ROOT_LEVELS levels and at the pin. The taps, the clock gates'
+# outputs and hclk get trees from CTS_BUF_LIST, estimated on M5.
+# Light leaves are delayed to within LEAF_BALANCE ps of the latest. SRAM
+# clock pins are hung SRAM_CLOCK_LEAD ps ahead of the registers that drive
+# them. Setup and hold are repaired at both corners from the tree on.
+export CORNERS = slow fast
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export TRUNK_ROOT_LEVELS = 2
+export SRAM_MASTER = fakeram7_256x256
+export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_R
+export LANE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_LEAD = 70
+export LEAF_BALANCE = 20
+export LEAF_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export STAGE_REPORT_SCENES = func_slow shift_slow func_fast shift_fast
+
+# GLOBAL ROUTE
+# Clocks keep to M4 and above.
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -8,7 +8,8 @@ when the hash of its command and inputs changes, so a second run on an
 unchanged tree skips synthesis, floorplan, placement and the equivalence
 check.
 
-From a fresh clone on 8 threads:
+From a fresh clone on 8 threads, at the commit that added the partition's
+sign-off record to the README:
 
 .. list-table::
    :header-rows: 1
@@ -17,14 +18,24 @@ From a fresh clone on 8 threads:
      - what it runs
      - result
      - time
-   * - ``place-rda_port``
-     - partition synthesis, floorplan with scan flops, placement with stitched chains; fails on an endpoint that no mode times, a constraint that matches nothing, an illegal macro or an unconnected supply
+   * - ``model-test``
+     - the reference model's self-tests and the check of the generated cases
      - passed
-     - 16 s
+     - 6 s
+   * - ``unit``
+     - the seventeen unit testbench runs in the four-state simulator
+     - passed
+     - 1 s
+   * - ``place-rda_port``
+     - partition synthesis, floorplan with scan flops, placement with stitched
+       chains; fails on an endpoint that no mode times, a constraint that
+       matches nothing, an illegal macro or an unconnected supply
+     - passed
+     - 15 s
    * - ``equiv-rda_port``
      - placed netlist against the RTL in functional mode
      - passed (equivalent)
-     - 7 s
+     - 4 s
    * - ``check-floorplan-rda_port``
      - floorplan and scan targets on the placed partition
      - passed
@@ -32,35 +43,31 @@ From a fresh clone on 8 threads:
    * - ``early-rda_port``
      - sign-off's early run on the placed DEF
      - passed (PARTIAL)
-     - 45 s
+     - 42 s
    * - ``synth-kaslo_rda``
      - the partition's timing views, then top synthesis
      - passed
-     - 12 s
+     - 13 s
    * - ``early-kaslo_rda``
-     - sign-off's early run on the top's netlist
+     - sign-off's early run on the top's synthesized netlist
      - passed (PARTIAL)
-     - 124 s
+     - 107 s
    * - ``check-floorplan-kaslo_rda``
-     - the top's floorplan, and the floorplan check on both levels
+     - the top's floorplan against its targets
      - passed
-     - 6 s
+     - 7 s
    * - ``function-rda_port``
-     - lock, design and bench of the partition
-     - failed: the bench's ``core_reset`` run reports a partial one cycle into a core reset
-     - 29 s
-   * - ``function-kaslo_rda``
-     - lock, design and bench of the top (the workload run)
+     - lock, design, bench and mutants of the partition
      - passed
      - 88 s
+   * - ``function-kaslo_rda``
+     - lock, design, bench (nine runs) and mutants of the top
+     - passed
+     - 446 s
 
-The whole run took 5.5 minutes, inside the 20-minute aim.
-
-Mutants are not in CI yet. A trial run of the top's mutants stopped before
-drawing any, since the workload run failed on the RTL as Yosys reads it
-(``beat 0 ... E 3 I 22854 Q -9688, expected ... E 6 I -3238 Q -8062``), while
-it passes in the simulator; the RTL or bench must agree on both readers
-first.
+The whole run took about 13 minutes, inside the 20-minute aim. The unit
+testbench step was seen to fail once, on a register block with the old
+``FRAME_CFG`` reset value.
 
 Failures seen while the flow was brought up
 -------------------------------------------

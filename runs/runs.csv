@@ -17,3 +17,5 @@ signoff-1,rda_port,sign-off,14523,3053,2369.2,23.7,,6.9,,0,,"FAIL: gatesim, elec
 signoff-2,rda_port,sign-off,14523,3053,2383.7,27.8,,5.0,,0,,"FAIL: gatesim, record; port buffers, bounded tree; 465 s"
 signoff-3,rda_port,sign-off,14523,3053,2391.5,41.0,,9.7,,0,,"OPEN: gatesim (the bench judged partials before the first reset; all 14 pass alone after its change) and record pending; core clock 114 ps mean at SS, skew 4.7 ps, slew 25 ps at TT; 3.87 mW at TT; drop 0.21%; 557 s"
 signoff-5,rda_port,sign-off,14523,3053,2391.5,41.0,0.0,9.7,0,0,,"SIGNOFF PASS, 27 checks; whole run on make final-rda_port"
+cts-1,kaslo_rda,clock tree,83993,17960,,0.8,0.0,10.0,,,,"SS and FF; trunk 394 ps (taps within 5 ps), latest register 685 ps; SRAM clocks 18 to 95 ps ahead (10 of 16 in 60 to 80); 2522 hold buffers; stage stops at the unconstrained-endpoint check on ahb_htrans[0] after writing its database"
+groute-1,kaslo_rda,global route,83993,17960,,-941.6,-1072549,-28.3,116303,,,"M2 to M7, 0.25 reduction on every layer; M6 holds 80264 of the overflow; timing on global-route parasitics with detours; run by hand on the tree database"

@@ -282,8 +282,10 @@ foreach scene {func_slow func_fast} {
 }
 set ::env(REPORT_SCENES) $::env(STAGE_REPORT_SCENES)
 source [file join [file dirname [info script]] .. reports.tcl]
-source [file join [file dirname [info script]] .. checks.tcl]
 report_design_area
-
 write_db $::env(RESULTS_DIR)/cts.odb
 write_def $::env(RESULTS_DIR)/cts.def
+
+# CHECKS
+# After the database is written, so that a failed check leaves it to study.
+source [file join [file dirname [info script]] .. checks.tcl]

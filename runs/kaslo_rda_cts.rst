@@ -193,10 +193,30 @@ The cause is M6. It is the only horizontal layer above the partitions'
 M1 to M5, so every bus along the strip must use it, and the floorplan
 counted 1,848 wires at the worst cut against 2,232 usable tracks. The
 0.25 reduction, taken over from the partition, leaves about 1,640, so the
-buses cannot fit before any local wire is routed. The overflow then pushes
-nets onto long detours, and the setup slack on global-route parasitics
-(-942 ps, with about 5,500 endpoints failing in the banks) reflects those detours
-more than the logic.
+buses cannot fit before any local wire is routed. To confirm this, the same
+database was routed again with no reduction (``ROUTING_LAYER_ADJUSTMENT =
+0`` on the command line; the committed setting is still 0.25). That route
+ends without overflow, with M6 at 41% and 2,991,290 um of wire in 36 s, but
+30% of the die still asks for more than detailed routing can fill, up to
+138% near (637.3, 90.1) um in bank 2's pin channel.
+
+Setup on global-route parasitics fails on both routes (-941.6 ps with the
+reduction, -1,104.1 ps without), with about 5,500 endpoints failing in the
+banks. The worst path is a port bus into a bank's holding register across
+the strip (``g_port_bus[6].west_q[9]`` to ``g_bank[0].g_hold[6].q_q[9]``). It
+is carried by seven ``INVx1`` and ``INVx2`` repeaters, sized by placement
+repair on M6 and M5 estimates, which each drive 19 to 56 fF on the routes
+with slews up to 460 ps::
+
+    2   56.12  416.50  243.27 1501.67 ^ rebuffer20479/Y (INVx2_ASAP7_75t_L)
+    1   18.92  316.77  303.94 1805.61 v rebuffer32230/Y (INVx1_ASAP7_75t_L)
+    1   26.11  399.20  313.33 2557.96 ^ rebuffer32233/Y (INVx1_ASAP7_75t_L)
+                                 -1104.06   slack (VIOLATED)
+
+So the weak repeaters, not the detours, set the slack. Hold at FF is
+-28.3 ps with the reduction and -115.7 ps without, from the same clock
+arrivals on routed wires (taps 452 to 534 ps at SS). No repair was run on
+the routes.
 
 Wall times
 ----------
@@ -221,8 +241,10 @@ What failed or is unchecked
 Next
 ----
 
-* Give the horizontal buses room: no reduction on M6 and M7, and M8 for the
-  long buses, or fewer wires per cut.
+* Give the horizontal buses room: no reduction on M6 and M7 (seen to remove
+  the overflow), and M8 for the long buses or fewer wires per cut.
+* Repair design and timing on global-route parasitics, as the partition
+  does, with larger repeaters on the buses.
 * Cut the trunk: repeaters at the midpoints of the first two levels (six
   more sites) or a wide rule on M7 for levels 0 to 2, and the root under the
   clock pin.

@@ -227,8 +227,9 @@ foreach pair $sram_pins {
     error "no clocked registers drive the inputs of $macro"
   }
   set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  # The macro's own pin load slows the net that takes it, so the nearest
-  # few nets by estimate are each tried and measured at the pin.
+  # The macro's own pin load slows the net that takes it, by about 40 ps on
+  # the first trials, so the six nets nearest by estimate are each tried
+  # and measured at the pin.
   set clock_pin [get_pins $macro/clk]
   set guesses [lsort -real -index 0 [lmap net [tree_nets [[[lindex $tap 0] findITerm Y] getNet]] {
     list [expr {abs($registers - [net_arrival $net] - $::env(SRAM_CLOCK_LEAD) - 40)}] $net

@@ -215,8 +215,13 @@ with slews up to 460 ps::
 
 So the weak repeaters, not the detours, set the slack. Hold at FF is
 -28.3 ps with the reduction and -115.7 ps without, from the same clock
-arrivals on routed wires (taps 452 to 534 ps at SS). No repair was run on
-the routes.
+arrivals on routed wires (taps 452 to 534 ps at SS).
+
+A trial of repair on the routes, outside the committed flow and without the
+reduction, shows how far that reaches. Design repair added 7,924 buffers and
+setup repair brought the slack to -400.5 ps. Hold repair then added 3,417
+buffers, and after legalization and a new route the slack was -770.7 ps
+(total -803,098 ps), hold at FF -25.2 ps, with 111 tracks of overflow.
 
 Wall times
 ----------

@@ -77,6 +77,7 @@ include flow/rda_port/back.mk
 
 # TOP LAYOUT
 include flow/kaslo_rda/top.mk
+include flow/kaslo_rda/back.mk
 
 floorplan: floorplan-rda_port floorplan-kaslo_rda
 place: place-rda_port place-kaslo_rda

@@ -75,7 +75,7 @@ the partition).
        transport register on its west branch and one on its east branch, so it
        crosses any cut once. The floorplan script counts wires against tracks
        at every cut.
-     - the top floorplan's wire count at every cut (1,810 wires on 2,226 M6 tracks at the worst cut). Global routing of the top has not been run yet
+     - the top floorplan's wire count at every cut (1,848 wires on 2,232 M6 tracks at the worst cut); the top's first global route, which still overflows M6 (open, see the clock tree record of the top)
    * - 7
      - Port 1's bypassed write for word W at grant + 4 is not reserved; port 5,
        four bins ahead, reads W2 in the same bank in that cycle, and the
@@ -98,7 +98,7 @@ the partition).
      - SRAM clocks run 60 to 80 ps ahead of the registers that drive them, and
        the cell count for ``NUM_BANKS`` includes the growth seen at the first
        placed run.
-     - not run yet: hold at FF on the SRAM pins after the clock tree
+     - the top's first clock tree: SRAM clocks 18 to 95 ps ahead, 94 hold-buffer nets at SRAM inputs out of 2,522 (open until the trunk is rebuilt)
    * - 10
      - Logic regions between banks break the 12 um channel limit: eight pairs
        take 628 of 915 um, leaving three 96 um gaps.

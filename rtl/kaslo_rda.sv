@@ -414,6 +414,13 @@ module kaslo_rda #(
   logic [15:0]               fft_cycles;
   logic [6:0]                chirps_done;
 
+  // Signals between the end regions and the far units or banks run about
+  // 700 um along the strip. Each passes one register stage on the way (the
+  // strip_ registers), so that no wire has to cross the strip in one cycle.
+  logic [NUM_BANKS-1:0]      strip_bank_busy;
+  logic [1:0]                strip_fft_busy;
+  logic [1:0]                strip_fft_done;
+
   rda_frame_ctrl #(.NUM_BANKS(NUM_BANKS)) u_frame_ctrl (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
@@ -432,13 +439,13 @@ module kaslo_rda #(
     .ev_port              (bank_ev_port),
     .ev_chirp             (bank_ev_chirp),
     .ev_last              (bank_ev_last),
-    .bank_busy            (bank_busy),
+    .bank_busy            (strip_bank_busy),
     .clear_en             (clear_en),
     .clear_addr           (clear_addr),
     .access_select        (access_select),
     .fft_start            (fft_start),
-    .fft_busy             (fft_busy),
-    .fft_done             (fft_done),
+    .fft_busy             (strip_fft_busy),
+    .fft_done             (strip_fft_done),
     .readout_start        (readout_start),
     .readout_abort        (readout_abort),
     .readout_busy         (readout_busy),
@@ -466,6 +473,30 @@ module kaslo_rda #(
   logic [31:0] east_i [8];
   logic [31:0] east_q [8];
 
+  // accept controls out, drops back
+  logic        strip_accumulate;
+  logic [7:0]  strip_port_en;
+  logic [6:0]  strip_chirps;
+  logic [3:0]  strip_frame_num;
+  logic [7:0]  strip_drop;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      strip_accumulate <= 1'b0;
+      strip_drop <= '0;
+    end
+    else begin
+      strip_accumulate <= accumulate;
+      strip_drop <= port_drop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    strip_port_en <= frame_port_en;
+    strip_chirps <= frame_chirps;
+    strip_frame_num <= frame_num;
+  end
+
   for (genvar n = 0; n < 8; n++) begin : g_port_bus
     rda_port_bus #(.PORT(n)) u_port_bus (
       .clk         (core_clk),
@@ -476,10 +507,10 @@ module kaslo_rda #(
       .part_chirp  (part_chirp[n]),
       .part_i      (part_i[n]),
       .part_q      (part_q[n]),
-      .accumulate  (accumulate),
-      .port_enable (frame_port_en[n]),
-      .frame_num   (frame_num),
-      .chirps      (frame_chirps),
+      .accumulate  (strip_accumulate),
+      .port_enable (strip_port_en[n]),
+      .frame_num   (strip_frame_num),
+      .chirps      (strip_chirps),
       .drop        (port_drop[n]),
       .west_valid  (west_valid[n]),
       .west_range  (west_range[n]),
@@ -555,6 +586,25 @@ module kaslo_rda #(
     );
   end
 
+  // busy flags, saturations and read data back
+  logic [NUM_BANKS*SAT_BITS-1:0] strip_saturations;
+  logic [NUM_BANKS*256-1:0]      strip_rdata;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      strip_bank_busy <= '0;
+      strip_saturations <= '0;
+    end
+    else begin
+      strip_bank_busy <= bank_busy;
+      strip_saturations <= bank_saturations;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    strip_rdata <= bank_ext_rdata;
+  end
+
   // ACCESS PORT SELECT
   // Clearing, FFT and readout each drive the banks only in their own frame
   // state, so the select is an AND-OR on the frame controller's one-hot.
@@ -567,26 +617,83 @@ module kaslo_rda #(
   logic [NUM_BANKS*WORD_BITS-1:0] readout_ext_addr;
   logic [NUM_BANKS*256-1:0]       readout_ext_wdata;
 
+  // Clearing, select and readout requests come from the east end and take
+  // the same stage, so they keep their order at every bank. The FFT units'
+  // requests reach their own banks directly, which is safe because the
+  // units start one stage later as well. Readout writes only zeros, so its
+  // write data needs no stage.
+  logic                           strip_clear_en;
+  logic [WORD_BITS-1:0]           strip_clear_addr;
+  logic [2:1]                     strip_select;
+  logic [NUM_BANKS-1:0]           strip_readout_en;
+  logic [NUM_BANKS-1:0]           strip_readout_we;
+  logic [NUM_BANKS*WORD_BITS-1:0] strip_readout_addr;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      strip_clear_en <= 1'b0;
+      strip_select <= '0;
+      strip_readout_en <= '0;
+      strip_readout_we <= '0;
+    end
+    else begin
+      strip_clear_en <= clear_en;
+      strip_select <= access_select[2:1];
+      strip_readout_en <= readout_ext_en;
+      strip_readout_we <= readout_ext_we;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    strip_clear_addr <= clear_addr;
+    strip_readout_addr <= readout_ext_addr;
+  end
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_select
-    assign bank_ext_en[b] = clear_en | (access_select[1] & fft_ext_en[b]) | (access_select[2] & readout_ext_en[b]);
-    assign bank_ext_we[b] = clear_en | (access_select[1] & fft_ext_we[b]) | (access_select[2] & readout_ext_we[b]);
-    assign bank_ext_addr[WORD_BITS*b +: WORD_BITS] = ({WORD_BITS{clear_en}} & clear_addr)
-                                                   | ({WORD_BITS{access_select[1]}} & fft_ext_addr[WORD_BITS*b +: WORD_BITS])
-                                                   | ({WORD_BITS{access_select[2]}} & readout_ext_addr[WORD_BITS*b +: WORD_BITS]);
-    assign bank_ext_wdata[256*b +: 256] = ({256{access_select[1]}} & fft_ext_wdata[256*b +: 256])
-                                        | ({256{access_select[2]}} & readout_ext_wdata[256*b +: 256]);
+    assign bank_ext_en[b] = strip_clear_en | (strip_select[1] & fft_ext_en[b]) | (strip_select[2] & strip_readout_en[b]);
+    assign bank_ext_we[b] = strip_clear_en | (strip_select[1] & fft_ext_we[b]) | (strip_select[2] & strip_readout_we[b]);
+    assign bank_ext_addr[WORD_BITS*b +: WORD_BITS] = ({WORD_BITS{strip_clear_en}} & strip_clear_addr)
+                                                   | ({WORD_BITS{strip_select[1]}} & fft_ext_addr[WORD_BITS*b +: WORD_BITS])
+                                                   | ({WORD_BITS{strip_select[2]}} & strip_readout_addr[WORD_BITS*b +: WORD_BITS]);
+    assign bank_ext_wdata[256*b +: 256] = ({256{strip_select[1]}} & fft_ext_wdata[256*b +: 256])
+                                        | ({256{strip_select[2]}} & readout_ext_wdata[256*b +: 256]);
   end
 
   // FFT
+  // Both units take the start and answer the table through the stages, so
+  // that they stay in step and readout sees one latency for both.
   logic [7:0] table_range;
   logic [4:0] table_exp [2];
   logic [1:0] table_shift [2];
+  logic       strip_fft_start;
+  logic [7:0] strip_table_range;
+  logic [4:0] strip_table_exp [2];
+  logic [1:0] strip_table_shift [2];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      strip_fft_start <= 1'b0;
+      strip_fft_busy <= '0;
+      strip_fft_done <= '0;
+    end
+    else begin
+      strip_fft_start <= fft_start;
+      strip_fft_busy <= fft_busy;
+      strip_fft_done <= fft_done;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    strip_table_range <= table_range;
+    strip_table_exp <= table_exp;
+    strip_table_shift <= table_shift;
+  end
 
   rda_fft #(.NUM_BANKS(NUM_BANKS), .UNIT(0)) u_fft_a (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
     .scan_en   (scan_en),
-    .start     (fft_start),
+    .start     (strip_fft_start),
     .busy      (fft_busy[0]),
     .done      (fft_done[0]),
     .ext_en    (fft_ext_en[HALF-1:0]),
@@ -594,7 +701,7 @@ module kaslo_rda #(
     .ext_addr  (fft_ext_addr[0 +: HALF*WORD_BITS]),
     .ext_wdata (fft_ext_wdata[0 +: HALF*256]),
     .ext_rdata (bank_ext_rdata[0 +: HALF*256]),
-    .tab_range (table_range),
+    .tab_range (strip_table_range),
     .tab_exp   (table_exp[0]),
     .tab_shift (table_shift[0])
   );
@@ -603,7 +710,7 @@ module kaslo_rda #(
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
     .scan_en   (scan_en),
-    .start     (fft_start),
+    .start     (strip_fft_start),
     .busy      (fft_busy[1]),
     .done      (fft_done[1]),
     .ext_en    (fft_ext_en[NUM_BANKS-1:HALF]),
@@ -611,7 +718,7 @@ module kaslo_rda #(
     .ext_addr  (fft_ext_addr[HALF*WORD_BITS +: HALF*WORD_BITS]),
     .ext_wdata (fft_ext_wdata[HALF*256 +: HALF*256]),
     .ext_rdata (bank_ext_rdata[HALF*256 +: HALF*256]),
-    .tab_range (table_range),
+    .tab_range (strip_table_range),
     .tab_exp   (table_exp[1]),
     .tab_shift (table_shift[1])
   );
@@ -629,12 +736,12 @@ module kaslo_rda #(
     .ext_we        (readout_ext_we),
     .ext_addr      (readout_ext_addr),
     .ext_wdata     (readout_ext_wdata),
-    .ext_rdata     (bank_ext_rdata),
+    .ext_rdata     (strip_rdata),
     .tab_range     (table_range),
-    .tab_exp0      (table_exp[0]),
-    .tab_shift0    (table_shift[0]),
-    .tab_exp1      (table_exp[1]),
-    .tab_shift1    (table_shift[1]),
+    .tab_exp0      (strip_table_exp[0]),
+    .tab_shift0    (strip_table_shift[0]),
+    .tab_exp1      (strip_table_exp[1]),
+    .tab_shift1    (strip_table_shift[1]),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
@@ -677,8 +784,8 @@ module kaslo_rda #(
     .status_timed_out     (status_timed_out),
     .fft_cycles           (fft_cycles),
     .chirps_done          (chirps_done),
-    .port_drop            (port_drop),
-    .bank_saturations     (bank_saturations),
+    .port_drop            (strip_drop),
+    .bank_saturations     (strip_saturations),
     .cfg_req              (cfg_req),
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
@@ -784,6 +891,15 @@ module kaslo_rda #(
   end
 
   // AHB BRIDGE
+  logic strip_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n)
+      strip_ready <= 1'b0;
+    else
+      strip_ready <= &stat_ready;
+  end
+
   rda_ahb_bridge u_ahb_bridge (
     .hclk          (hclk),
     .hclk_rst_n    (hclk_rst_sync_n),
@@ -799,7 +915,7 @@ module kaslo_rda #(
     .ahb_hresp     (ahb_hresp),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
-    .core_ready    (&stat_ready),
+    .core_ready    (strip_ready),
     .req           (core_req),
     .write         (core_write),
     .addr          (core_addr),

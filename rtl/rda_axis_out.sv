@@ -35,10 +35,13 @@ module rda_axis_out #(
   localparam int AW       = 12 - BANK_LOG;
   localparam int ROW_BITS = 8 - BANK_LOG;
 
-  // A beat is counted from its read request until it is accepted. Six cover
-  // the five cycles from request to the output register, so the stream keeps
-  // one beat a cycle while m_axis_tready is high.
-  localparam int CREDITS = 6;
+  // The top passes the bank requests, the read data, tab_range and the table
+  // answers through one register stage each, which puts read data four
+  // cycles and the table answer three cycles after their request registers.
+  // A beat is counted from its read request until it is accepted. Eight cover
+  // the seven cycles from request to the output register, so the stream
+  // keeps one beat a cycle while m_axis_tready is high.
+  localparam int CREDITS = 8;
   localparam int STORE   = CREDITS - 1;
 
   if (NUM_BANKS != 2 && NUM_BANKS != 4 && NUM_BANKS != 8) begin : g_bad_banks
@@ -55,7 +58,7 @@ module rda_axis_out #(
   logic [ROW_BITS-1:0] cursor_row;
   logic [3:0]          cursor_word;
   logic [1:0]          cursor_slot;
-  logic [2:0]          credit_count;
+  logic [3:0]          credit_count;
   logic                zero_busy;
   logic [BANK_LOG-1:0] zero_bank;
   logic [ROW_BITS-1:0] zero_row;
@@ -67,7 +70,7 @@ module rda_axis_out #(
   assign cursor_row = cursor_range[7:BANK_LOG];
   assign cursor_word = {cursor_doppler[0], cursor_doppler[1], cursor_doppler[2], cursor_doppler[3]};
   assign cursor_slot = {cursor_doppler[4], cursor_doppler[5]};
-  assign issue = reading && !abort && (credit_count < 3'(CREDITS)) && !(zero_busy && zero_bank == cursor_bank);
+  assign issue = reading && !abort && (credit_count < 4'(CREDITS)) && !(zero_busy && zero_bank == cursor_bank);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,7 +100,7 @@ module rda_axis_out #(
     if (!rst_n || (start && !busy))
       credit_count <= '0;
     else
-      credit_count <= credit_count + 3'(issue) - 3'(pop);
+      credit_count <= credit_count + 4'(issue) - 4'(pop);
   end
 
   // ZEROING
@@ -172,13 +175,17 @@ module rda_axis_out #(
   } read_tag_t;
 
   read_tag_t tag_request;
-  read_tag_t tag_table;
+  read_tag_t tag_sent;      // request in the top's stage
+  read_tag_t tag_read;      // SRAM read
+  read_tag_t tag_table;     // table answer in the top's stage
   read_tag_t tag_data;
   read_tag_t tag_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       tag_request <= '0;
+      tag_sent <= '0;
+      tag_read <= '0;
       tag_table <= '0;
       tag_data <= '0;
       tag_beat <= '0;
@@ -192,7 +199,9 @@ module rda_axis_out #(
       tag_request.range_bin <= cursor_range;
       tag_request.exponent <= '0;
       tag_request.shift <= '0;
-      tag_table <= tag_request;
+      tag_sent <= tag_request;
+      tag_read <= tag_sent;
+      tag_table <= tag_read;
       tag_data <= tag_table;
       if (tag_table.range_bin[BANK_LOG-1]) begin
         tag_data.exponent <= tab_exp1;
@@ -206,8 +215,8 @@ module rda_axis_out #(
     end
   end
 
-  // The exponent tables answer one cycle after tab_range, which follows the
-  // read requests.
+  // tab_range follows the read requests, so the table answer for a beat
+  // arrives in the cycle before its read data.
   always_ff @(posedge clk) begin
     if (!rst_n)
       tab_range <= '0;

@@ -54,9 +54,11 @@ module rda_frame_ctrl #(
   output logic [6:0]                  chirps_done
 );
 
-  // Partials accepted just before the window closes are still in the port
-  // buses for a few cycles before any bank shows busy, so the banks' busy is
-  // only trusted after this many cycles.
+  // Partials accepted just before the window closes are still on their way to
+  // the banks for a few cycles, and the banks' busy flags come back late. At
+  // the top, accumulate and the busy flags each pass a register stage along
+  // the strip, so the last partial shows in bank_busy_q three cycles after
+  // the window closes. The banks' busy is only trusted after this many cycles.
   localparam logic [3:0] DRAIN_CYCLES = 4'd8;
 
   typedef enum logic [3:0] {
@@ -222,6 +224,9 @@ module rda_frame_ctrl #(
           phase_next = PH_DRAIN;
       end
 
+      // fft_busy_q rises four cycles after fft_start, through the top's
+      // stages. A drain never follows a start that closely: an FFT that was
+      // started is either finished or cut by an abort and a clearing pass.
       PH_DRAIN: begin
         if (cmd_abort)
           phase_next = PH_FLUSH;

@@ -23,6 +23,11 @@ module rda_axis_out_tb #(
   logic [NUM_BANKS*AW-1:0]  out_addr;
   logic [NUM_BANKS*256-1:0] out_wdata;
   logic [NUM_BANKS*256-1:0] bank_rdata;
+  logic [NUM_BANKS*256-1:0] stage_rdata;
+  logic [NUM_BANKS-1:0]     stage_en;
+  logic [NUM_BANKS-1:0]     stage_we;
+  logic [NUM_BANKS*AW-1:0]  stage_addr;
+  logic [NUM_BANKS*256-1:0] stage_wdata;
 
   logic                     bench_owns = 1'b1;
   logic [NUM_BANKS-1:0]     bench_en = '0;
@@ -30,6 +35,15 @@ module rda_axis_out_tb #(
   logic [AW-1:0]            bench_addr = '0;
   logic [255:0]             bench_wdata = '0;
   int                       zero_writes = 0;
+
+  // The top's register stages between readout and the banks, both ways.
+  always_ff @(posedge clk) begin
+    stage_en <= out_en;
+    stage_we <= out_we;
+    stage_addr <= out_addr;
+    stage_wdata <= out_wdata;
+    stage_rdata <= bank_rdata;
+  end
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     logic          en_q;
@@ -40,10 +54,10 @@ module rda_axis_out_tb #(
     logic [255:0]  sram_out [SRAMS];
 
     always_ff @(posedge clk) begin
-      en_q <= bench_owns ? bench_en[bank] : out_en[bank];
-      we_q <= bench_owns ? bench_we : out_we[bank];
-      addr_q <= bench_owns ? bench_addr : out_addr[AW*bank +: AW];
-      wdata_q <= bench_owns ? bench_wdata : out_wdata[256*bank +: 256];
+      en_q <= bench_owns ? bench_en[bank] : stage_en[bank];
+      we_q <= bench_owns ? bench_we : stage_we[bank];
+      addr_q <= bench_owns ? bench_addr : stage_addr[AW*bank +: AW];
+      wdata_q <= bench_owns ? bench_wdata : stage_wdata[256*bank +: 256];
       select_q <= addr_q[AW-1:8];
     end
 
@@ -63,28 +77,34 @@ module rda_axis_out_tb #(
 
   // EXPONENT TABLES
   // Each unit answers for its own banks; the other unit's answer is noise, so
-  // a wrong choice shows.
+  // a wrong choice shows. The range and the answers pass the top's stages.
   int         bin_exp [256];
   int         bin_shift [256];
   logic [7:0] tab_range;
+  logic [7:0] range_stage;
+  logic [4:0] answer_exp [2];
+  logic [1:0] answer_shift [2];
   logic [4:0] tab_exp0;
   logic [1:0] tab_shift0;
   logic [4:0] tab_exp1;
   logic [1:0] tab_shift1;
 
   always_ff @(posedge clk) begin
-    if (tab_range[BANK_LOG-1]) begin
-      tab_exp1 <= 5'(bin_exp[tab_range]);
-      tab_shift1 <= 2'(bin_shift[tab_range]);
-      tab_exp0 <= 5'($urandom);
-      tab_shift0 <= 2'($urandom);
+    range_stage <= tab_range;
+    for (int unit = 0; unit < 2; unit++) begin
+      if (range_stage[BANK_LOG-1] == unit[0]) begin
+        answer_exp[unit] <= 5'(bin_exp[range_stage]);
+        answer_shift[unit] <= 2'(bin_shift[range_stage]);
+      end
+      else begin
+        answer_exp[unit] <= 5'($urandom);
+        answer_shift[unit] <= 2'($urandom);
+      end
     end
-    else begin
-      tab_exp0 <= 5'(bin_exp[tab_range]);
-      tab_shift0 <= 2'(bin_shift[tab_range]);
-      tab_exp1 <= 5'($urandom);
-      tab_shift1 <= 2'($urandom);
-    end
+    tab_exp0 <= answer_exp[0];
+    tab_shift0 <= answer_shift[0];
+    tab_exp1 <= answer_exp[1];
+    tab_shift1 <= answer_shift[1];
   end
 
   logic [63:0] m_axis_tdata;
@@ -106,7 +126,7 @@ module rda_axis_out_tb #(
     .ext_we        (out_we),
     .ext_addr      (out_addr),
     .ext_wdata     (out_wdata),
-    .ext_rdata     (bank_rdata),
+    .ext_rdata     (stage_rdata),
     .tab_range     (tab_range),
     .tab_exp0      (tab_exp0),
     .tab_shift0    (tab_shift0),

@@ -178,6 +178,73 @@ Each FFT unit keeps, for every range bin that it has transformed, the exponent
 ``E`` and the final shift ``sh_6``, and readout reads them from the unit that
 serves the bin's bank.
 
+Strip stages
+~~~~~~~~~~~~
+
+FFT unit A and banks 0 and 1 lie at the west end of the SRAM row, about
+700 um from the frame controller, readout and registers at the east end. A
+wire of that length closes in one cycle only on M6 and M7, so every signal
+between an end region and a unit or bank near the other end passes one
+register stage in the top. The stages are the ``strip_`` registers of
+``kaslo_rda``. They belong to no placement region, so that the placer can put them
+between the two ends. A stage that serves several banks or ports serves
+them all alike, so no latency depends on the bank or the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - signals
+     - path
+     - latency taken up in
+   * - readout's ``ext_en``, ``ext_we`` and ``ext_addr``
+     - readout to every bank
+     - readout, whose read data arrives four cycles after its request
+       register and whose credit count is 8
+   * - ``ext_rdata`` (the bits that readout uses)
+     - every bank to readout
+     - readout, as above
+   * - ``tab_range``
+     - readout to both FFT units
+     - readout, whose table answer arrives three cycles after ``tab_range``,
+       one cycle ahead of the read data
+   * - ``tab_exp``, ``tab_shift``
+     - both FFT units to readout
+     - readout, as above
+   * - ``clear_en``, ``clear_addr``, ``access_select``
+     - frame controller to every bank
+     - nothing, since the clearing pass, the select and readout's requests
+       move by the same cycle
+   * - ``fft_start``
+     - frame controller to both FFT units
+     - nothing, since the FFT requests then start a cycle after the select
+   * - ``fft_busy``, ``fft_done``
+     - both FFT units to the frame controller
+     - the frame controller, which sees busy four cycles after its start and
+       never drains that soon after one
+   * - ``busy`` of every bank
+     - banks to the frame controller
+     - the frame controller's drain wait of 8 cycles
+   * - ``accumulate``, ``frame_port_en``, ``frame_num``, ``frame_chirps``
+     - frame controller to every port stage
+     - the drain wait, as above
+   * - ``drop``, ``sat_count``
+     - port stages and banks to the registers
+     - nothing (counted a cycle later)
+   * - ``stat_ready`` of all partitions, ANDed
+     - partitions to the bridge
+     - nothing (core-ready rises a cycle later)
+
+Readout's view of the access port is therefore two cycles longer than the
+bank's own (request at ``t``, read data at ``t+4``), while the FFT units
+reach their banks directly. The accept window of the port stages follows the
+frame state by one cycle, and a partial accepted in its last cycle shows in
+the frame controller's registered busy flags three cycles after the state
+has left accumulate. The last word of a clearing pass reaches its SRAM one
+cycle after the state has left clear, four cycles before the first partial
+of a frame can read it. Readout's last zero write reaches its SRAM at the
+edge at which done rises.
+
 Accumulation pipeline
 ---------------------
 

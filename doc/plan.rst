@@ -186,9 +186,9 @@ FFT unit A and banks 0 and 1 lie at the west end of the SRAM row, about
 wire of that length closes in one cycle only on M6 and M7, so every signal
 between an end region and a unit or bank near the other end passes one
 register stage in the top. The stages are the ``strip_`` registers of
-``kaslo_rda``. They belong to no placement region, so that the placer can put them
-between the two ends. A stage that serves several banks or ports serves
-them all alike, so no latency depends on the bank or the port.
+``kaslo_rda``. They belong to no placement region, so that the placer can
+put them between the two ends. A stage that serves several banks or ports
+serves them all alike, so no latency depends on the bank or the port.
 
 .. list-table::
    :header-rows: 1

@@ -512,12 +512,23 @@ def check(tracer, top):
         lost = sorted(module_flops(child) - inner)
         if lost:
             faults.append(f"{len(lost)} flops of {instance} are on no chain, first {lost[0]}")
-    return chains, faults
+
+    # Cells left on nets that nothing drives, such as the remains of a
+    # connection that stitching replaced
+    notes = []
+    for name in [top] + sorted({cell for cell, _ in design.cells.values() if cell in tracer.modules}):
+        level = tracer.design(name)
+        floating = sorted((instance, bit_text(net)) for net, loads in level.loads.items() if net not in level.driver
+                          for instance, _ in loads)
+        if floating:
+            notes.append(f"{name}: {len(floating)} cell inputs on undriven nets, first {floating[0][0]} "
+                         f"on {floating[0][1]}")
+    return chains, faults, notes
 
 
 # OUTPUTS
 
-def report(chains, faults, top, order):
+def report(chains, faults, notes, top, order):
     lines = [f"Scan chains of {top}", "",
              f"{'chain':>5} {'flops':>6} {'parity':>6}  {'clock':<14} {'through':<28} last flop"]
     for chain in chains:
@@ -526,7 +537,7 @@ def report(chains, faults, top, order):
         lines.append(f"{chain['index']:>5} {len(chain['flops']):>6} {'odd' if chain['parity'] else 'even':>6}  "
                      f"{clocks:<14} {parts:<28} {chain['last'] or '-'}")
     # Synchronizer stages kept together, each level in its own report
-    notes = []
+    notes = list(notes)
     for chain in chains:
         names = [(where, re.sub(r"\$.*$", "", flop)) for where, flop in chain["flops"]]
         inner = 0
@@ -634,9 +645,9 @@ def main():
                 print(f"{len(used)} cell models written to {args.cells}")
                 return 0
         tracer = Tracer(modules, library)
-        chains, faults = check(tracer, args.top)
+        chains, faults, notes = check(tracer, args.top)
         order = CLOCK_ORDER[args.top]
-        text, failed = report(chains, faults, args.top, order)
+        text, failed = report(chains, faults, notes, args.top, order)
     except NetlistError as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         print("SCAN CHAINS FAIL: the netlist could not be traced")

@@ -15,7 +15,7 @@ TOP_RTL := $(call design_files,designs/kaslo_rda.json)
 PORT = $(BUILD)/rda_port
 TOP = $(BUILD)/kaslo_rda
 
-.PHONY: all ci synth floorplan place equiv early bench clean
+.PHONY: all ci signoff synth floorplan place equiv early bench clean
 
 all: place
 
@@ -34,7 +34,9 @@ define stage
 	test -f $(1)/.stamp
 endef
 
-SETTINGS = Makefile flow/platform.mk tools/tools.mk
+# The Makefile's own recipes are hashed as commands; these files also set
+# the environment that the tools read.
+SETTINGS = flow/platform.mk tools/tools.mk
 
 # SYNTHESIS
 PORT_SYNTH_ENV = DESIGN_NAME=rda_port VERILOG_FILES="$(PORT_RTL)" VERILOG_TOP_PARAMS= SYNTH_BLACKBOXES= \
@@ -104,7 +106,8 @@ early-rda_port: place-rda_port
 	signoff run signoff/rda_port.toml --early $(PORT)/place/placed.def --out $(SIGNOFF_OUT)/rda_port.early
 
 early-kaslo_rda: synth-kaslo_rda
-	signoff run signoff/kaslo_rda.toml --early $(TOP)/synth/netlist.v --out $(SIGNOFF_OUT)/kaslo_rda.early
+	signoff run signoff/kaslo_rda.toml --early $(TOP)/synth/netlist.v -D port_views=$(TOP)/views \
+	  --out $(SIGNOFF_OUT)/kaslo_rda.early
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(PORT)/floorplan/floorplan.def \
   --placed $(PORT)/place/placed.def --config flow/rda_port/config.mk --limits signoff/rda_port.limits.toml \
@@ -119,6 +122,23 @@ check-floorplan-kaslo_rda: abstract-rda_port floorplan-kaslo_rda
 
 early: early-rda_port early-kaslo_rda
 bench: function-rda_port function-kaslo_rda
+
+# SIGN-OFF
+# Every level to GDS from this checkout, the whole sign-off run of each level
+# and the project's own reports. Every step runs, and the closing line counts
+# the failures.
+SIGNOFF_STEPS = handoff-rda_port final-kaslo_rda signoff-rda_port signoff-kaslo_rda reports-rda_port reports-kaslo_rda
+signoff-rda_port signoff-kaslo_rda: signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+signoff:
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff.log; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) -k --no-print-directory $$step; then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s" >> $(BUILD)/signoff.log; \
+	done; \
+	cat $(BUILD)/signoff.log; echo "$$failed failed"; test $$failed -eq 0
 
 # CI
 # Each step runs and is timed on its own, and the closing line counts them.

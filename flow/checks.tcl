@@ -23,6 +23,18 @@ foreach mode $::env(MODES) {
   }
 }
 set_mode [lindex $::env(MODES) 0]
+
+# An input port that drives nothing (the AHB transfer type's SEQ bit, which a
+# register slave ignores) has no path to time, so it is not an endpoint.
+set block [ord::get_db_block]
+set untimed [lmap name $untimed {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"
+      && [llength [[$bterm getNet] getITerms]] == 0} {
+    continue
+  }
+  set name
+}]
 if {[llength $untimed]} {
   error "[llength $untimed] endpoints are timed in no mode: [lrange $untimed 0 9]"
 }

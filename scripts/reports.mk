@@ -37,7 +37,7 @@ FLAT_ENV = DESIGN_NAME=kaslo_rda TOP_NETLIST=$(TOP_REPORT_NETLIST) TOP_SPEF=$(TO
   EXTRA_LEFS=$(SRAM_LEF) EXTRA_LIBS=$(SRAM_LIB) SDC_DIR=constraints
 
 .PHONY: clock-report-rda_port clock-report-kaslo_rda gray-report-rda_port vt-share-rda_port vt-share-kaslo_rda \
-  utilization-kaslo_rda flat-timing reports-rda_port reports-kaslo_rda
+  utilization-kaslo_rda flat-timing reports-rda_port reports-kaslo_rda reports
 
 # CLOCK TREES
 clock-report-rda_port:
@@ -89,3 +89,4 @@ flat-timing:
 
 reports-rda_port: clock-report-rda_port gray-report-rda_port vt-share-rda_port
 reports-kaslo_rda: clock-report-kaslo_rda vt-share-kaslo_rda utilization-kaslo_rda flat-timing
+reports: reports-rda_port reports-kaslo_rda

@@ -1,6 +1,9 @@
 include = "signoff/kaslo_rda.limits.toml"
 design = "designs/kaslo_rda.json"
 
+[vars]
+port_views = "build/rda_port/handoff"
+
 [files]
 synth = "build/kaslo_rda/synth/netlist.v"
 def = "build/kaslo_rda/final/final.def"
@@ -20,13 +23,15 @@ sdc = ["constraints/kaslo_rda.shift.sdc"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
-# The partition's timing views are written from its placed database, one
-# corner a session, by the top's flow.
+# The partition's routed layout and one timing view a corner from its
+# extracted wires, each written in a session of its own. The early check
+# runs before the partition is routed and takes the views of its placement
+# (-D port_views=build/kaslo_rda/views). The abstract is the same at both.
 [[macro]]
 name = "rda_port"
 lef = "build/rda_port/abstract/rda_port.lef"
-gds = "build/rda_port/final/rda_port.gds"
-lib = { slow = "build/kaslo_rda/views/rda_port_slow.lib", typical = "build/kaslo_rda/views/rda_port_typical.lib", fast = "build/kaslo_rda/views/rda_port_fast.lib" }
+gds = "build/rda_port/handoff/rda_port.gds"
+lib = { slow = "$port_views/rda_port_slow.lib", typical = "$port_views/rda_port_typical.lib", fast = "$port_views/rda_port_fast.lib" }
 
 # PORT BUDGETS
 # Scan chains are timed on their own clocks with 60% of the period outside,

@@ -1,25 +1,13 @@
-# PARTITION VIEWS WITH TREES
-# The back end times the partition through its own clock trees, so its views
-# are written again from the partition's tree database, one corner a
-# session. The placed views have the whole core clock net on the pin.
-TREE_VIEWS = $(TOP)/tree_views
-tree_view = env VIEW_CORNER=$(1) VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" PARTITION=rda_port DESIGN_DB=$(PORT)/cts/cts.odb \
-  CTS_WIRE_LAYER=M5 SDC_DIR=constraints RESULTS_DIR=$(TREE_VIEWS) $(PNR) flow/kaslo_rda/tree_views.tcl \
-  > $(TREE_VIEWS)/$(1).log 2>&1
-
-tree-views-rda_port: cts-rda_port
-	$(call stage,$(TREE_VIEWS),$(call tree_view,slow) && $(call tree_view,fast),\
-	  $(PORT)/cts/cts.odb flow/kaslo_rda/tree_views.tcl constraints/rda_port.*.sdc $(SETTINGS))
-
 # TOP BACK END
-# The clock trunk and trees with repair at both corners, then a global route
-# that keeps its overflow for study. Each stage starts from the one before it.
-TOP_BACK_ENV = $(TOP_LAYOUT_ENV) ADDITIONAL_LIBS="$(SRAM_LIB) $(TREE_VIEWS)/rda_port_slow.lib" \
-  FAST_MACRO_LIBS="$(SRAM_LIB) $(TREE_VIEWS)/rda_port_fast.lib"
+# The clock trunk and trees with repair at both corners, global route with
+# repair on its wires, detailed route, then extraction and the GDS. Each
+# stage starts from the one before it.
+TOP_BACK_ENV = $(TOP_LAYOUT_ENV) ADDITIONAL_LIBS="$(SRAM_LIB) $(HANDOFF)/rda_port_slow.lib" \
+  FAST_MACRO_LIBS="$(SRAM_LIB) $(HANDOFF)/rda_port_fast.lib"
 TOP_BACK_FLOW = $(TOP_FLOW) flow/kaslo_rda/scenes.tcl flow/reports.tcl flow/checks.tcl flow/kaslo_rda/back.mk \
-  $(TREE_VIEWS)/rda_port_slow.lib $(TREE_VIEWS)/rda_port_fast.lib
+  $(HANDOFF)/rda_port_slow.lib $(HANDOFF)/rda_port_fast.lib
 
-cts-kaslo_rda: place-kaslo_rda tree-views-rda_port
+cts-kaslo_rda: place-kaslo_rda handoff-rda_port
 	$(call stage,$(TOP)/cts,env $(TOP_BACK_ENV) DESIGN_DB=$(TOP)/place/placed.odb \
 	  RESULTS_DIR=$(TOP)/cts REPORTS_DIR=$(TOP)/cts $(PNR) flow/kaslo_rda/cts.tcl \
 	  > $(TOP)/cts/cts.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP)/cts/cts.log,\
@@ -30,3 +18,24 @@ groute-kaslo_rda: cts-kaslo_rda
 	  RESULTS_DIR=$(TOP)/groute REPORTS_DIR=$(TOP)/groute $(PNR) flow/kaslo_rda/route.tcl \
 	  > $(TOP)/groute/groute.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP)/groute/groute.log,\
 	  $(TOP)/cts/cts.odb flow/kaslo_rda/route.tcl $(TOP_BACK_FLOW) $(SETTINGS))
+
+route-kaslo_rda: groute-kaslo_rda
+	$(call stage,$(TOP)/route,env $(TOP_BACK_ENV) DESIGN_DB=$(TOP)/groute/global.odb \
+	  RESULTS_DIR=$(TOP)/route REPORTS_DIR=$(TOP)/route $(PNR) flow/kaslo_rda/detail.tcl \
+	  > $(TOP)/route/route.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP)/route/route.log,\
+	  $(TOP)/groute/global.odb flow/kaslo_rda/detail.tcl $(TOP_BACK_FLOW) $(SETTINGS))
+
+# The top's GDS takes the partitions' layout from their hand-off GDS. The
+# SRAM models have no layout, so their cells stay empty.
+TOP_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+  --output $(TOP)/final/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(HANDOFF)/rda_port.lef \
+  --reference-dir $(TOP)/final \
+  && GDS_ALLOW_EMPTY="$(SRAM_NAME)" klayout -zz -rd design_name=kaslo_rda -rd in_def=$(TOP)/final/final.def \
+  -rd in_files="$(PORT_GDS_FILES) $(HANDOFF)/rda_port.gds" -rd seal_file= -rd out_file=$(TOP)/final/final.gds \
+  -rd tech_file=$(TOP)/final/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/final/gds.log 2>&1
+
+final-kaslo_rda: route-kaslo_rda
+	$(call stage,$(TOP)/final,env $(TOP_BACK_ENV) DESIGN_DB=$(TOP)/route/routed.odb \
+	  RESULTS_DIR=$(TOP)/final REPORTS_DIR=$(TOP)/final $(PNR) flow/kaslo_rda/finish.tcl \
+	  > $(TOP)/final/final.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP)/final/final.log && $(TOP_GDS),\
+	  $(TOP)/route/routed.odb flow/kaslo_rda/finish.tcl $(HANDOFF)/rda_port.gds $(TOP_BACK_FLOW) $(SETTINGS))

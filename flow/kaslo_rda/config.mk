@@ -118,6 +118,8 @@ export CORNERS = slow fast
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export TRUNK_ROOT_LEVELS = 2
+export TRUNK_REPEAT_LEVELS = 1
+export TRUNK_LAYER = M6
 export SRAM_MASTER = fakeram7_256x256
 export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_R
 export LANE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
@@ -132,6 +134,15 @@ export HOLD_SLACK_MARGIN = 10
 export STAGE_REPORT_SCENES = func_slow shift_slow func_fast shift_fast
 
 # GLOBAL ROUTE
-# Clocks keep to M4 and above.
+# Clocks keep to M4 and above. Nets that span more than LONG_NET_LENGTH um
+# of the strip keep to the bus layers, which lose no tracks to the margin
+# that the lower layers keep for detailed routing.
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export LONG_NET_LENGTH = 100
+export BUS_LAYERS = M6-M7
+export BUS_LAYER_ADJUSTMENT = 0
+export ROUTE_HOLD_MARGIN = 5
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_ITERATIONS = 64

@@ -13,6 +13,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # follows from its rank: the root in the middle, the leaves at even ranks.
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 set sites [lsort -integer -index 0 [lmap blockage [$block getBlockages] {
   set box [$blockage getBBox]
   list [$box xMin] [$box yMin] $blockage
@@ -70,6 +71,23 @@ foreach node $trunk {
 }
 set leaves [lmap node $trunk { expr {[lindex $node 1] == $levels ? $node : [continue]} }]
 
+# TRUNK REPEATERS
+# The first level's branches run about a quarter of the strip each, and a
+# wire that long costs more than a buffer. Each gets a repeater of the
+# root's size at its midpoint, in the band.
+set repeaters {}
+foreach node $trunk {
+  lassign $node rank level inst net x
+  if {$level < 1 || $level > $::env(TRUNK_REPEAT_LEVELS)} continue
+  set parent_net [[$inst findITerm A] getNet]
+  set parent_x [lindex [lsearch -inline -index 3 $trunk $parent_net] 4]
+  set y [lindex [$inst getLocation] 1]
+  set middle [expr {($x + $parent_x) / 2.0 / $dbu}]
+  lappend repeaters [insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell $::env(TRUNK_ROOT_BUFFER) \
+    -location [list $middle [expr {double($y) / $dbu}]] -buffer_name clock_trunk_${rank}_repeater \
+    -net_name clock_trunk_${rank}_in]
+}
+
 # TAPS
 # Every sink of the core clock moves to the nearest leaf. The SRAM clock pins
 # are held apart and hung on their leaf's tree once it stands.
@@ -101,7 +119,17 @@ set_dont_touch [get_cells clock_trunk_pin]
 foreach node $trunk {
   set_dont_touch [get_cells [[lindex $node 2] getName]]
 }
+foreach repeater $repeaters {
+  set_dont_touch $repeater
+}
+
+# The trunk's wires run along the band on M6, whose resistance is about
+# two thirds of M5's.
+set trunk_nets [concat clock_trunk_root [lmap node $trunk { [lindex $node 3] getName }] \
+  [lmap repeater $repeaters { get_full_name [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == input"]] }]]
+set_net_routing -layers $::env(TRUNK_LAYER) [get_nets $trunk_nets]
 set tap_nets [lmap leaf $leaves { [lindex $leaf 3] getName }]
+global_connect
 
 # TREES
 # The clock gates' outputs and hclk get their trees first, so that the tap
@@ -271,7 +299,7 @@ check_placement -verbose
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/trunk.rpt w]
 puts $report [format "%-16s %9s %9s" buffer "late (ps)" "early (ps)"]
-foreach inst [concat clock_trunk_pin [lmap node $trunk { [lindex $node 2] getName }]] {
+foreach inst [concat clock_trunk_pin [lmap repeater $repeaters { get_full_name $repeater }] [lmap node $trunk { [lindex $node 2] getName }]] {
   set pin [get_pins $inst/Y]
   puts $report [format "%-16s %9.1f %9.1f" $inst [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }

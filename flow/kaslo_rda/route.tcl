@@ -4,12 +4,57 @@ source [file join [file dirname [info script]] scenes.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
+# LONG NETS
+# Signal nets whose pins lie more than LONG_NET_LENGTH um apart along the
+# strip are the buses between the partitions, banks and end regions. They
+# are kept to M6 and M7, whose resistance is about half that of M2 to M5,
+# and repeaters that repair puts on them take the same layers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set limit [expr {$::env(LONG_NET_LENGTH) * $dbu}]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+    }
+  }
+  if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $limit} {
+    lappend long_nets [$net getName]
+  }
+}
+puts "Long nets: [llength $long_nets] over $::env(LONG_NET_LENGTH) um, kept to $::env(BUS_LAYERS)"
+set_net_routing -layers $::env(BUS_LAYERS) [get_nets $long_nets]
+
 # GLOBAL ROUTE
-# A route that ends with overflow is kept, so that its congestion can be read.
+# M6 and M7 keep all their tracks, since every bus along the strip needs
+# them; the lower layers keep a margin for the detailed router.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -allow_congestion -verbose
+set_global_routing_layer_adjustment $::env(BUS_LAYERS) $::env(BUS_LAYER_ADJUSTMENT)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_first.rpt -verbose
+
+# REPAIR ON ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+
+# ANTENNAS
+# The kit's LEF has no antenna rules and no diode, so the check finds nothing.
+# It stays so that a rule added later stops the stage here.
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt]
+if {$antennas > 0} {
+  error "$antennas nets break the antenna rules after global route"
+}
 
 # TIMING ON ROUTES
 estimate_parasitics -global_routing
@@ -18,15 +63,14 @@ foreach scene {func_slow func_fast} {
   report_clock_skew -scenes $scene -include_internal_latency -digits 1 > $::env(REPORTS_DIR)/clock_skew_$scene.rpt
 }
 set report [open $::env(REPORTS_DIR)/trunk.rpt w]
-puts $report [format "%-16s %9s %9s" buffer "late (ps)" "early (ps)"]
+puts $report [format "%-24s %9s %9s" buffer "late (ps)" "early (ps)"]
 foreach pin [get_pins clock_trunk_*/Y] {
-  puts $report [format "%-16s %9.1f %9.1f" [get_full_name [get_property $pin instance]] \
+  puts $report [format "%-24s %9.1f %9.1f" [get_full_name [get_property $pin instance]] \
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 close $report
+report_failing_paths -format tsv -max_count 200 -scene func_slow -file $::env(REPORTS_DIR)/failing_paths.tsv
 set ::env(REPORT_SCENES) $::env(STAGE_REPORT_SCENES)
 source [file join [file dirname [info script]] .. reports.tcl]
 report_design_area
-
 write_db $::env(RESULTS_DIR)/global.odb
-write_guides $::env(RESULTS_DIR)/route.guide

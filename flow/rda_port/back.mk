@@ -39,3 +39,19 @@ picture-rda_port: final-rda_port
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PORT)/final/final.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=480 \
 	  openroad -no_init -exit flow/rda_port/picture.tcl > $(PORT)/final/picture.log 2>&1
 	klayout -zz -rd picture=$(PICTURE) -r flow/rda_port/palette.py
+
+# HAND-OFF VIEWS
+# The routed partition as the top and chip integration read it: abstract,
+# one Liberty view a corner from the extracted wires, each written in a
+# session of its own, and the GDS, netlist, SPEF and constraints beside them.
+HANDOFF = $(PORT)/handoff
+handoff_view = env VIEW_CORNER=$(1) VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" PARTITION=rda_port \
+  DESIGN_DB=$(PORT)/final/final.odb SPEF_FILE=$(PORT)/final/final.spef SDC_DIR=constraints RESULTS_DIR=$(HANDOFF) \
+  $(PNR) flow/rda_port/handoff.tcl > $(HANDOFF)/$(1).log 2>&1
+
+handoff-rda_port: final-rda_port
+	$(call stage,$(HANDOFF),$(foreach corner,slow typical fast,$(call handoff_view,$(corner)) &&) \
+	  cp $(PORT)/final/final.gds $(HANDOFF)/rda_port.gds && cp $(PORT)/final/final.v $(HANDOFF)/rda_port.v \
+	  && cp $(PORT)/final/final.spef $(HANDOFF)/rda_port.spef,\
+	  $(PORT)/final/final.odb $(PORT)/final/final.spef $(PORT)/final/final.gds flow/rda_port/handoff.tcl \
+	  constraints/rda_port.*.sdc $(SETTINGS))

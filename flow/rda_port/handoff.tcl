@@ -8,9 +8,9 @@ foreach lib $::env(VIEW_LIB_FILES) {
 read_db $::env(DESIGN_DB)
 
 # CONSTRAINTS
-# As for the placed views, the input driving cells are left out. The clocks
-# are propagated through the partition's own trees, so that the view carries
-# their insertion delay and the small load of each tree's root.
+# The views are written without the input driving cells, because the
+# driving cell's delay would otherwise be counted into every arc and the
+# top would read hold from the partition better than it is.
 set out $::env(RESULTS_DIR)
 foreach file [glob [file join $::env(SDC_DIR) $::env(PARTITION).*.sdc]] {
   set channel [open $file]
@@ -23,10 +23,12 @@ foreach file [glob [file join $::env(SDC_DIR) $::env(PARTITION).*.sdc]] {
 set ::clock_tree_built 1
 read_sdc [file join $out $::env(PARTITION).func.sdc]
 set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
 
-# VIEW
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-estimate_parasitics -placement
+# VIEWS
+# One corner a session, so that no view takes another corner's delays.
 write_timing_model -library_name $::env(PARTITION)_$::env(VIEW_CORNER) -cell_name $::env(PARTITION) \
   [file join $out $::env(PARTITION)_$::env(VIEW_CORNER).lib]
+if {$::env(VIEW_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $out $::env(PARTITION).lef]
+}

@@ -242,7 +242,7 @@ module reset_x_tb #(
   function automatic void fail(string text);
     errors++;
     if (errors <= 10)
-      $display("%0t ps: %s", $time, text);
+      $display("%0.3f ns: %s", $realtime, text);
   endfunction
 
   int core_edges = 0;

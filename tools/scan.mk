@@ -25,7 +25,7 @@ $(SCAN_PORT_NETLIST):
 
 $(SCAN_TOP_WRITTEN): $(SCAN_TOP_DB)
 	@mkdir -p $(@D)
-	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(@D)/write.tcl
+	printf 'set_thread_count 3\nread_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(@D)/write.tcl
 	laypnr -exit $(@D)/write.tcl > $(@D)/write.log 2>&1 || { tail -n 20 $(@D)/write.log; rm -f $@; exit 1; }
 
 # One simulator run in FOLDER with the level's cell library and netlists:

@@ -1,4 +1,4 @@
-// Four-state reset test: from an unknown state, every reset of minimum length must leave the control outputs known.
+// Four-state reset test of the control outputs after resets of minimum length from an unknown start.
 `timescale 1ns/1ps
 
 module reset_x_tb #(

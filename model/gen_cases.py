@@ -477,6 +477,121 @@ def make_lost_lane(writer, frames):
     write_events(writer, 'lost_lane', frame, [(port, lane, chirp, word, high - 12, high)], [])
 
 
+def make_lane_loop(writer, frames):
+    """Chip 0 of frame F1 again with tracking on, chirps 1 and 2 cut by a lane
+    reset before their calibration bin: the loop's state and tone after each chirp."""
+    frame = frames[0]
+    cal_bin = 200
+    cut_bin = 100
+    cut = (False, True, True, False)
+    entries_a, framer_a = model.frame_lane(frame['lanes'][(0, 'a')].words, 'a')
+    entries_b, _ = model.frame_lane(frame['lanes'][(0, 'b')].words, 'b')
+
+    # lane a: each cut chirp keeps the words of its first bins, then shows an abort
+    kept = []
+    chirp = -1
+    count = 0
+    for kind, word, time in entries_a:
+        if kind == model.KIND_HEADER:
+            chirp += 1
+            count = 0
+        elif kind == model.KIND_PAYLOAD:
+            count += 1
+            if cut[chirp] and count > 4 * cut_bin:
+                if count == 4 * cut_bin + 1:
+                    kept.append((model.KIND_ABORT, model.ABORT_LOSS_OF_LOCK, time))
+                continue
+        kept.append((kind, word, time))
+
+    port_model = model.PortModel(track_en=1, cal_bin=cal_bin)
+    port_model.run_entries(kept, entries_b)
+    log = port_model.chirp_log
+    assert [entry['lost'] for entry in log] == list(cut)
+    entries = {0: port_ctrl(1), 1: cal_bin, 2: cut_bin, 3: port_model.lost_chirps}
+    for number, flag in enumerate(cut):
+        entries[4 + number] = int(flag)
+    tone = 0
+    for number, entry in enumerate(log):
+        after = log[number + 1] if number + 1 < len(log) else {
+            'state': port_model.state, 'f': port_model.freq, 'theta': port_model.theta}
+        if entry['phi'] is not None:
+            tone = entry['phi']
+        base = 8 + 4 * number
+        entries[base] = after['state']
+        entries[base + 1] = tone
+        entries[base + 2] = after['f'] & 0xFFFF
+        entries[base + 3] = after['theta'] & 0xFFFF
+    assert [entries[8 + 4 * number] for number in range(4)] == [1, 0, 0, 1]
+    writer.hex_file('kaslo_rda/lane_reset/loop.hex', 8, config_words(entries))
+
+
+def make_link_errors(writer):
+    """One frame with header faults on six chips: partials of the other chirps,
+    counters and the map as the model gives them."""
+    rng = random.Random(909)
+    ports_regs = [random_port_regs(rng, 0) for _ in range(8)]
+    frame_num = 5
+    chirps = 4
+    gap = CHIRP_GAP
+    scene = Scene(rng, chirps)
+
+    # (port, lane, chirp, fault)
+    faults = [(1, 'a', 1, 'parity'), (2, 'b', 0, 'lane bit'), (3, 'b', 2, 'chirp'),
+              (4, 'a', 1, 'frame'), (6, 'a', 2, 'sync'), (7, 'ab', 0, 'both frames')]
+    lanes = {}
+    partials = {}
+    port_models = {}
+    for port in range(8):
+        while True:
+            chirp_data = [(chirp, chirp_bins(rng, scene, chirp)) for chirp in range(chirps)]
+            leads = (4 + rng.randint(0, 6), 4 + rng.randint(0, 6))
+            offsets = (rng.randrange(16), rng.randrange(16))
+            aligned = {}
+            for index, lane in enumerate('ab'):
+                lane_chirps = []
+                for chirp, bins in chirp_data:
+                    lane_chirps.append((chirp, frame_num, model.pack_payloads(bins)[index]))
+                aligned[lane] = model.encode_lane(lane_chirps, lane, offset=0,
+                                                  lead_idle=leads[index], gap_idle=gap)
+            syncs = {'a': chirps, 'b': chirps}
+            for fault_port, fault_lanes, chirp, fault in faults:
+                if fault_port != port:
+                    continue
+                for lane in fault_lanes:
+                    header = payload_positions(leads['ab'.index(lane)], gap, chirps)[chirp] - 1
+                    other = 'b' if lane == 'a' else 'a'
+                    if fault == 'parity':
+                        aligned[lane][header] ^= 1 << 12
+                    elif fault == 'lane bit':
+                        aligned[lane][header] = model.header_word(chirp, frame_num, other)
+                    elif fault == 'chirp':
+                        aligned[lane][header] = model.header_word(chirp + 4, frame_num, lane)
+                    elif fault in ('frame', 'both frames'):
+                        aligned[lane][header] = model.header_word(chirp, frame_num + 1, lane)
+                    else:
+                        aligned[lane][header - 2] ^= 0x0100
+                        syncs[lane] -= 1
+            words = {lane: shift_words(aligned[lane], offsets['ab'.index(lane)]) for lane in 'ab'}
+            if all(check_sync_places(words[lane], syncs[lane]) for lane in 'ab'):
+                break
+        for index, lane in enumerate('ab'):
+            lanes[(port, lane)] = Lane(words[lane], payload_positions(leads[index], gap, chirps),
+                                       leads[index])
+        port_model = model.PortModel(**port_regs_kwargs(ports_regs[port]))
+        partials[port] = port_model.run(words['a'], words['b'])
+        port_models[port] = port_model
+
+    lost = {port: len({chirp for chirp in range(chirps)}
+                      - {chirp for _, _, chirp, _, _ in partials[port]}) for port in range(8)}
+    assert lost == {0: 0, 1: 1, 2: 1, 3: 1, 4: 1, 5: 0, 6: 1, 7: 0}
+    assert sum(port_models[port].bad_headers for port in range(8)) == 2
+    frames = [{'frame_num': frame_num, 'chirps': chirps, 'lanes': lanes,
+               'partials': partials, 'models': port_models,
+               'step': 3 + model.PAYLOAD_WORDS + gap}]
+    results = write_top_set(writer, 'link_errors', ports_regs, frames)
+    assert results[0]['dropped'] == model.RANGE_BINS
+
+
 # PARTITION SETS
 def port_segment(rng, regs, frame, chirp_numbers, steps, gap_idle, tone_offsets=None,
                  scene=None, offsets=None, leads=None):
@@ -695,7 +810,9 @@ def main():
     frames = make_frames(writer)
     make_lane_events(writer, frames)
     make_lost_lane(writer, frames)
+    make_lane_loop(writer, frames)
     make_saturation(writer)
+    make_link_errors(writer)
 
     if args.check:
         for relative in writer.differ:

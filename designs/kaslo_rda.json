@@ -82,7 +82,9 @@
       "+test=core_reset",
       "+test=saturation",
       "+test=resets",
-      "+test=sequencing"
+      "+test=sequencing",
+      "+test=link_errors",
+      "+test=readout"
     ]
   },
   "spec": "doc/interface.rst",

@@ -426,7 +426,11 @@ chirps ``4m`` to ``4m+3`` of one range bin, with chirp ``c`` in bits
 A partial is accepted when the frame state is accumulate, its port is enabled
 in the frame's ``PORT_EN``, its frame number equals the frame's ``FRAME_NUM``
 and its chirp is below the frame's ``CHIRPS``. Every other partial is dropped
-and counted in ``DROPPED``. An accepted partial is added to its cell::
+and counted in ``DROPPED``. The test is made at the top's input register one
+core cycle after the frame state, because the state, enables, frame number and
+chirp count reach the port stages through a register along the strip: a
+partial there in the first cycle of accumulate is dropped, and one in the
+first cycle after accumulate is still judged by the closed frame's values. An accepted partial is added to its cell::
 
     I = sat32(I + part_i),  Q = sat32(Q + part_q)
 

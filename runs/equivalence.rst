@@ -40,7 +40,7 @@ Results
 -------
 
 The top has no final netlist yet, so its rule was run on netlists written
-from its clock-tree and placement databases by a separate layout session
+from its routed, clock-tree and placement databases by a separate layout session
 (``read_db``, then ``write_verilog``), with the RTL at commit ``7ec8e5d``.
 
 .. list-table::
@@ -62,6 +62,11 @@ from its clock-tree and placement databases by a separate layout session
      - ``place/placed.odb``
      - equivalent
      - 7 s
+   * - top
+     - written from ``route/routed.odb``
+     - detailed route stage, fillers in place
+     - equivalent, 24 boxes, 236,936 filler and tap instances dropped
+     - 13 s
    * - top
      - written from ``cts/cts.odb``
      - clock-tree stage

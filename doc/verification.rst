@@ -40,6 +40,9 @@ The files are read with ``$readmemh`` from the repository root.
    * - ``events.hex``, ``map.hex``, ``alt.hex``
      - lane resets in mid-chirp and the map without and with each cut chirp's
        uncertain bins (top)
+   * - ``loop.hex``
+     - loop state, tone phase and NCO values after each chirp of one chip
+       whose chirps are cut before the calibration bin (top)
 
 The stimulus is made so that timing can vary freely while the expected data
 stay fixed. Sample data hold a random noise floor whose scale differs by range
@@ -166,7 +169,11 @@ hangs.
        of the lane cycle, four of minimum length: every beat against the
        model, with the uncertain range bins checked as prefixes, lost chirps
        per port, no link error, four chirp strobes, a write clearing
-       ``LOST_CHIRPS``
+       ``LOST_CHIRPS``. Then chip 0 alone with tracking on and ``CAL_BIN`` at
+       200, its chirps 1 and 2 cut by a lane reset at bin 100: loop state,
+       ``TONE_PHASE``, ``NCO_FREQ`` and ``NCO_PHASE`` after each chirp and the
+       two lost chirps against the model (acquire-1, acquire-0, acquire-0,
+       acquire-1)
      - 1, 13
    * - ``lost_lane``
      - chip 5 lane b held in reset from bin 128 of the last chirp with
@@ -181,7 +188,10 @@ hangs.
      - four core resets during a frame, in mid-chirp, each while an AHB read
        waits in the bridge (ERROR), with a write and a read during the reset
        (ERROR), one of minimum length: reset values, the bridge's first
-       answers after the reset (below), then a clean frame against the model
+       answers after the reset (below). A core reset of 300 ns over every
+       lane's header of chirp 1 in idle: that chirp dropped on all lanes, the
+       next two whole (``DROPPED`` = 4096, no link error, no lost chirp). Then
+       a clean frame against the model
      - 1, 3, 4, 14
    * - ``saturation``
      - full-scale samples with aligned weights on all eight chips for all
@@ -193,6 +203,9 @@ hangs.
        write, with a frame start at the first to fourth core edge after it;
        ``hresetn`` of minimum length in each of nine ``hclk`` cycles of a
        write, with a write in the first to third ``hclk`` cycle after it;
+       a core reset in each of 16 ``hclk`` cycles around two back-to-back
+       transfers, so that the core-ready flag falls in every phase of the
+       second (ERROR for a transfer started after the reset asserted);
        all resets together, released at their own minimum lengths and all at
        once; then a frame whose 16 lanes leave a reset of minimum length with
        the sync word at the third lane edge, with ``hresetn`` cut into two
@@ -201,8 +214,9 @@ hangs.
      - 1, 3, 4, 14
    * - ``registers``
      - reset values of every global and port register on all eight ports,
-       field widths, read-only and unmapped addresses, ERROR and no effect for
-       every size other than a word and for unaligned addresses
+       field widths, read-only and unmapped addresses, ``SATURATED`` at 0
+       after a write of ones, ERROR and no effect for every size other than
+       a word and for unaligned addresses
      -
    * - ``sequencing``
      - ``DROPPED`` for a frame's partials in idle (8192) and for four disabled
@@ -211,6 +225,28 @@ hangs.
        time-out, start pending), one pending start kept, and an abort in
        readout that waits for the beat on the bus
      - 2
+   * - ``link_errors``
+     - a frame with header faults on six chips: a parity error, a lane b
+       header with lane a's bit, a chirp number and a frame number that differ
+       between the lanes, a broken sync pattern, and a chirp whose two headers
+       both carry another frame number: every beat against the model,
+       ``LINK_ERRORS``, ``LOST_CHIRPS`` and ``DROPPED`` (256, the other
+       frame's chirp) as the model counts them, four chirp strobes, both lanes
+       locked on every port at the end, readout with random ``m_axis_tready``
+     -
+   * - ``readout``
+     - an empty frame (``PORT_EN`` = 0) read out beat by beat with random
+       ``m_axis_tready``, a start written during its readout beginning the
+       next frame at once (accumulate, ``START_PENDING`` cleared, one
+       ``strobe_frame_done``); ``TIMEOUT`` written below the frame's age
+       (closes at once, ``MISSING`` = 0xFF, ``TIMED_OUT``); an abort while
+       beats flow (no beat once the abort is answered, ``m_axis_tvalid`` low,
+       no frame strobe); empty frames with ``CHIRPS`` of 4, 60, 64, 0, 3, 5,
+       68 and 127, started by the pin and by ``FRAME_CMD`` in turn: one chirp
+       strobe a cycle for every chirp below ``CHIRPS`` (64 for the illegal
+       values), ``CHIRPS_DONE``, and ``MISSING`` and ``TIMED_OUT`` cleared at
+       the start after a timed-out frame
+     -
 
 Rules the benches apply
 -----------------------
@@ -261,10 +297,12 @@ What is not tested
 * A frame start by the strobe and by ``FRAME_CMD`` in one core cycle, since
   the write's arrival cycle cannot be placed from the AHB side.
 * Counters at their saturation value, and a counter written in the cycle in
-  which it counts.
-* ``STATUS.MISSING`` and ``STATUS.TIMED_OUT`` after a frame that closed
-  normally following one that timed out, since the note does not say when
-  they clear.
+  which it counts. ``DROPPED`` would need 65,535 partials (about 111,000
+  core cycles of all eight chips), and ``LOST_CHIRPS`` 65,535 lost chirps.
+* The top bench has no overflow run, so the framer's overflow paths are
+  reached only in the partition bench. An overflow on a header, and a header
+  or a loss of lock while an abort entry still waits for room, are reached by
+  neither bench.
 * The first frame after power-up starts from whatever the SRAM models hold:
   zeros in the RTL runs, random data in the sign-off's gate-level runs from
   random starts. In the RTL runs the clearing pass is shown by the frames
@@ -275,10 +313,13 @@ What is not tested
 Results
 -------
 
-The runs below were made with the simulator of the sign-off flow on the RTL
-after the framer's dropped-chirp fix and the elastic buffer's write enables,
-one run at a time. The sustained run prints ``FIGURE fft_cycles 27156``,
-``FIGURE overflows 0`` and ``FIGURE cycles 85692``. Every run passes.
+The runs below were made with the simulator of the sign-off flow, one run at
+a time. The partition's runs were made on the RTL after the framer's
+dropped-chirp fix and the elastic buffer's write enables, and the top's on
+the RTL that also has a register stage on every signal crossing the strip.
+The sustained run prints ``FIGURE fft_cycles 27158``, ``FIGURE overflows 0``
+and ``FIGURE cycles 85694``, two cycles more than before the register stages.
+Every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -291,34 +332,43 @@ one run at a time. The sustained run prints ``FIGURE fft_cycles 27156``,
      - 0.01 to 0.27 s each
      - pass
    * - ``kaslo_rda_tb`` ``workload``
-     - 4.1 s
+     - 2.3 s
      - pass
    * - ``registers``
-     - 0.6 s
+     - 0.2 s
      - pass
    * - ``forwarding``
-     - 2.2 s
+     - 1.7 s
      - pass
    * - ``lane_reset``
-     - 3.6 s
+     - 1.9 s
      - pass
    * - ``lost_lane``
-     - 4.7 s
+     - 3.4 s
      - pass
    * - ``core_reset``
-     - 3.2 s
+     - 2.3 s
      - pass
    * - ``saturation``
-     - 2.9 s
+     - 1.9 s
      - pass
    * - ``resets``
-     - 4.8 s
+     - 2.2 s
      - pass
    * - ``sequencing``
-     - 4.0 s
+     - 2.3 s
+     - pass
+   * - ``link_errors``
+     - 2.1 s
+     - pass
+   * - ``readout``
+     - 2.6 s
      - pass
 
-The top's nine runs take 22 to 30 s together, within the sign-off's 40 s.
+The top's eleven runs take 23 s together on an otherwise busy machine, within
+the sign-off's 40 s. The nine runs that came before ``link_errors`` and
+``readout`` took 17 s on the same machine, and earlier measurements of them
+ranged up to 30 s with the machine's load.
 Before the elastic buffer's rows were written through an enable, their 512
 clock gates took the same runs to about 95 s. The ``core_reset`` runs of both
 benches failed until the framer counted out a dropped chirp before checking
@@ -360,4 +410,108 @@ remain, and each is a weakness of the benches:
   only power); the deskew wait count's stop; the rotator's tag timing at step
   11.
 
-Coverage is not yet measured; it joins CI at RTL freeze.
+Coverage
+~~~~~~~~
+
+Coverage is measured by the sign-off's coverage check over all runs of the
+top bench, on lines and on branches (both arms of every ``if`` and ``?:``,
+every ``case`` item), each module counted once however often it is
+instanced. The limit is 90% of each. The check is not yet part of CI; it
+joins it at RTL freeze. All figures below are at the top, on the RTL with the
+strip's register stages (commit ``7ec8e5d``) unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - runs
+     - bench
+     - lines
+     - branches
+   * - nine runs, RTL before the strip's register stages (``748ba6e``)
+     - ``2727f9b``
+     - 98.33% (1706 of 1735)
+     - 96.70% (703 of 727)
+   * - nine runs
+     - ``2727f9b``
+     - 98.38% (1761 of 1790)
+     - 96.74% (713 of 737)
+   * - eleven runs
+     - ``b3826a4``
+     - 99.27% (1777 of 1790)
+     - 97.97% (722 of 737)
+   * - eleven runs, the six exclusions below
+     - ``b3826a4``
+     - 99.50% (1773 of 1782)
+     - 98.77% (720 of 729)
+
+The check leaves out ten points in constant functions and in code that the
+parameters switch off (the elaboration checks for other ``NUM_BANKS`` values
+among them). The units that were weakest before the new runs gained most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - branches, nine runs
+     - branches, eleven runs
+   * - ``rda_lane_framer``
+     - 30 of 37
+     - 32 of 37
+   * - ``rda_regs``
+     - 46 of 49
+     - 47 of 49
+   * - ``rda_frame_ctrl``
+     - 90 of 95
+     - 92 of 95
+   * - ``rda_ahb_bridge``
+     - 42 of 44
+     - 43 of 44
+   * - ``rda_tracker``
+     - 72 of 75
+     - 74 of 75
+   * - ``rda_axis_out``
+     - 57 of 58
+     - 58 of 58
+
+The new stimulus reaches a bad header at the top, a header that arrives
+while the core side is in reset, the core-ready flag falling in the data
+phase and while the previous handshake returns to rest, a start pending at
+the end of readout, an illegal ``CHIRPS``, an abort with the bus free, a
+write to ``SATURATED``, and a chirp that ends without a measurement in the
+loop's acquire-0 and acquire-1 states.
+
+Six points cannot be reached by any test. Their exclusions, with the reasons
+below, give the last row of the first table. The last two match both arms of
+their line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - point
+     - reason
+   * - ``rda_ahb_bridge``, ``default: core_state <= CS_IDLE;``
+     - the core side's state register is only loaded with its three named
+       codes after reset, so the fourth code never occurs
+   * - ``rda_frame_ctrl``, ``default: phase_next = PH_FLUSH;``
+     - the phase register is only loaded from ``phase_next``, which takes the
+       eight named codes alone
+   * - ``rda_nco`` and ``rda_tracker``, ``default`` of the angle table
+     - the table is read only for CORDIC steps 0 to 13, since step 14 ends
+       the iteration first
+   * - ``rda_frame_ctrl``, ``else if (passed != '1)``
+     - the accumulate cycle count stops at 2^32 - 1, which a frame reaches
+       only after 4.0 s of core clock
+   * - ``rda_frame_ctrl``, ``if (fft_count != 16'hFFFF)``
+     - ``FFT_CYCLES`` counts at most one FFT cut by an abort and the frame's
+       own, about 2 x 27,200 cycles, so the 16-bit count never stops
+
+Nine points stay open at the top, and none of them shows a defect:
+
+* the saturation of ``DROPPED``, ``SATURATED``, ``LOST_CHIRPS`` and the
+  ``LINK_ERRORS`` fields (four branches), which need far longer runs;
+* the framer's overflow paths (five branches), since the top bench has no
+  overflow run. Of these the partition bench reaches only the lost payload
+  word; a header or a loss of lock while an abort entry waits for room, and
+  an overflow on the header itself, are reached by neither bench.

@@ -100,7 +100,9 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   dict lappend flops $clock [list [expr {$y / $band}] $x $inst]
-  dict set by_name [regsub {\$.*$} [$inst getName] ""] $inst
+  # The database keeps bus bits escaped (stage\[0\]), which the names of
+  # synchronizer stages below do not expect.
+  dict set by_name [string map {"\\\[" "\[" "\\\]" "\]"} [regsub {\$.*$} [$inst getName] ""]] $inst
 }
 
 # SYNCHRONIZER STAGES

@@ -123,7 +123,9 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   dict lappend flops $clock [list [expr {$x / $band}] $y $inst]
-  dict set by_name [regsub {\$.*$} [$inst getName] ""] $inst
+  # The database keeps bus bits escaped (stage\[0\]), which the names of
+  # synchronizer stages below do not expect.
+  dict set by_name [string map {"\\\[" "\[" "\\\]" "\]"} [regsub {\$.*$} [$inst getName] ""]] $inst
 }
 
 # SYNCHRONIZER STAGES
@@ -259,3 +261,51 @@ puts "Scan chain 18: [stitch $block 18 $middle] top flops"
 # BUS CHAIN
 set bus [join [end_near $block [walk [dict get $flops hclk] $second_of $is_second] "scan_out\[19\]"]]
 puts "Scan chain 19: [stitch $block 19 $bus] hclk flops"
+
+# LEFTOVER REPEATERS
+# Placement buffered the RTL's links between the partitions' core chains.
+# Once the chains are stitched anew, those buffers and inverters have no
+# driver or no load, and each is removed with the nets that it leaves empty.
+proc driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc loaded {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1}]
+}
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {[driven $in_net] && [loaded $out_net]} continue
+    odb::dbInst_destroy $inst
+    foreach net [list $in_net $out_net] {
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+    set changed 1
+  }
+}
+puts "Scan stitch: $removed buffers and inverters left without a driver or a load removed"

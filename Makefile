@@ -8,6 +8,9 @@ include tools/tools.mk
 include tb/unit/unit.mk
 include model/murphi/model.mk
 include scripts/reports.mk
+include tools/scan.mk
+include tools/equiv.mk
+include tools/sustained.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PORT_RTL := $(call design_files,designs/rda_port.json)
@@ -127,7 +130,9 @@ bench: function-rda_port function-kaslo_rda
 # Every level to GDS from this checkout, the whole sign-off run of each level
 # and the project's own reports. Every step runs, and the closing line counts
 # the failures.
-SIGNOFF_STEPS = handoff-rda_port final-kaslo_rda signoff-rda_port signoff-kaslo_rda reports-rda_port reports-kaslo_rda
+SIGNOFF_STEPS = handoff-rda_port final-kaslo_rda signoff-rda_port signoff-kaslo_rda reports-rda_port reports-kaslo_rda \
+  scan-shift-rda_port scan-shift-kaslo_rda reset-x-rda_port reset-x-kaslo_rda equiv-final-rda_port equiv-final-kaslo_rda \
+  sustained-final
 signoff-rda_port signoff-kaslo_rda: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
 

@@ -1,7 +1,7 @@
 # TOP BACK END
 # The clock trunk and trees with repair at both corners, global route with
-# repair on its wires, detailed route, then extraction and the GDS. Each
-# stage starts from the one before it.
+# repair on its wires, detailed route, repair on the routed layout, then
+# extraction and the GDS. Each stage starts from the one before it.
 TOP_BACK_ENV = $(TOP_LAYOUT_ENV) ADDITIONAL_LIBS="$(SRAM_LIB) $(HANDOFF)/rda_port_slow.lib" \
   FAST_MACRO_LIBS="$(SRAM_LIB) $(HANDOFF)/rda_port_fast.lib"
 TOP_BACK_FLOW = $(TOP_FLOW) flow/kaslo_rda/scenes.tcl flow/reports.tcl flow/checks.tcl flow/kaslo_rda/back.mk \
@@ -25,6 +25,12 @@ route-kaslo_rda: groute-kaslo_rda
 	  > $(TOP)/route/route.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP)/route/route.log,\
 	  $(TOP)/groute/global.odb flow/kaslo_rda/detail.tcl $(TOP_BACK_FLOW) $(SETTINGS))
 
+eco-kaslo_rda: route-kaslo_rda
+	$(call stage,$(TOP)/eco,env $(TOP_BACK_ENV) DESIGN_DB=$(TOP)/route/routed.odb \
+	  RESULTS_DIR=$(TOP)/eco REPORTS_DIR=$(TOP)/eco $(PNR) flow/kaslo_rda/eco.tcl \
+	  > $(TOP)/eco/eco.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP)/eco/eco.log,\
+	  $(TOP)/route/routed.odb flow/kaslo_rda/eco.tcl $(TOP_BACK_FLOW) $(SETTINGS))
+
 # The top's GDS takes the partitions' layout from their hand-off GDS. The
 # SRAM models have no layout, so their cells stay empty.
 TOP_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
@@ -34,8 +40,8 @@ TOP_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOU
   -rd in_files="$(PORT_GDS_FILES) $(HANDOFF)/rda_port.gds" -rd seal_file= -rd out_file=$(TOP)/final/final.gds \
   -rd tech_file=$(TOP)/final/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/final/gds.log 2>&1
 
-final-kaslo_rda: route-kaslo_rda
-	$(call stage,$(TOP)/final,env $(TOP_BACK_ENV) DESIGN_DB=$(TOP)/route/routed.odb \
+final-kaslo_rda: eco-kaslo_rda
+	$(call stage,$(TOP)/final,env $(TOP_BACK_ENV) DESIGN_DB=$(TOP)/eco/eco.odb \
 	  RESULTS_DIR=$(TOP)/final REPORTS_DIR=$(TOP)/final $(PNR) flow/kaslo_rda/finish.tcl \
 	  > $(TOP)/final/final.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP)/final/final.log && $(TOP_GDS),\
-	  $(TOP)/route/routed.odb flow/kaslo_rda/finish.tcl $(HANDOFF)/rda_port.gds $(TOP_BACK_FLOW) $(SETTINGS))
+	  $(TOP)/eco/eco.odb flow/kaslo_rda/finish.tcl $(HANDOFF)/rda_port.gds $(TOP_BACK_FLOW) $(SETTINGS))

@@ -119,7 +119,6 @@ export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export TRUNK_ROOT_LEVELS = 2
 export TRUNK_REPEAT_LEVELS = 1
-export TRUNK_LAYER = M6
 export SRAM_MASTER = fakeram7_256x256
 export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_R
 export LANE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
@@ -134,15 +133,18 @@ export HOLD_SLACK_MARGIN = 10
 export STAGE_REPORT_SCENES = func_slow shift_slow func_fast shift_fast
 
 # GLOBAL ROUTE
-# Clocks keep to M4 and above. Nets that span more than LONG_NET_LENGTH um
-# of the strip keep to the bus layers, which lose no tracks to the margin
-# that the lower layers keep for detailed routing.
+# Clocks keep to M4 and above. The bus layers give up fewer tracks to the
+# detailed router's margin than the layers below them. At placement, nets
+# that span more than LONG_NET_LENGTH um of the strip are estimated on the
+# bus layers.
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export LONG_NET_LENGTH = 100
 export BUS_LAYERS = M6-M7
-export BUS_LAYER_ADJUSTMENT = 0
+export BUS_LAYER_ADJUSTMENT = 0.15
+export GLOBAL_ROUTE_REPAIR = 0
 export ROUTE_HOLD_MARGIN = 5
 
-# DETAILED ROUTE
+# DETAILED ROUTE AND REPAIR
 export DETAILED_ROUTE_ITERATIONS = 64
+export ECO_ROUNDS = 8

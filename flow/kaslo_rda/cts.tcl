@@ -122,12 +122,6 @@ foreach node $trunk {
 foreach repeater $repeaters {
   set_dont_touch $repeater
 }
-
-# The trunk's wires run along the band on M6, whose resistance is about
-# two thirds of M5's.
-set trunk_nets [concat clock_trunk_root [lmap node $trunk { [lindex $node 3] getName }] \
-  [lmap repeater $repeaters { get_full_name [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == input"]] }]]
-set_net_routing -layers $::env(TRUNK_LAYER) [get_nets $trunk_nets]
 set tap_nets [lmap leaf $leaves { [lindex $leaf 3] getName }]
 global_connect
 

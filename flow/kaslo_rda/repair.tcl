@@ -7,6 +7,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # platform's average over M2 to M7.
 set_wire_rc -signal -layers $::env(ESTIMATE_LAYERS)
 
+source [file join [file dirname [info script]] long_nets.tcl]
+
 # REPAIR
 # Wires that cross the strip need timing repair ahead of the clock tree.
 estimate_parasitics -placement

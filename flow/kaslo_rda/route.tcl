@@ -4,34 +4,14 @@ source [file join [file dirname [info script]] scenes.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
-# LONG NETS
-# Signal nets whose pins lie more than LONG_NET_LENGTH um apart along the
-# strip are the buses between the partitions, banks and end regions. They
-# are kept to M6 and M7, whose resistance is about half that of M2 to M5,
-# and repeaters that repair puts on them take the same layers.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set limit [expr {$::env(LONG_NET_LENGTH) * $dbu}]
-set long_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-  set xs {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-    }
-  }
-  if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $limit} {
-    lappend long_nets [$net getName]
-  }
-}
-puts "Long nets: [llength $long_nets] over $::env(LONG_NET_LENGTH) um, kept to $::env(BUS_LAYERS)"
-set_net_routing -layers $::env(BUS_LAYERS) [get_nets $long_nets]
-
 # GLOBAL ROUTE
-# M6 and M7 keep all their tracks, since every bus along the strip needs
-# them; the lower layers keep a margin for the detailed router.
+# M6 and M7 carry every bus along the strip, so they keep more of their
+# tracks than the lower layers. The bus layers that placement gave the long
+# nets have passed to every repeater on them, and held to M6 and M7 those
+# nets left 277,527 violations in detailed routing, so every net may now use
+# every layer.
+set signal_nets [lmap net [[ord::get_db_block] getNets] { expr {[$net isSpecial] ? [continue] : [$net getName]} }]
+set_net_routing -reset [get_nets $signal_nets]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
@@ -39,14 +19,19 @@ set_global_routing_layer_adjustment $::env(BUS_LAYERS) $::env(BUS_LAYER_ADJUSTME
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_first.rpt -verbose
 
 # REPAIR ON ROUTES
+# Repair here buffers the band's crowded rows beyond what the router can
+# carry, so it runs only where GLOBAL_ROUTE_REPAIR asks for it, and the
+# routed database is repaired instead.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+if {$::env(GLOBAL_ROUTE_REPAIR)} {
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+}
 
 # ANTENNAS
 # The kit's LEF has no antenna rules and no diode, so the check finds nothing.

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] .. read_design.tcl]
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] scenes.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+
+# REPAIR ON THE ROUTED LAYOUT
+# Setup and hold at both corners on extracted wires, each round routed and
+# extracted again, and a round that ends worse taken back.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(ROUTE_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]
+
+# ROUTING MARKERS
+# The repair's last routes can leave a few shorts on M6 and M7, which stop
+# extraction. Every net that a marker names is ripped up and routed again.
+set block [ord::get_db_block]
+drt::check_drc -output_file $::env(REPORTS_DIR)/drc_repair.rpt
+set channel [open $::env(REPORTS_DIR)/drc_repair.rpt]
+set marked {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
+        lappend marked $name
+      }
+    }
+  }
+}
+close $channel
+set marked [lsort -unique $marked]
+puts "Routing markers: [llength $marked] nets routed again"
+if {[llength $marked]} {
+  global_route -start_incremental
+  foreach name $marked {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+}
+global_connect
+drt::check_drc -output_file $::env(REPORTS_DIR)/drc.rpt
+
+write_db $::env(RESULTS_DIR)/eco.odb
+write_def $::env(RESULTS_DIR)/eco.def

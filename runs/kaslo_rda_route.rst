@@ -99,3 +99,92 @@ data, and with the register bus's west and east stages over partitions 1 and
 5, the route overflowed by 29,663 tracks (with the trunk's layer setting
 above) and its worst setup slack was -1,191.8 ps once the setting was
 dropped, against -903.2 ps without the regions. The regions were taken out.
+
+Routed top and its sign-off
+---------------------------
+
+``make final-kaslo_rda`` at commit 0e185fd, with the rip-up of marked nets
+added to the repair stage, gave a routed top with no DRC marker and GDS.
+Eight rounds of routed repair went from -903.2 ps on the global routes to
+-483.2 ps (three rounds had reached -469.0 ps); the last routes left 89 nets
+with shorts on M6 and M7, which extraction refuses, and these were ripped up
+and routed clean. The whole sign-off (``signoff run signoff/kaslo_rda.toml``,
+patience 3, about 45 minutes) then read::
+
+    SIGNOFF FAIL kaslo_rda (not signed off): 23 passed; failed: structure, crossings, slack, clocks, electrical, record; open: size
+    figures: synth_cells=65957 die_area_um2=1.491e+05 cell_area_um2=13782 wire_length_um=2.4993e+06 power_mw=168.29
+             setup_slack_ns=-0.47727 hold_slack_ns=-0.002623 timed_endpoints=85450
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup, func, SS
+     - -477.3 ps, 4,710 of 42,603 endpoints; worst a port bus into bank 0's
+       holding register (``g_port_bus[6]...west_i[15]`` to
+       ``g_bank[0]...g_hold[6].i_q[15]``)
+   * - setup, func, TT
+     - -89.3 ps, 26 endpoints
+   * - hold, FF
+     - -2.6 ps on two scan inputs into partition 5
+   * - setup, shift, SS
+     - -41.1 ps, ``core_rst_n`` into the partitions
+   * - slew
+     - 1,253 pins over at SS, worst 1.0 ns on a repeater in the band
+   * - port buffers
+     - 304 ports meet logic without a buffer
+   * - port skew
+     - 47.1 ps against 47.06 ps on one FFT unit A register
+   * - structure
+     - ``ahb_htrans[0]`` is read by nothing
+   * - crossings
+     - ``core_rst_n`` reaches the partitions' pins, which are no flip-flops
+   * - routing, LVS opens, DRC, IR drop, power grid, equivalence, bench,
+       gatesim, coverage, mutants
+     - passed
+   * - record
+     - no row in ``runs/signoff.csv`` (the run was not made with ``--record``)
+
+The project's own scripts on the final top (``make -k`` of each target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``equiv-final-rda_port``, ``equiv-final-kaslo_rda``
+     - equivalent, 5 s and 16 s
+   * - ``scan-shift-*``, ``reset-x-*``
+     - pass at both levels, final netlists
+   * - ``sustained-final``
+     - BENCH PASS on both final netlists, ``fft_cycles`` 27,158, 0 overflows
+   * - ``vt-share-kaslo_rda``, ``utilization-kaslo_rda``
+     - pass
+   * - ``clock-report-kaslo_rda``
+     - fail: insertion 733.0 ps (595), block skew 147.5 ps (100), SRAM clock
+       pins 19.9 to 97.8 ps ahead (60 to 80)
+   * - ``flat-timing``
+     - fail: setup -604.1 ps at SS at a partition's Gray pointer
+       synchronizer, hold -489.3 ps on readout's abort flag
+   * - ``reports-rda_port``
+     - pass
+
+The flat setup and hold figures are far from the sign-off's own at the top
+(-477.3 ps and -2.6 ps), and the worst flat setup ends at a synchronizer
+that the partition's crossing bound covers, so the flat script's reading of
+the partitions' exceptions is suspect and is not yet checked.
+
+Next
+----
+
+* Port buses into the far banks: the repeaters that placement sized for M6
+  and M7 run on lower layers; a repeater plan for the bus layers that the
+  detailed router can carry, or a second transport stage for ports four or
+  more banks away.
+* The top's registers are clocked 80 to 230 ps after the partitions' pins
+  and the SRAMs, which costs the paths between them; the tap trees take
+  about 215 ps below the trunk.
+* Slew on the band's repeaters, port buffers, the ``[[allow]]`` entry for
+  ``ahb_htrans[0]``, and the partitions' reset pins at the crossing check.
+* A whole run with ``--record``.

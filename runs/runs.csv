@@ -20,3 +20,6 @@ signoff-5,rda_port,sign-off,14523,3053,2391.5,41.0,0.0,9.7,0,0,,"SIGNOFF PASS, 2
 cts-1,kaslo_rda,clock tree,83993,17960,,0.8,0.0,10.0,,,,"SS and FF; trunk 394 ps (taps within 5 ps), latest register 685 ps; SRAM clocks 18 to 95 ps ahead (10 of 16 in 60 to 80); 2522 hold buffers; stage stops at the unconstrained-endpoint check on ahb_htrans[0] after writing its database"
 groute-1,kaslo_rda,global route,83993,17960,,-941.6,-1072549,-28.3,116303,,,"M2 to M7, 0.25 reduction on every layer; M6 holds 80264 of the overflow; timing on global-route parasitics with detours; run by hand on the tree database"
 groute-2,kaslo_rda,global route,83993,17960,,-1104.1,-1087249,-115.7,0,,,"as groute-1 without the 0.25 capacity reduction (command line only); 30% of the die above what detailed routing can fill; weak repeaters on the port buses set the slack"
+groute-3,kaslo_rda,global route,,18853,,-903.2,-1010009,,0,,,"every net on every layer, 0.15 reduction on M6 and M7; 7,530 tracks over 115% of what detailed routing fills"
+final-2,kaslo_rda,detailed route,,18853,13782,-484.1,-468479,2.0,0,0,64,"eight rounds of routed repair from -903.2 ps, 89 marked nets routed again; extracted, SS and FF"
+signoff-1,kaslo_rda,sign-off,65957,18853,13782,-477.3,,-2.6,,0,,"FAIL: structure, crossings, slack, clocks, electrical, record; size open; 23 passed; patience 3"

@@ -1,6 +1,9 @@
 include = "signoff/kaslo_rda.limits.toml"
 design = "designs/kaslo_rda.json"
 
+# At the top every tool gets three times its usual time-out, for the size.
+patience = 3
+
 [vars]
 port_views = "build/rda_port/handoff"
 

@@ -45,3 +45,10 @@ final-kaslo_rda: eco-kaslo_rda
 	  RESULTS_DIR=$(TOP)/final REPORTS_DIR=$(TOP)/final $(PNR) flow/kaslo_rda/finish.tcl \
 	  > $(TOP)/final/final.log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP)/final/final.log && $(TOP_GDS),\
 	  $(TOP)/eco/eco.odb flow/kaslo_rda/finish.tcl $(HANDOFF)/rda_port.gds $(TOP_BACK_FLOW) $(SETTINGS))
+
+# PICTURE
+# The routed top for the documents, cells coloured by unit.
+TOP_ROUTED_IMAGE = doc/images/kaslo_rda_routed.png
+picture-kaslo_rda: final-kaslo_rda
+	python3 flow/kaslo_rda/picture.py --def $(TOP)/final/final.def \
+	  --lef $(SC_LEF) $(SRAM_LEF) $(PORT)/abstract/rda_port.lef --scale 0.5 --png $(TOP_ROUTED_IMAGE)

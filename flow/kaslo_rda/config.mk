@@ -91,9 +91,22 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # SCAN
-# The top's flops are stitched by location in columns of SCAN_BAND um.
+# Chains in the order of the scan ports, each a comma-separated list of
+# partition chains (u_port0/2 runs from u_port0's scan_in[2] to its
+# scan_out[2]) and a clock whose flops follow them. Chains 0 to 15 are the
+# partitions' lane chains. Chains 16 and 17 run through the core chains of
+# partitions 0 to 3 and 4 to 7 and then through the top's core flops at the
+# west and east ends of the strip, and chain 18 takes the core flops between
+# them. A clock's chains take consecutive parts of its walk, in the order of
+# their scan outputs along it, so that they come out about equally long with
+# each partition chain counted at its flop count. The top's flops are
+# stitched in columns of SCAN_BAND um, walked south to north and back, and
+# each part is turned to end at the flop nearest its scan output.
 export SCAN_ENABLE = scan_en
 export SCAN_BAND = 10
+export SCAN_WALK = columns
+export SCAN_TURN = 1
+export SCAN_CHAINS = u_port0/0 u_port0/1 u_port1/0 u_port1/1 u_port2/0 u_port2/1 u_port3/0 u_port3/1 u_port4/0 u_port4/1 u_port5/0 u_port5/1 u_port6/0 u_port6/1 u_port7/0 u_port7/1 u_port0/2,u_port1/2,u_port2/2,u_port3/2,core_clk u_port4/2,u_port5/2,u_port6/2,u_port7/2,core_clk core_clk hclk
 
 # PLACEMENT
 export PLACE_DENSITY = 0.6

@@ -13,7 +13,7 @@ set_wire_rc -signal -layers $::env(ESTIMATE_LAYERS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)
 
 # SCAN CHAINS
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
 global_placement -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)
 
 # REGIONS

@@ -48,7 +48,7 @@ global-kaslo_rda: floorplan-kaslo_rda
 	  PARTITION_CORE_FLOPS=$(PARTITION_CORE_FLOPS) \
 	  RESULTS_DIR=$(TOP)/global REPORTS_DIR=$(TOP)/global $(PNR) flow/kaslo_rda/global_place.tcl \
 	  > $(TOP)/global/global.log 2>&1,$(TOP)/floorplan/floorplan.odb flow/kaslo_rda/global_place.tcl \
-	  flow/kaslo_rda/scan_stitch.tcl $(PORT)/place/place.log $(TOP_FLOW) $(SETTINGS))
+	  flow/scan_stitch.tcl $(PORT)/place/place.log $(TOP_FLOW) $(SETTINGS))
 
 repair-kaslo_rda: global-kaslo_rda
 	$(call stage,$(TOP)/repair,env $(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP)/global/global.odb \

@@ -45,11 +45,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # SCAN
-# One chain for each clock domain, in the order of the scan ports, stitched
-# in rows of SCAN_BAND um.
+# One chain for each clock domain, in the order of the scan ports. Flops are
+# stitched in rows of SCAN_BAND um, walked west to east and back, and each
+# chain ends where its walk ends.
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = rxa_clk rxb_clk core_clk
 export SCAN_BAND = 10
+export SCAN_WALK = rows
+export SCAN_TURN = 0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68

@@ -18,7 +18,7 @@ TOP_RTL := $(call design_files,designs/kaslo_rda.json)
 PORT = $(BUILD)/rda_port
 TOP = $(BUILD)/kaslo_rda
 
-.PHONY: all ci signoff synth floorplan place equiv early bench clean
+.PHONY: all ci signoff synth floorplan place equiv early bench handoff clean
 
 all: place
 
@@ -124,6 +124,11 @@ check-floorplan-kaslo_rda: abstract-rda_port floorplan-kaslo_rda
 	  --top-limits signoff/kaslo_rda.limits.toml
 
 early: early-rda_port early-kaslo_rda
+
+# HAND-OFF
+# Every view of both levels that goes to the processor's integration.
+handoff: handoff-rda_port handoff-kaslo_rda
+
 bench: function-rda_port function-kaslo_rda
 
 # SIGN-OFF

@@ -43,15 +43,19 @@ picture-rda_port: final-rda_port
 # HAND-OFF VIEWS
 # The routed partition as the top and chip integration read it: abstract,
 # one Liberty view a corner from the extracted wires, each written in a
-# session of its own, and the GDS, netlist, SPEF and constraints beside them.
+# session of its own, and the GDS, netlist and SPEF beside them. The
+# constraints that the views were written from, without driving cells, stay
+# in view_constraints. PORT_FINAL can name a copy of the final stage's
+# results, which is then taken as it stands.
+PORT_FINAL ?= $(PORT)/final
 HANDOFF = $(PORT)/handoff
 handoff_view = env VIEW_CORNER=$(1) VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" PARTITION=rda_port \
-  DESIGN_DB=$(PORT)/final/final.odb SPEF_FILE=$(PORT)/final/final.spef SDC_DIR=constraints RESULTS_DIR=$(HANDOFF) \
+  DESIGN_DB=$(PORT_FINAL)/final.odb SPEF_FILE=$(PORT_FINAL)/final.spef SDC_DIR=constraints RESULTS_DIR=$(HANDOFF) \
   $(PNR) flow/rda_port/handoff.tcl > $(HANDOFF)/$(1).log 2>&1
 
-handoff-rda_port: final-rda_port
-	$(call stage,$(HANDOFF),$(foreach corner,slow typical fast,$(call handoff_view,$(corner)) &&) \
-	  cp $(PORT)/final/final.gds $(HANDOFF)/rda_port.gds && cp $(PORT)/final/final.v $(HANDOFF)/rda_port.v \
-	  && cp $(PORT)/final/final.spef $(HANDOFF)/rda_port.spef,\
-	  $(PORT)/final/final.odb $(PORT)/final/final.spef $(PORT)/final/final.gds flow/rda_port/handoff.tcl \
+handoff-rda_port: $(if $(filter $(PORT)/final,$(PORT_FINAL)),final-rda_port)
+	$(call stage,$(HANDOFF),rm -f $(HANDOFF)/*.sdc && $(foreach corner,slow typical fast,$(call handoff_view,$(corner)) &&) \
+	  cp $(PORT_FINAL)/final.gds $(HANDOFF)/rda_port.gds && cp $(PORT_FINAL)/final.v $(HANDOFF)/rda_port.v \
+	  && cp $(PORT_FINAL)/final.spef $(HANDOFF)/rda_port.spef,\
+	  $(PORT_FINAL)/final.odb $(PORT_FINAL)/final.spef $(PORT_FINAL)/final.gds flow/rda_port/handoff.tcl \
 	  constraints/rda_port.*.sdc $(SETTINGS))

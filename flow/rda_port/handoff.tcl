@@ -12,16 +12,18 @@ read_db $::env(DESIGN_DB)
 # driving cell's delay would otherwise be counted into every arc and the
 # top would read hold from the partition better than it is.
 set out $::env(RESULTS_DIR)
+set views [file join $out view_constraints]
+file mkdir $views
 foreach file [glob [file join $::env(SDC_DIR) $::env(PARTITION).*.sdc]] {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
-  set channel [open [file join $out [file tail $file]] w]
+  set channel [open [file join $views [file tail $file]] w]
   puts -nonewline $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
   close $channel
 }
 set ::clock_tree_built 1
-read_sdc [file join $out $::env(PARTITION).func.sdc]
+read_sdc [file join $views $::env(PARTITION).func.sdc]
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 

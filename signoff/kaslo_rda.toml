@@ -62,11 +62,30 @@ scheme = "qualified"
 from = ["*.addr_h", "*.write_h", "*.wdata_h", "*.rdata_c"]
 reason = "bridge address, data and direction, held until the synchronized handshake level has been seen"
 
+# The raw core reset enters each hardened partition, which releases it
+# through its own synchronizers (u_core_reset_sync, and the elastic
+# buffers' read-side reset chains). Those are inside the partition's
+# abstract, so the top can't see them; the partition's own crossings run
+# (signoff/rda_port.toml, scheme reset on core_rst_n) checks them.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_port0.core_rst_n", "u_port1.core_rst_n", "u_port2.core_rst_n", "u_port3.core_rst_n",
+      "u_port4.core_rst_n", "u_port5.core_rst_n", "u_port6.core_rst_n", "u_port7.core_rst_n"]
+modes = ["func"]
+reason = "raw core reset into each partition's core_rst_n pin; synchronized inside rda_port by u_core_reset_sync and the elastic buffers' read-side reset chains, which the partition's own crossings run verifies; not verified at the top"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn", "phy*_rst_n"]
 modes = ["func"]
 reason = "raw resets, each released through a reset synchronizer in every domain that it clears"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the bridge takes a transfer when HSEL, HREADY and HTRANS[1] are set; a register slave treats SEQ as NONSEQ, so HTRANS[0] is not needed"
 
 # SCAN
 [[inserted]]

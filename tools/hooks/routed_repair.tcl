@@ -1,0 +1,5 @@
+# Setup and hold at both corners on extracted wires, each round routed and
+# extracted again, and a round that ends worse taken back.
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(ROUTE_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]

@@ -395,6 +395,7 @@ module kaslo_rda #(
   logic [WORD_BITS-1:0]      clear_addr;
   logic [2:0]                access_select;
   logic                      fft_start;
+  logic                      fft_abort;
   logic [1:0]                fft_busy;
   logic [1:0]                fft_done;
   logic                      readout_start;
@@ -444,6 +445,7 @@ module kaslo_rda #(
     .clear_addr           (clear_addr),
     .access_select        (access_select),
     .fft_start            (fft_start),
+    .fft_abort            (fft_abort),
     .fft_busy             (strip_fft_busy),
     .fft_done             (strip_fft_done),
     .readout_start        (readout_start),
@@ -666,6 +668,7 @@ module kaslo_rda #(
   logic [4:0] table_exp [2];
   logic [1:0] table_shift [2];
   logic       strip_fft_start;
+  logic       strip_fft_abort;
   logic [7:0] strip_table_range;
   logic [4:0] strip_table_exp [2];
   logic [1:0] strip_table_shift [2];
@@ -673,11 +676,13 @@ module kaslo_rda #(
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       strip_fft_start <= 1'b0;
+      strip_fft_abort <= 1'b0;
       strip_fft_busy <= '0;
       strip_fft_done <= '0;
     end
     else begin
       strip_fft_start <= fft_start;
+      strip_fft_abort <= fft_abort;
       strip_fft_busy <= fft_busy;
       strip_fft_done <= fft_done;
     end
@@ -694,6 +699,7 @@ module kaslo_rda #(
     .rst_n     (core_rst_sync_n),
     .scan_en   (scan_en),
     .start     (strip_fft_start),
+    .abort     (strip_fft_abort),
     .busy      (fft_busy[0]),
     .done      (fft_done[0]),
     .ext_en    (fft_ext_en[HALF-1:0]),
@@ -711,6 +717,7 @@ module kaslo_rda #(
     .rst_n     (core_rst_sync_n),
     .scan_en   (scan_en),
     .start     (strip_fft_start),
+    .abort     (strip_fft_abort),
     .busy      (fft_busy[1]),
     .done      (fft_done[1]),
     .ext_en    (fft_ext_en[NUM_BANKS-1:HALF]),

@@ -64,9 +64,10 @@ module rda_ahb_bridge (
   );
 
   // HCLK SIDE
-  // HREADYOUT is low in reset. The reset synchronizer releases the bridge two
-  // cycles after hresetn rises, and a transfer that the master starts in
-  // those cycles must wait rather than complete unseen.
+  // HREADYOUT is high in reset, as AHB-Lite asks of every slave. The reset
+  // synchronizer keeps the bridge in reset for two cycles after hresetn
+  // rises, so an address phase seen then is held with HREADYOUT low and
+  // started once the bridge is out of reset, rather than completing unseen.
   typedef enum logic [2:0] {
     HS_IDLE,
     HS_DATA,        // first data-phase cycle, write data captured
@@ -78,12 +79,18 @@ module rda_ahb_bridge (
   bus_state_t bus_state;
   bus_state_t bus_next;
   logic       transfer;
+  logic       take;
+  logic       shape_bad;
+  logic       shape_bad_h;
+  logic [1:0] held;                  // address phase taken in reset, by age
   logic       transfer_bad;
   logic       raise_request;
   logic       finish_ok;
 
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign transfer_bad = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'b00) || !ready_h;
+  assign take = transfer && ahb_hreadyout;
+  assign shape_bad = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'b00);
+  assign transfer_bad = (take ? shape_bad : shape_bad_h) || !ready_h;
 
   always_comb begin
     bus_next = bus_state;
@@ -121,7 +128,7 @@ module rda_ahb_bridge (
     endcase
 
     // address phase, taken only while the bus is ready
-    if (bus_next == HS_IDLE && ahb_hreadyout && transfer)
+    if (bus_next == HS_IDLE && (take || held != 2'b00))
       bus_next = transfer_bad ? HS_ERROR : HS_DATA;
   end
 
@@ -129,11 +136,13 @@ module rda_ahb_bridge (
     if (!hclk_rst_n) begin
       bus_state <= HS_IDLE;
       request_h <= 1'b0;
-      ahb_hreadyout <= 1'b0;
+      held <= {held[0], take};
+      ahb_hreadyout <= !(take || held[0]);
       ahb_hresp <= 1'b0;
     end
     else begin
       bus_state <= bus_next;
+      held <= 2'b00;
       if (raise_request)
         request_h <= 1'b1;
       else if (bus_next != HS_WAIT)
@@ -146,9 +155,10 @@ module rda_ahb_bridge (
   // Address and data stay unchanged from the address phase until the answer
   // is back, since the core side samples them without a synchronizer.
   always_ff @(posedge hclk) begin
-    if (bus_state == HS_IDLE && bus_next == HS_DATA) begin
+    if (take) begin
       addr_h <= ahb_haddr;
       write_h <= ahb_hwrite;
+      shape_bad_h <= shape_bad;
     end
     if (bus_state == HS_DATA)
       wdata_h <= ahb_hwdata;

@@ -335,8 +335,12 @@ module rda_axis_out #(
     end
   end
 
+  // The data register is cleared in reset only, so that the stream never
+  // shows an unknown value, and otherwise holds the last beat.
   always_ff @(posedge clk) begin
-    if (take)
+    if (!rst_n)
+      m_axis_tdata <= '0;
+    else if (take)
       m_axis_tdata <= {4'd0, frame, candidate.range_bin, candidate.doppler, 1'b0, candidate.exponent,
                        candidate.mantissa_q, candidate.mantissa_i};
   end

@@ -7,6 +7,7 @@ module rda_fft #(
   input  logic                                            rst_n,
   input  logic                                            scan_en,
   input  logic                                            start,
+  input  logic                                            abort,
   output logic                                            busy,
   output logic                                            done,
 
@@ -105,8 +106,10 @@ module rda_fft #(
       issue = (phase == 2'd3);
   end
 
+  // An abort stops the unit at once and leaves nothing in flight, so that
+  // the next frame's FFT never waits for a cut one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || abort) begin
       run <= 1'b0;
       phase <= '0;
       pair <= '0;
@@ -156,7 +159,7 @@ module rda_fft #(
   read_tag_t tag_word;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || start || abort) begin
       tag_req <= '0;
       tag_bank <= '0;
       tag_data <= '0;
@@ -240,7 +243,7 @@ module rda_fft #(
   logic     fly_from_word;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || start || abort) begin
       fly_hold <= '0;
     end
     else if (tag_word.valid && tag_word.item[0]) begin
@@ -325,7 +328,7 @@ module rda_fft #(
   logic signed [17:0] operand_w_i;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start)
+    if (!rst_n || start || abort)
       fly_select <= '0;
     else
       fly_select <= fly_now;
@@ -369,7 +372,7 @@ module rda_fft #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || start || abort) begin
       for (int i = 0; i < 4; i++)
         fly_pipe[i] <= '0;
     end
@@ -450,7 +453,7 @@ module rda_fft #(
   assign out_word_b = stage_word(fly_out.stage, fly_out.pair_index, 1'b1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || start || abort) begin
       write_b <= 1'b0;
       write_b_last <= 1'b0;
       final_write <= 1'b0;
@@ -477,7 +480,7 @@ module rda_fft #(
   logic signed [18:0] request_q [4];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || abort) begin
       request_en <= '0;
       request_we <= 1'b0;
       request_addr <= '0;
@@ -550,7 +553,7 @@ module rda_fft #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || start || abort) begin
       magnitude[0] <= '0;
       magnitude[1] <= '0;
       finish <= 1'b0;
@@ -632,7 +635,7 @@ module rda_fft #(
 
   // STATUS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || abort) begin
       busy <= 1'b0;
       done <= 1'b0;
     end

@@ -34,6 +34,7 @@ module rda_frame_ctrl #(
 
   // FFT AND READOUT
   output logic                        fft_start,
+  output logic                        fft_abort,
   input  logic [1:0]                  fft_busy,
   input  logic [1:0]                  fft_done,
   output logic                        readout_start,
@@ -226,7 +227,8 @@ module rda_frame_ctrl #(
 
       // fft_busy_q rises four cycles after fft_start, through the top's
       // stages. A drain never follows a start that closely: an FFT that was
-      // started is either finished or cut by an abort and a clearing pass.
+      // started is either finished or stopped by an abort before a clearing
+      // pass.
       PH_DRAIN: begin
         if (cmd_abort)
           phase_next = PH_FLUSH;
@@ -342,10 +344,12 @@ module rda_frame_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fft_start <= 1'b0;
+      fft_abort <= 1'b0;
       fft_finished <= '0;
     end
     else begin
       fft_start <= (phase == PH_DRAIN) && (phase_next == PH_FFT);
+      fft_abort <= (phase == PH_FFT) && cmd_abort;
       if (phase != PH_FFT)
         fft_finished <= '0;
       else

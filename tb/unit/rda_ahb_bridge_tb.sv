@@ -130,8 +130,11 @@ module rda_ahb_bridge_tb;
   // RESPONSE SHAPE
   logic hresp_before = 1'b0;
   logic hreadyout_before = 1'b1;
-  logic reset_before = 1'b0;
+  int   low_edges = 0;
+  bit   was_running = 1'b0;
 
+  // From the third edge of hresetn low, HREADYOUT is high and HRESP low. At
+  // power-on the bridge starts unknown and takes one edge more.
   always @(posedge hclk) begin
     if (hclk_rst_n === 1'b1) begin
       if (ahb_hresp && ahb_hreadyout)
@@ -139,9 +142,10 @@ module rda_ahb_bridge_tb;
       if (hresp_before && !hreadyout_before)
         check(ahb_hresp && ahb_hreadyout, "ERROR first cycle not followed by the second");
     end
-    else if (reset_before)
-      check(!ahb_hreadyout && !ahb_hresp, "HREADYOUT not held low in reset");
-    reset_before = (hclk_rst_n === 1'b0);
+    if (low_edges >= (was_running ? 3 : 4))
+      check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "HREADYOUT not high in reset");
+    low_edges = (hresetn === 1'b0) ? low_edges + 1 : 0;
+    was_running |= (hclk_rst_n === 1'b1);
     hresp_before = ahb_hresp;
     hreadyout_before = ahb_hreadyout;
   end
@@ -377,6 +381,30 @@ module rda_ahb_bridge_tb;
     accesses_before = core_accesses;
     expect_read(12'h084, 32'h6600_000F, 1'b0, "read in the first cycle after hresetn");
     check(core_accesses == accesses_before + 1, "read in the first cycle after hresetn reached the core once");
+
+    // address phase at the first to third edge after hresetn rises: the first
+    // two fall while the bridge is still held in reset by its synchronizer
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      hresetn = 1'b0;
+      repeat (32) hclk_edge();
+      hresetn = 1'b1;
+      repeat (edge_index - 1) hclk_edge();
+      writes_before = core_writes;
+      expect_write(12'h088, 32'h5500_0000 + edge_index, 1'b0,
+                   $sformatf("write at edge %0d after hresetn", edge_index));
+      check(core_writes == writes_before + 1,
+            $sformatf("write at edge %0d after hresetn reached the core once", edge_index));
+      expect_read(12'h088, 32'h5500_0000 + edge_index, 1'b0,
+                  $sformatf("read back the write at edge %0d after hresetn", edge_index));
+
+      hresetn = 1'b0;
+      repeat (32) hclk_edge();
+      hresetn = 1'b1;
+      repeat (edge_index - 1) hclk_edge();
+      expect_error(1'b1, 12'h088, 3'd1, $sformatf("halfword write at edge %0d after hresetn", edge_index));
+      expect_read(12'h088, 32'h5500_0000 + edge_index, 1'b0,
+                  $sformatf("value kept after the ERROR at edge %0d", edge_index));
+    end
 
     // both resets together, then a transfer in the first cycle after
     fork

@@ -243,6 +243,20 @@ module rda_axis_out_tb #(
       zero_writes <= zero_writes + 1;
   end
 
+  // Between beats the data holds the last beat offered, and zero after a reset.
+  logic [63:0] quiet_data = '0;
+
+  always @(posedge clk) begin
+    if (rst_n && !m_axis_tvalid && m_axis_tdata !== quiet_data) begin
+      $display("MISMATCH m_axis_tdata %h with tvalid low, expected %h", m_axis_tdata, quiet_data);
+      errors++;
+    end
+    if (!rst_n)
+      quiet_data <= '0;
+    else if (m_axis_tvalid)
+      quiet_data <= m_axis_tdata;
+  end
+
   // READY PATTERNS
   int ready_mode = 0;   // 0 always, 1 random half, 2 rare, 3 bursts
 
@@ -381,6 +395,17 @@ module rda_axis_out_tb #(
     run_frame(3, 6, 5000);
     run_frame(0, 7, 300);
     run_frame(1, 1, -1);
+
+    // reset while the last beat is still on the data lines
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    if (m_axis_tdata !== '0) begin
+      $display("MISMATCH m_axis_tdata %h after reset", m_axis_tdata);
+      errors++;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end

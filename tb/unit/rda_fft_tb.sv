@@ -13,6 +13,7 @@ module rda_fft_tb #(
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic start = 1'b0;
+  logic abort = 1'b0;
   logic busy;
   logic done;
 
@@ -74,6 +75,7 @@ module rda_fft_tb #(
     .rst_n     (rst_n),
     .scan_en   (1'b0),
     .start     (start),
+    .abort     (abort),
     .busy      (busy),
     .done      (done),
     .ext_en    (fft_en),
@@ -379,6 +381,32 @@ module rda_fft_tb #(
     dump_results(run);
   endtask
 
+  // An abort after the given number of cycles must leave the unit idle by
+  // the next edge: busy low, no bank request and no done.
+  task automatic abort_fft(input int after);
+    @(negedge clk);
+    bench_owns = 1'b0;
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    repeat (after)
+      @(negedge clk);
+    abort = 1'b1;
+    @(negedge clk);
+    abort = 1'b0;
+    repeat (40) begin
+      if (busy || done || fft_en != '0) begin
+        $display("MISMATCH abort after %0d cycles: busy %b, done %b, requests %b a cycle after it",
+                 after, busy, done, fft_en);
+        errors++;
+        break;
+      end
+      @(negedge clk);
+    end
+    bench_owns = 1'b1;
+    $display("abort after %0d cycles: unit idle at the next edge", after);
+  endtask
+
   string dump_name;
 
   initial begin
@@ -392,6 +420,9 @@ module rda_fft_tb #(
       errors++;
     end
     run_fft(0, 1);
+    abort_fft(0);
+    abort_fft(37);
+    abort_fft(LIMIT / 2);
     run_fft(1, 0);
     if (dump_file != 0)
       $fclose(dump_file);

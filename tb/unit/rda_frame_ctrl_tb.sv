@@ -40,6 +40,7 @@ module rda_frame_ctrl_tb;
   logic [WORD_BITS-1:0]        clear_addr;
   logic [2:0]                  access_select;
   logic                        fft_start;
+  logic                        fft_abort;
   logic [1:0]                  fft_busy;
   logic [1:0]                  fft_done;
   logic                        readout_start;
@@ -82,7 +83,11 @@ module rda_frame_ctrl_tb;
   always @(posedge clk) begin
     for (int u = 0; u < 2; u++) begin
       fft_done[u] <= 1'b0;
-      if (fft_start) begin
+      if (fft_abort) begin
+        fft_busy[u] <= 1'b0;
+        fft_left[u] = 0;
+      end
+      else if (fft_start) begin
         check(!fft_busy[u], "FFT started while busy");
         fft_busy[u] <= 1'b1;
         fft_left[u] = fft_length[u];
@@ -135,6 +140,7 @@ module rda_frame_ctrl_tb;
   int         chirp_pulses = 0;
   int         frame_done_pulses = 0;
   int         fft_starts = 0;
+  int         fft_aborts = 0;
   int         clear_words = 0;
   int         cycles_in_fft = 0;
   int         cycles_in_accum = 0;
@@ -171,6 +177,10 @@ module rda_frame_ctrl_tb;
       if (fft_start) begin
         fft_starts++;
         check(bank_busy == '0, "FFT started while a bank was busy");
+      end
+      if (fft_abort) begin
+        fft_aborts++;
+        check(status_state == ST_CLEAR, "FFT abort outside an abort in fft");
       end
       if (status_state == ST_FFT)
         cycles_in_fft++;
@@ -399,7 +409,7 @@ module rda_frame_ctrl_tb;
     finish_clear("abort in drain: clear");
     check(fft_starts == fft_before, "no FFT after an abort in the drain");
 
-    // abort while the FFT runs; the unit runs on, so the next FFT waits for it
+    // abort while the FFT runs stops the units, so the next FFT starts at once
     fft_length[1] = WORDS + 400;
     pulse_start();
     tick(1);
@@ -407,10 +417,15 @@ module rda_frame_ctrl_tb;
     wait_state(ST_FFT, 10, "abort in fft: fft");
     tick(30);
     check(fft_busy == 2'b11, "FFT running");
+    fft_before = fft_aborts;
     pulse_abort();
     tick(1);
     check(status_state == ST_CLEAR, "abort in fft");
     check(!access_select[1], "FFT deselected after an abort");
+    tick(1);
+    check(fft_aborts == fft_before + 1, "one FFT abort for an abort in fft");
+    tick(2);
+    check(fft_busy == 2'b00, "FFT units stopped after an abort");
     finish_clear("abort in fft: clear");
     fft_length[1] = 170;
     fft_before = fft_starts;
@@ -418,7 +433,7 @@ module rda_frame_ctrl_tb;
     tick(1);
     send_last(0, 3);
     tick(20);
-    check(status_state == ST_FFT && fft_starts == fft_before, "next FFT waits for the aborted one");
+    check(status_state == ST_FFT && fft_starts == fft_before + 1, "next FFT starts without waiting");
     wait_state(ST_READOUT, 800, "FFT after an aborted one");
     wait_state(ST_IDLE, 600, "FFT after an aborted one: idle");
 

@@ -68,6 +68,7 @@ if {![llength [lsearch -all -index 2 $clocks core]] || ![llength [lsearch -all -
   error "the constraints define no core clock or no lane clock"
 }
 puts "clock report: $design at the $corner corner, parasitics $parasitics"
+puts "clock report: $sources"
 
 foreach entry $clocks {
   lassign $entry clock port kind

@@ -27,6 +27,7 @@ if {[dict size $buses] == 0} {
   error "no Gray pointer register matches *u_buffer_*.wr_gray or rd_gray in $design"
 }
 puts "Gray report: $design at the $corner corner, parasitics $parasitics, [dict size $buses] buses"
+puts "Gray report: $sources"
 if {[llength $ideal]} {
   puts "Gray report: no clock tree on [join $ideal {, }], so those clocks are ideal and skew leaves out the launching registers' clock skew"
 }
@@ -36,11 +37,14 @@ if {[llength $ideal]} {
 # synchronizer's D pin is the datapath delay from the launching clock pin.
 # Bit-to-bit skew adds each launching register's clock latency back, so it
 # is the spread of the D pins' arrivals from the launching clock's edge.
+# A bit that is timed between the clocks instead has lost its bound, and
+# fails, because its arrival would then count the clock latency too.
 foreach bus [lsort [dict keys $buses]] {
   regexp {^(.*)\.(wr|rd)_gray$} $bus -> buffer side
   set delays {}
   set arrivals {}
   set problems {}
+  set unbounded {}
   set stages [dict create]
   foreach pin [get_pins -quiet "$buffer.u_${side}_gray_sync.stage*/D"] {
     if {[regexp {stage\\?\[(\d+)\\?\]} [get_full_name $pin] -> bit]} {
@@ -60,6 +64,10 @@ foreach bus [lsort [dict keys $buses]] {
       continue
     }
     set path [lindex $paths 0]
+    if {![$path is_path_delay]} {
+      lappend unbounded $bit
+      continue
+    }
     set clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
     if {[llength $clock_pin] != 1} {
       lappend problems "bit $bit has no single clock pin"
@@ -68,6 +76,9 @@ foreach bus [lsort [dict keys $buses]] {
     set delay [get_property $path arrival]
     lappend delays [list $bit $delay]
     lappend arrivals [expr {$delay + [get_property $clock_pin arrival_max_rise]}]
+  }
+  if {[llength $unbounded]} {
+    lappend problems "bits [join $unbounded {, }] are timed between clocks, not under a delay bound"
   }
   if {[llength $problems]} {
     item "$bus/paths" 0 [join $problems "; "]

@@ -31,4 +31,15 @@ wrong pitch and the lane pins that no longer stood under their partitions:
   FAIL  top/partition_row: in lane order at gaps of [23.07] um (equal, at most 12)
   FAIL  top/pins: 490 signal pins: lane pins south under their partition's lane, the rest north; 56 misplaced (phy0_rxa_data[0], phy0_rxa_data[1], phy0_rxb_data[0] ...)
 
+Once the outline was frozen, the outline item compares the floorplan's core
+with the frozen figures in each level's settings. Run on the partition's
+floorplan of this commit with a copy of its settings whose width was changed
+(``tests/cases/floorplan_check/rda_port_wrong_outline.mk``), it failed on
+that item alone and exited with 1:
+
+::
+
+  FAIL  outline: core 68.796 x 57.240 um (frozen at 70.200 x 57.240)
+  check_floorplan: 1 failed
+
 On the current partition all items pass.

@@ -124,21 +124,10 @@ def check_outline(report, floorplan, cells, settings):
     report.item("utilization", target - 1.5 <= share <= target + 0.05,
                 f"{share:.2f}% of the {core:.1f} um2 core at the floorplan (target {target:g}%)")
 
-    width, height = floorplan["die"][2] - floorplan["die"][0], floorplan["die"][3] - floorplan["die"][1]
-    count, band = int(settings["PARTITION_COUNT"]), float(settings["BAND_HEIGHT"])
-    sram_area = int(settings["SRAM_COUNT"]) * float(settings["SRAM_WIDTH"]) * float(settings["SRAM_HEIGHT"])
-    strip_height = height + band + float(settings["SRAM_HEIGHT"])
-    strip_width = float(settings["STRIP_ASPECT"]) * strip_height
-    top_share = 100 * (count * logic + float(settings["TOP_CELL_AREA"]) + sram_area) / (strip_width * strip_height)
-    wanted = float(settings["TOP_UTILIZATION"])
-    report.item("outline", abs(top_share - wanted) <= 1.0,
-                f"partition {width:.3f} x {height:.3f} um; top core {strip_width:.1f} x {strip_height:.1f} um "
-                f"at {top_share:.2f}% (target {wanted:g}%)")
-    gap = min(CHANNEL_MAX_UM, (strip_width - count * width) / (count - 1))
-    ends = strip_width - count * width - (count - 1) * gap
-    report.item("channel/partition_gap", 0 <= gap <= CHANNEL_MAX_UM,
-                f"{count} partitions at a gap of {gap:.2f} um fit the strip with {ends:.1f} um over (at most {CHANNEL_MAX_UM:g})")
-    report.item("channel/band", 0 <= band <= CHANNEL_MAX_UM, f"{band:g} um (at most {CHANNEL_MAX_UM:g})")
+    width, height = x1 - x0, y1 - y0
+    frozen = float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"])
+    report.item("outline", abs(width - frozen[0]) < 1e-3 and abs(height - frozen[1]) < 1e-3,
+                f"core {width:.3f} x {height:.3f} um (frozen at {frozen[0]:.3f} x {frozen[1]:.3f})")
 
 
 def check_keepouts(report, placed, cells):
@@ -286,16 +275,25 @@ def check_scan(report, placed, cells, settings):
                 f"{enable} drives {len(direct)} pins itself (a buffer tree keeps it to {SCAN_ENABLE_FANOUT_MAX} or fewer)")
 
 
-def check_top(report, top, cells, settings, limits, estimate):
-    """The top's strip: partitions, band, SRAM pairs, pins and layers."""
+def check_top(report, top, cells, settings, limits, partition_logic):
+    """The top's strip: outline, partitions, band, SRAM pairs, pins and layers."""
     components = top["components"]
     own = sum(cells[part["master"]][0] * cells[part["master"]][1] for part in components.values()
               if not PHYSICAL.match(part["master"]) and re.match(r"SDFH|DFFHQN", part["master"]) is None
               and part["master"] in cells and cells[part["master"]][1] < 1)
     flops = sum(1 for part in components.values() if re.match(r"SDFH|DFFHQN", part["master"]))
     own += flops * SCAN_FLOP_AREA
-    report.item("top/cell_area", abs(own - estimate) <= 0.15 * estimate,
-                f"the top's own cells take {own:.0f} um2 with scan flops, the partition's outline assumed {estimate:g}")
+    srams = sum(cells[part["master"]][0] * cells[part["master"]][1] for part in components.values()
+                if part["master"].startswith("fakeram"))
+    x0, y0, x1, y1 = core_box(top)
+    frozen = float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"])
+    report.item("top/outline", abs(x1 - x0 - frozen[0]) < 1e-3 and abs(y1 - y0 - frozen[1]) < 1e-3,
+                f"core {x1 - x0:.3f} x {y1 - y0:.3f} um (frozen at {frozen[0]:.3f} x {frozen[1]:.3f})")
+    share = 100 * (own + 8 * partition_logic + srams) / ((x1 - x0) * (y1 - y0))
+    target = float(settings["TOP_UTILIZATION"])
+    report.item("top/utilization", share <= target + 2.0,
+                f"the top's own cells take {own:.0f} um2 with scan flops; with the partitions' and the SRAMs' "
+                f"{share:.2f}% of the core (planned {target:g}%, at most {target + 2:g}%)")
     blocks = {name: part for name, part in components.items() if part["master"] == "rda_port"}
     srams = {name: part for name, part in components.items() if part["master"].startswith("fakeram")}
     ordered = sorted(blocks, key=lambda name: int(re.search(r"(\d+)$", name)[1]))
@@ -381,7 +379,9 @@ def main():
         with open(arguments.top_limits, "rb") as file:
             top_limits = tomllib.load(file)
         top = read_def(arguments.top)
-        check_top(report, top, cells, read_settings(arguments.top_config), top_limits, float(settings["TOP_CELL_AREA"]))
+        top["row_height"] = ROW_HEIGHT
+        partition_logic = area_of(placed, cells, lambda master: not PHYSICAL.match(master))
+        check_top(report, top, cells, read_settings(arguments.top_config), top_limits, partition_logic)
     print(f"check_floorplan: {report.failed} failed")
     return 1 if report.failed else 0
 

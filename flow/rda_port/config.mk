@@ -2,21 +2,15 @@ export DESIGN_NAME = rda_port
 export MODES = func shift
 
 # FLOORPLAN
-# The core is sized from the cell area with scan flops in place, at the
-# specification's utilization. Its height follows from the top's strip:
-# eight partitions, the band and the SRAM row at the top's utilization, in
-# an outline of STRIP_ASPECT to one. TOP_CELL_AREA is the top's own cell
-# area with scan flops, from its synthesis.
-export CORE_UTILIZATION = 58
+# The outline is frozen at the plan's figures: a core of 68.796 x 57.240 um
+# (whole sites and row pairs), whose height makes the top's strip of
+# partition row, band and SRAM row, and whose width holds the partition's
+# cells with scan flops at the specification's 58%.
+export CORE_WIDTH = 68.796
+export CORE_HEIGHT = 57.240
 export CORE_MARGIN = 1.08
-export TOP_UTILIZATION = 52
-export TOP_CELL_AREA = 12880
-export STRIP_ASPECT = 6
-export PARTITION_COUNT = 8
+export CORE_UTILIZATION = 58
 export BAND_HEIGHT = 12
-export SRAM_COUNT = 16
-export SRAM_WIDTH = 33.25
-export SRAM_HEIGHT = 84
 
 # PINS
 # Lane pins on the south edge, lane a west of lane b; the rest north.

@@ -14,31 +14,18 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 
 # OUTLINE
-# The top's core holds the cells of both levels and the SRAMs at
-# TOP_UTILIZATION, in a strip of STRIP_ASPECT to one. Its height less the
-# band and the SRAM row is the partition's height; the width then follows
-# from the partition's own utilization.
-set aspect $::env(STRIP_ASPECT)
+# The core is frozen at the plan's outline (CORE_WIDTH by CORE_HEIGHT, on
+# whole sites and row pairs). The utilization that this netlist gives in it
+# is printed for the floorplan check.
 set margin $::env(CORE_MARGIN)
-set sram_area [expr {$::env(SRAM_COUNT) * $::env(SRAM_WIDTH) * $::env(SRAM_HEIGHT)}]
-set top_area [expr {($::env(PARTITION_COUNT) * $cell_area + $::env(TOP_CELL_AREA) + $sram_area) \
-                    * 100.0 / $::env(TOP_UTILIZATION)}]
-set strip_height [expr {sqrt($top_area / $aspect)}]
-set height [expr {$strip_height - $::env(BAND_HEIGHT) - $::env(SRAM_HEIGHT) - 2 * $margin}]
-
-# Whole pairs of rows and whole sites. The width is rounded up, so the
-# partition stays at or under its utilization.
-set row_pair 0.54
-set site 0.054
-set height [expr {floor($height / $row_pair) * $row_pair}]
-set width [expr {ceil($core_area / $height / $site) * $site}]
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
-puts [format "Outline: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-        $cell_area $width $height $die_width $die_height]
+puts [format "Outline: cell area %.1f um2, core %.3f x %.3f um at %.2f%%, die %.3f x %.3f um" \
+        $cell_area $width $height [expr {100.0 * $cell_area / $width / $height}] $die_width $die_height]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \

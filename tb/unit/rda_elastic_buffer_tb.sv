@@ -146,6 +146,7 @@ module rda_elastic_buffer_tb;
   int          lane_resets = 0;
   int          core_resets = 0;
   int          both_resets = 0;
+  int          swept_resets = 0;
 
   task automatic reset_lane(input int cycles);
     lane_rst_n = 1'b0;
@@ -200,6 +201,28 @@ module rda_elastic_buffer_tb;
       end
     end
 
+    // Each side's reset at its minimum length, asserted at every 250 ps step
+    // of a word's passage: from the lane edge that writes it, through the
+    // pointer synchronizer, to the core edge that can read it.
+    lane_half = LANE_PERIOD / 2.0;
+    read_percent = 30;
+    for (int side = 0; side < 2; side++) begin
+      for (int step = 0; step < 28; step++) begin
+        #(($urandom % 200000) + 300000.0);
+        @(posedge wr_clk iff wr_en);
+        #(step * 250.0);
+        if (side == 0) begin
+          reset_lane(16);
+          lane_resets++;
+        end
+        else begin
+          reset_core(128);
+          core_resets++;
+        end
+        swept_resets++;
+      end
+    end
+
     // Drain: stop writing and read everything that is left.
     #300000;
     writer_on = 1'b0;
@@ -212,7 +235,8 @@ module rda_elastic_buffer_tb;
 
     $display("elastic buffer: %0d words written, %0d read, %0d lane, %0d core and %0d joint resets, %0d purges of held words",
              words_written, words_read, lane_resets, core_resets, both_resets, purges);
-    $display("elastic buffer: %0d lane cycles full, largest fill %0d", full_cycles, max_fill);
+    $display("elastic buffer: %0d lane cycles full, largest fill %0d, %0d resets swept through a word's passage",
+             full_cycles, max_fill, swept_resets);
     if (full_cycles == 0 || purges < RESETS / 2)
       fail("the buffer was not filled, or too few resets hit held words");
     if (errors == 0) begin

@@ -5,6 +5,7 @@ export NUM_CORES ?= 8
 
 include flow/platform.mk
 include tools/tools.mk
+include tools/hooks.mk
 include tb/unit/unit.mk
 include model/murphi/model.mk
 include scripts/reports.mk

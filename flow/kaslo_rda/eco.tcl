@@ -5,12 +5,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
 # REPAIR ON THE ROUTED LAYOUT
-# Setup and hold at both corners on extracted wires, each round routed and
-# extracted again, and a round that ends worse taken back.
+# Setup and hold at both corners on extracted wires, in rounds.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -hold_margin $::env(ROUTE_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS)]
+source $::env(ROUTED_REPAIR_TCL)
 
 # ROUTING MARKERS
 # The repair's last routes can leave a few shorts on M6 and M7, which stop

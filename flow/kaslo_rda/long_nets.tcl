@@ -20,4 +20,4 @@ foreach net [$block getNets] {
   }
 }
 puts "Long nets: [llength $long_nets] over $::env(LONG_NET_LENGTH) um, estimated on $::env(BUS_LAYERS)"
-set_net_routing -layers $::env(BUS_LAYERS) [get_nets $long_nets]
+source $::env(BUS_LAYERS_TCL)

@@ -11,7 +11,7 @@ set_thread_count $::env(NUM_CORES)
 # nets left 277,527 violations in detailed routing, so every net may now use
 # every layer.
 set signal_nets [lmap net [[ord::get_db_block] getNets] { expr {[$net isSpecial] ? [continue] : [$net getName]} }]
-set_net_routing -reset [get_nets $signal_nets]
+source $::env(FREE_LAYERS_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
@@ -54,7 +54,7 @@ foreach pin [get_pins clock_trunk_*/Y] {
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 close $report
-report_failing_paths -format tsv -max_count 200 -scene func_slow -file $::env(REPORTS_DIR)/failing_paths.tsv
+source $::env(FAILING_PATHS_TCL)
 set ::env(REPORT_SCENES) $::env(STAGE_REPORT_SCENES)
 source [file join [file dirname [info script]] .. reports.tcl]
 report_design_area

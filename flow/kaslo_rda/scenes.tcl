@@ -27,3 +27,4 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   }
   set_mode [lindex $::env(MODES) 0]
 }
+source $::env(TIMING_AIM_TCL)

@@ -21,22 +21,27 @@ constraints and floorplan scripts.
 
    * - level
      - module
-     - cells at first synthesis
+     - cells at RTL freeze
+     - planned cells
      - routing
    * - partition
      - ``rda_port``
-     - 12,375 each
+     - 14,527 each
+     - 30,000
      - M1 to M5
    * - top
      - ``kaslo_rda``
-     - 65,432 of its own, 16 SRAMs
+     - 66,394 of its own, 16 SRAMs
+     - 132,000
      - M1 to M7
 
 The requirements estimated 24,000 cells a partition and 19,000 at the top. The
-partition came out at half of that and the top at more than three times,
+partition came out at about 60% of that and the top at three and a half times,
 mostly in the banks' read-modify-write pipelines (17,960 registers at the top
 in all) and the two FFT units, so the sizes above replace the estimate. The
-block holds about 164,000 cells before placement.
+planned cells are twice the synthesized counts at RTL freeze, which leaves
+room for scan, repair and the clock trees. The block holds about 183,000 cells
+before placement.
 
 The sizing parameter is ``NUM_BANKS`` (2, 4 or 8). Other values would leave a
 bank without a whole number of SRAMs, so the RTL stops at elaboration. Eight
@@ -372,12 +377,12 @@ Floorplan
 
 The block is a strip of about 6:1 between the PHY column (south) and the DSP
 cluster (north). Its height is the partition row, a band of at most 12 um and
-the SRAM row; its width follows from the utilization.
+the SRAM row; its width was solved from the utilization at RTL freeze and is
+now fixed.
 
 * Partition: standard-cell area (scan flops in place) over the partition core,
   58%. The partition's height is the strip's height less the band and the SRAM
-  row, so the floorplan script solves both levels together from the
-  synthesized areas.
+  row.
 * Top: standard-cell area of both levels plus the SRAMs' area over the top
   core, 52%.
 
@@ -392,17 +397,23 @@ the SRAM row; its width follows from the utilization.
      - 44,688 um2
    * - top core
      - (8 x partition cells + top cells + SRAMs) / 0.52, about 6:1
-     - 914.0 x 154.4 um
+     - 928.476 x 155.520 um
+   * - top die
+     - core plus 2.16 um margins
+     - 932.796 x 159.840 um (149,098 um2)
    * - partition core
      - partition cells / 0.58, height from the strip
-     - 68.8 x 57.2 um
+     - 68.796 x 57.240 um
+   * - partition die
+     - core plus 1.08 um margins
+     - 70.956 x 59.400 um (4,214.8 um2)
    * - band
      - whole rows under 12 um
      - 11.88 um
 
-These are the figures of the current RTL (run records on the outline and the
-top floorplan); the floorplan scripts derive them again at every build, and
-the outline is fixed at RTL freeze.
+The outline is frozen at these figures (``CORE_WIDTH`` and ``CORE_HEIGHT`` in
+each level's floorplan settings); the floorplan scripts report the
+utilization that a netlist gives in it (run record on the outline).
 
 * South row: the eight partitions in PHY lane order at a 12 um gap, each
   partition's lane pins directly above its PHY pins. Inside a partition the

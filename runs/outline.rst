@@ -1,13 +1,18 @@
-Partition outline
-=================
+Outline
+=======
 
-The outline follows from two utilization targets and the strip's shape. The
-partition core holds its own cells, scan flops included, at 58%. The top's
-core holds the cells of both levels and the sixteen SRAMs at 52%, in a strip
-of about 6:1 whose height is the partition row, the band and the SRAM row.
-The partition's floorplan script solves this at every run from the
-synthesized netlist and the top's own cell area (``TOP_CELL_AREA``), so the
-numbers below are those of the current RTL.
+The outline was solved from two utilization targets and the strip's shape,
+then frozen. The partition core holds its own cells, scan flops included,
+at 58%. The top's core holds the cells of both levels and the sixteen SRAMs
+at 52%, and its height is the partition row, the band and the SRAM row. Both
+cores are now fixed numbers in each level's floorplan settings
+(``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/rda_port/config.mk`` and
+``flow/kaslo_rda/config.mk``). The floorplan scripts no longer solve them
+again; they report the utilization that the current netlist gives, and the
+floorplan check fails if a core differs from its frozen figures.
+
+Frozen figures
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -15,66 +20,61 @@ numbers below are those of the current RTL.
    * - quantity
      - derivation
      - value
-   * - partition cells
-     - synthesis, with SDFH in place of every DFFHQN
-     - 2,125.4 um2
-   * - partition core area
-     - 2,125.4 / 0.58
-     - 3,664 um2
-   * - top's own cells
-     - top synthesis, with scan flops
-     - 12,880 um2
-   * - top core area
-     - (8 x 2,125.4 + 12,880 + 16 x 33.25 x 84) / 0.52
-     - 143,410 um2
+   * - partition core
+     - whole sites (0.054 um) and row pairs (0.54 um)
+     - 68.796 x 57.240 um
+   * - partition die
+     - core plus 1.08 um margins
+     - 70.956 x 59.400 um = 4,214.8 um2
    * - top core height
-     - sqrt(143,410 / 6)
-     - 154.6 um
-   * - partition height
-     - 154.6 - 12 (band) - 84 (SRAM row), less 2 x 1.08 um margins, down to whole row pairs
-     - core 56.16 um, die 58.32 um
-   * - partition width
-     - 3,664 / 56.16, up to whole sites, plus margins
-     - core 65.29 um, die 67.45 um
-   * - partition utilization
-     - 2,125.4 / (65.29 x 56.16)
-     - 57.97%
-   * - top core
-     - 58.32 + 12 + 84 high, on whole rows; width from 52% (the top's own plan)
-     - 932.6 x 154.4 um, 6.04:1
-   * - top utilization
-     - cells of both levels and SRAMs over the top core
-     - 52.0%
+     - 59.40 (partition die) + 12 (band, 11.88 on whole rows) + 84 (SRAM row), up to whole rows
+     - 155.520 um
+   * - top core width
+     - both levels' cells and the SRAMs at 52% over that height, on whole sites
+     - 928.476 um
+   * - top die
+     - core plus 2.16 um margins
+     - 932.796 x 159.840 um = 149,098 um2
 
-An earlier estimate of the top's area from its finished units (9,000 um2)
-gave a partition of 72.9 x 54.0 um; the synthesized top replaced it.
+The locked goals on the die are 4,170 to 4,260 um2 for the partition and
+147,600 to 150,600 um2 for the top, so both frozen dies lie inside them.
+
+Utilization of the current netlists
+-----------------------------------
+
+From the floorplan stages of the run that introduced the frozen outline
+(partition floorplan log, top ``plan.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - utilization
+   * - partition
+     - 2,283.2 um2 with scan flops
+     - 57.98% of the 3,937.9 um2 core
+   * - top
+     - 66,394 cells, 11,759.7 um2 with scan flops; 8 x 2,332.2 um2 of placed partition cells; SRAMs 44,688 um2
+     - 52.0% of the 144,397 um2 core
 
 Partition row
 -------------
 
-Eight partitions at a 12 um gap take 624 um of the 933 um core, so 155 um is
-left at each end of the row for top logic. The SRAM row (four banks of two
-facing pairs, 2 x 33.25 + 12 um a pair) takes 628 um, which leaves 305 um
-for the logic regions: 122 um for FFT unit A in the west and 183 um for FFT
-unit B, the frame controller, readout, bridge and registers in the east. No
-channel is wider than 12 um: the partitions' gaps, the band and the SRAM pin
-channels are 12 um, and the pairs stand back to back.
+Eight partitions at a 12 um gap take 651.6 um of the 928.5 um core, so
+138.4 um is left at each end of the row for top logic. The SRAM row (four
+banks of two facing pairs, 2 x 33.25 + 12 um a pair) takes 628 um, which
+leaves 300.5 um for the logic regions: 120.2 um for FFT unit A in the west
+and 180.3 um for FFT unit B, the frame controller, readout, bridge and
+registers in the east. No channel is wider than 12 um: the partitions' gaps,
+the band and the SRAM pin channels are 12 um, and the pairs stand back to
+back.
 
 Wiring
 ------
 
 The top's floorplan counts the horizontal bus wires that cross each vertical
-cut against the M6 tracks that the grid leaves (2,226 of 2,413 over 154.4
+cut against the M6 tracks that the grid leaves (2,232 of 2,430 over 155.52
 um). The worst cut lies at the east end of the SRAM row, where all four
 banks' read data, FFT unit B's writes, two port buses, the register bus and
-readout's addresses meet: 1,810 wires, 81% of the tracks.
-
-Open points
------------
-
-* The partition came out at about half its planned size and the top at
-  about four times, so the row of partitions is shorter than the strip. The
-  spare 155 um at each end of the partition row can take top logic.
-* The outline moves with the RTL until it is frozen; ``TOP_CELL_AREA`` must
-  follow the top's synthesis, which the top's floorplan check enforces
-  within 15%.
+readout's addresses meet: 1,848 wires, 83% of the tracks.

@@ -2,11 +2,12 @@ export DESIGN_NAME = kaslo_rda
 export MODES = func shift
 
 # FLOORPLAN
-# The core is the partition row, the band and the SRAM row high, and wide
-# enough to hold both levels' cells and the SRAMs at TOP_UTILIZATION.
-# Without a netlist the plan takes STRIP_ASPECT to one instead.
+# The core is frozen at the plan's outline: the partition row, the band and
+# the SRAM row high (CORE_HEIGHT), and CORE_WIDTH wide, which held both
+# levels' cells and the SRAMs at TOP_UTILIZATION at the netlist's freeze.
+export CORE_WIDTH = 928.476
+export CORE_HEIGHT = 155.52
 export TOP_UTILIZATION = 52
-export STRIP_ASPECT = 6
 export CORE_MARGIN = 2.16
 export BAND_HEIGHT = 12
 export PARTITION_COUNT = 8
@@ -30,6 +31,12 @@ export WEST_REGION_UNITS = u_fft_a.
 export EAST_REGION_UNITS = u_fft_b. u_frame_ctrl. u_axis_out. u_ahb_bridge. u_regs. u_cfg_east.
 export PORT_REGION_UNITS = g_port_bus?N?.
 export BANK_REGION_UNITS = g_bank?B?.
+
+# Each port's transport registers (TRANSPORT_UNIT, then the side and "_")
+# get a region of their own, midway to the farthest bank that they feed.
+export TRANSPORT_UNIT = g_port_bus?N?.u_port_bus.
+export TRANSPORT_SIDES = west east
+export TRANSPORT_REGION_WIDTH = 16
 
 # Sites of the clock trunk's buffers in the band: a root and four levels
 # of taps, sixteen leaves.
@@ -82,6 +89,9 @@ export PDN_M7_PITCH = 10.8
 export SUPPLY_VOLTS = 0.63
 export SRAM_POWER_MW = 3
 export PARTITION_POWER_MW = 10
+
+# PORT BUFFERS
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # TAPS
 export TAPCELL_DISTANCE = 25

@@ -123,8 +123,10 @@ def main():
 
     # OUTLINE
     # The height is the partition row, the band and the SRAM row, the band
-    # cut to whole rows so that the SRAMs stand on the row grid. The width
-    # follows from the utilization of both levels' cells and the SRAMs.
+    # cut to whole rows so that the SRAMs stand on the row grid, and must
+    # come out at the frozen CORE_HEIGHT. The width is frozen at CORE_WIDTH;
+    # the utilization that both levels' cells and the SRAMs give in it is
+    # reported.
     part_width, part_height, part_pins = read_macro(arguments.partition_lef, "rda_port")
     sram_width, sram_height, _ = read_macro(arguments.sram_lef, arguments.sram)
     margin, channel_max = number("CORE_MARGIN"), number("CHANNEL_MAX")
@@ -132,25 +134,26 @@ def main():
     banks, per_bank = int(settings["BANKS"]), int(settings["SRAMS_PER_BANK"])
     band = snap(number("BAND_HEIGHT"), ROW)
     height = snap(part_height + band + sram_height, ROW, up=True)
+    width = number("CORE_WIDTH")
     sram_area = banks * per_bank * sram_width * sram_height
+    failed = []
+    if abs(height - number("CORE_HEIGHT")) > 1e-3:
+        failed.append(f"the strip is {height:.3f} um high, the frozen core {number('CORE_HEIGHT'):.3f}")
     if arguments.netlist and arguments.partition_def:
         sizes = read_sizes(arguments.cell_lef)
         top_cells, top_count = netlist_cell_area(arguments.netlist, sizes)
         part_cells = def_cell_area(arguments.partition_def, sizes)
         total = count * part_cells + top_cells + sram_area
-        width = snap(total * 100 / number("TOP_UTILIZATION") / height, SITE, up=True)
         report.append(f"cells: top {top_count} cells, {top_cells:.1f} um2 with scan flops; "
                       f"partition {part_cells:.1f} um2 placed; SRAMs {sram_area:.1f} um2")
     else:
         total = None
-        width = snap(number("STRIP_ASPECT") * height, SITE)
-        report.append("cells: not measured (no netlist or partition DEF given); width from STRIP_ASPECT")
+        report.append("cells: not measured (no netlist or partition DEF given)")
     pair = 2 * sram_width + number("PIN_CHANNEL")
     sram_row = banks * per_bank // 2 * pair
     least = max(sram_row + 2 * number("REGION_WIDTH_MIN"), count * part_width)
     if width < least:
-        report.append(f"width: {width:.3f} um raised to {least:.3f} um, the least that holds both rows")
-        width = snap(least, SITE, up=True)
+        failed.append(f"the frozen width {width:.3f} um is under {least:.3f} um, the least that holds both rows")
     core = (margin, margin, margin + width, margin + height)
     die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
     share = f"{100 * total / (width * height):.1f}%" if total else "not measured"
@@ -324,7 +327,6 @@ def main():
                                                 for level, x, y in trunk_sites) + "}\n")
         plan.write("set plan_pins {\n" + "".join(f"  {{{name} {x:.3f} {y:.3f}}}\n" for name, x, y in pins) + "}\n")
 
-    failed = []
     if widest > channel_max:
         failed.append(f"a channel of {widest:.3f} um is wider than {channel_max:g}")
     if worst > usable:

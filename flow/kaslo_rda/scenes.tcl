@@ -27,4 +27,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   }
   set_mode [lindex $::env(MODES) 0]
 }
+
+# SIGN-OFF AIM
 source $::env(TIMING_AIM_TCL)

@@ -34,11 +34,24 @@ is kept beside this record.
      - OPEN
      - gatesim, record (both listed as pending)
      - 557 s
+   * - 4
+     - the same flow with the outline frozen, on the relocked limits, ``--record``
+     - PASS
+     - none
+     - 304 s
+
+The fourth run was made at commit 1339a00 on a rebuilt partition (the
+partition's inputs are those of 45d3b91), with ``--record``, and gave SIGNOFF
+PASS with 27 checks passed. Its figures are the partition's rows in
+``runs/signoff.csv``: setup slack +25.6 ps and hold slack +10.1 ps, die
+4,214.8 um2 (goal 4,170 to 4,260), 14,527 synthesized cells (planned 30,000),
+cell area 2,393.7 um2 and 3.92 mW. The excerpt beside this record is from
+that run.
 
 Results
 -------
 
-Figures of the third run. Timing is from the sign-off's own extraction, one
+Figures of the third run (the fourth's are given above). Timing is from the sign-off's own extraction, one
 corner at a time, with the 5% derates.
 
 .. list-table::

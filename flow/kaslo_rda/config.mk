@@ -32,12 +32,6 @@ export EAST_REGION_UNITS = u_fft_b. u_frame_ctrl. u_axis_out. u_ahb_bridge. u_re
 export PORT_REGION_UNITS = g_port_bus?N?.
 export BANK_REGION_UNITS = g_bank?B?.
 
-# Each port's transport registers (TRANSPORT_UNIT, then the side and "_")
-# get a region of their own, midway to the farthest bank that they feed.
-export TRANSPORT_UNIT = g_port_bus?N?.u_port_bus.
-export TRANSPORT_SIDES = west east
-export TRANSPORT_REGION_WIDTH = 16
-
 # Sites of the clock trunk's buffers in the band: a root and four levels
 # of taps, sixteen leaves.
 export TRUNK_LEVELS = 4

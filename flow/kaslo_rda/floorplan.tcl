@@ -125,55 +125,6 @@ proc sink_regions {inst} {
 }
 
 set sinks [dict create]
-
-# TRANSPORT REGISTERS
-# Each port's west and east transport registers stand midway between the
-# port's region and the farthest bank region that they feed, so that the
-# two hops across the band share the span. A side gets a region
-# TRANSPORT_REGION_WIDTH um wide in the port's rows of the band.
-set region_boxes [dict create]
-foreach {name units boxes} $plan_regions {
-  dict set region_boxes $name $boxes
-}
-proc box_middle {boxes} {
-  lassign [lindex $boxes 0] x0 y0 x1 y1
-  return [expr {($x0 + $x1) / 2.0}]
-}
-set transport_regions {}
-for {set port 0} {$port < $::env(PARTITION_COUNT)} {incr port} {
-  lassign [lindex [dict get $region_boxes port$port] 0] home_x0 home_y0 home_x1 home_y1
-  set home [expr {($home_x0 + $home_x1) / 2.0}]
-  foreach side $::env(TRANSPORT_SIDES) {
-    set unit "[string map [list N $port] $::env(TRANSPORT_UNIT)]${side}_"
-    set members {}
-    set reached {}
-    foreach inst [$block getInsts] {
-      if {[string match "$unit*" [string map {\\ {}} [$inst getName]]]} {
-        lappend members $inst
-        lappend reached {*}[sink_regions $inst]
-      }
-    }
-    set banks [lsearch -all -inline -glob [lsort -unique $reached] bank*]
-    if {![llength $banks]} {
-      puts "Transport: port $port $side, [llength $members] registers feed no bank"
-      continue
-    }
-    set far [lindex [lsort -real -decreasing -index 0 [lmap bank $banks {
-      list [expr {abs([box_middle [dict get $region_boxes $bank]] - $home)}] $bank
-    }]] 0]
-    lassign $far span bank
-    set middle [expr {($home + [box_middle [dict get $region_boxes $bank]]) / 2.0}]
-    set half [expr {$::env(TRANSPORT_REGION_WIDTH) / 2.0}]
-    set name port${port}_$side
-    lappend transport_regions $name [list [list [expr {$middle - $half}] $home_y0 [expr {$middle + $half}] $home_y1]]
-    foreach inst $members {
-      dict set region_of [$inst getName] $name
-    }
-    puts [format "Transport: port %d %s, %d registers at x = %.1f um, midway to %s (%.1f um away)" \
-      $port $side [llength $members] $middle $bank $span]
-  }
-}
-
 foreach inst [$block getInsts] {
   if {[dict exists $region_of [$inst getName]] || [regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]
       || [[$inst getMaster] isBlock]} {
@@ -186,7 +137,7 @@ foreach inst [$block getInsts] {
 }
 
 set counts [dict create]
-foreach {name units boxes} [concat $plan_regions [join [lmap {name boxes} $transport_regions { list $name {} $boxes }]]] {
+foreach {name units boxes} $plan_regions {
   set region [odb::dbRegion_create $block $name]
   foreach area $boxes {
     lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
@@ -220,20 +171,6 @@ foreach entry $plan_pins {
   set y [expr {$y > 0 ? $y - $length / 2 : $length / 2}]
   place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x $y] \
     -pin_size [list 0.024 $length] -force_to_die_boundary
-}
-
-# PORT BUFFERS
-# Every switching port meets a buffer of its own, held against repair, which
-# placement puts beside its pin. The clocks get theirs from the trees.
-buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
-set port_buffer [$db findMaster $::env(PORT_BUFFER_CELL)]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getInst] getMaster] eq $port_buffer} {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
-    }
-  }
 }
 
 # TAPS

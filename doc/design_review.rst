@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work began, by reviewers who saw only the
 requirements and the plan. Each hunted one kind of fault across the design:
 ordinary operation, limits and error cases, and budgets. A second review of the
-plan followed with five more cases (rows 11 to 15). Every row below gives the
-failing case as it was shown, its severity, what the design now does about it,
-and the bench run or layout run that covers it. Bench runs are named by their
+plan followed with five more cases (rows 11 to 15). Rows 16 to 18 are faults
+found later in the RTL of the routed top, each shown by a testbench run on
+the RTL before its fix (commit ``0f8ead4``) and after it (``3b5c703``).
+Every row below gives the failing case as it was shown, its severity, what
+the design now does about it, and the bench run or layout run that covers
+it. Bench runs are named by their
 plusargs (``kaslo_rda_tb +test=NAME`` at the top, ``rda_port_tb +test=NAME`` in
 the partition).
 
@@ -155,6 +158,48 @@ the partition).
      - The whole 256-bit word is forwarded and the partial is added into its
        own slot of it; the adder's own result is used only for the same slot.
      - the bank pipeline model; the bank's unit testbench (chirp 5 then chirp 4 of one word); ``kaslo_rda_tb`` ``forwarding``
+   * - 16
+     - ``ahb_hreadyout`` is held low while ``hresetn`` is low and for two
+       cycles after. AHB-Lite has every slave drive ``HREADYOUT`` high in
+       reset (AMBA 3 AHB-Lite Protocol Specification, section on reset), so
+       a fabric that waits for it stalls every other slave.
+     - moderate
+     - ``ahb_hreadyout`` is high from the third ``hclk`` edge of
+       ``hresetn``. An address phase in the two cycles in which the release
+       passes the synchronizer is held with ``ahb_hreadyout`` low and
+       carried out after them.
+     - ``kaslo_rda_tb`` ``resets`` (``hresetn`` in each of nine cycles of a
+       write, a write at edges 1 to 3 after it) and a check in every run:
+       failed before the fix (``ahb_hreadyout`` 0 at edge 4 of ``hresetn``
+       low), passes after, every write OKAY. The bridge's unit testbench:
+       reads, writes and an ERROR at edges 1 to 3 after ``hresetn``, pass
+   * - 17
+     - An abort in fft leaves the FFT running, and the next frame's FFT
+       waits for it: an abort 600 cycles into the FFT followed at once by a
+       new frame gives that frame's ``FFT_CYCLES`` 52,645, over the
+       specification's 52,000.
+     - serious
+     - The frame controller sends an abort to both FFT units, which stop by
+       the third core edge. The clearing pass owns the banks from the abort
+       on.
+     - ``kaslo_rda_tb`` ``sequencing``: ``FFT_CYCLES`` of the frame after
+       an abort 600 and 20,000 cycles into the FFT, and of a full frame
+       checked against the model after an abort, 52,645, 33,245 and 38,377
+       before the fix and 27,158 each after it. ``rda_fft_tb`` (three bank
+       counts): idle one edge after an abort at cycles 0, 37 and 26,000,
+       then a whole FFT against the model. ``rda_frame_ctrl_tb``: one abort
+       pulse, units stopped, the next FFT not held back
+   * - 18
+     - ``m_axis_tdata`` is unknown while ``m_axis_tvalid`` is low, until the
+       first beat of the first frame, so a receiver or a four-state
+       simulation of the system sees X on the data lines.
+     - minor
+     - The data register is cleared by the core reset and otherwise holds
+       the last beat.
+     - ``rda_axis_out_tb`` (four-state, two bank counts): ``m_axis_tdata``
+       with ``m_axis_tvalid`` low equals the last beat or 0 after a reset,
+       failed before the fix (X), passes after. The top bench's check of
+       the same runs in the two-state simulator and cannot see X
 
 Checked and found sound by the first review, by arithmetic only: the 13.6-cycle
 range-bin rate and 12-cycle partial spacing at 300 ppm, bank load (59% at two

@@ -503,8 +503,11 @@ SRAMs have no reset. After an abort (``FRAME_CMD[1]``) in accumulate, fft or
 readout it also runs one; an abort in clear or idle is ignored. In readout, an
 abort takes effect after the beat on the bus has been accepted, and
 ``strobe_frame_done`` does not pulse. Strobes still owed stop at an abort, and
-``CHIRPS_DONE`` keeps its value. An FFT cut by an abort runs on in the
-background without touching the map, and the next frame's FFT waits for it.
+``CHIRPS_DONE`` keeps its value. An abort in fft stops both FFT units by the
+third core edge after the frame controller takes it, so the next frame's FFT
+starts on time and takes its usual number of cycles. The clearing pass owns
+the banks from the abort on, and requests that the units still issue in
+those cycles do not reach the SRAMs.
 
 Doppler FFT
 -----------
@@ -576,6 +579,10 @@ Range bin by range bin, ``r`` = 0 to 255, and within each, Doppler bin
 ``m_axis_tready`` is seen. ``strobe_frame_done`` pulses in the cycle after the
 last beat is accepted. Readout writes zeros into each word once all its beats
 have been sent, so the map is clear for the next frame.
+
+While ``m_axis_tvalid`` is low, ``m_axis_tlast`` is low and ``m_axis_tdata``
+holds the last beat offered, or zero if no beat has been offered since the
+last core reset.
 
 Registers
 ---------
@@ -736,28 +743,92 @@ transfer gets ERROR and reaches no register. A transfer that is waiting for the
 core side when the flag falls ends with ERROR, and both sides of the handshake
 return to rest.
 
-``ahb_hreadyout`` is held low while ``hresetn`` is low and for the two
-``hclk`` cycles in which its release passes the synchronizer, so a transfer
-started then waits rather than being lost. This departs from the usual
-AHB-Lite habit of a high ``HREADYOUT`` in reset; masters reset by the same
-``hresetn`` do not start transfers then.
+While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low
+from the third ``hclk`` edge on, as AHB-Lite requires of a slave in reset
+(AMBA 3 AHB-Lite Protocol Specification, section on reset). The bridge leaves
+reset two ``hclk`` cycles after ``hresetn`` rises, through its synchronizer.
+An address phase at the first or second ``hclk`` edge after the release is
+held with ``ahb_hreadyout`` low and carried out once the bridge is out of
+reset, so a transfer in the first cycle after ``hresetn`` is answered like
+any other. Masters on the same ``hresetn`` start no transfer while it is low.
+An address phase that does fall in the reset is held for two cycles and then
+answered OKAY without reaching a register.
 
 Concurrent accesses
 -------------------
 
-* A register written by AHB in the cycle in which the hardware updates it
-  (a counter that counts while it is cleared): the write wins, so the count
-  restarts from 0 and that event is lost.
-* A frame start by ``strobe_frame_start`` and by ``FRAME_CMD[0]`` in one cycle
-  count as one start.
-* A frame start and an abort in one cycle: the abort acts, and the start is kept
-  pending.
-* Partials of several ports for one SRAM word, one cell or different cells, in
-  any cycles: all are added; the order between ports is free and does not
-  change the result.
-* Accumulation, clear, FFT and readout never use a bank in the same cycle,
-  since each runs in its own frame state.
-* ``FRAME_CFG`` written during a frame: takes effect at the next start.
+Where two requests can meet on one address or resource, the outcome is as
+below. Order that the table calls free may differ from run to run and does
+not change any result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - requests that meet
+     - outcome
+   * - partials of two or more ports for one cell (one word, one slot), in
+       one cycle or any cycles
+     - all are added. The order between ports is free.
+   * - partials of two or more ports for one word in different slots (two
+       chirps of one range bin), in one cycle or any cycles
+     - each is added into its own slot and the other slots keep the newest
+       sum. The order is free.
+   * - the clearing pass and the first partials of the frame that follows it
+     - a partial at the top's input register in the first cycle of
+       accumulate is dropped (see `Map and accumulation`_), so the first accepted
+       partial reads its word at least four core cycles after the last
+       clearing write
+   * - accumulation, clearing, FFT and readout on one bank
+     - never in one cycle, since each runs in its own frame state
+   * - an AHB write to a counter in the cycle in which the hardware counts
+     - the write wins. The count restarts from 0 and that event is lost.
+   * - a write to ``FRAME_CFG`` during accumulate, fft or readout
+     - no effect on the running frame, its FFT or its readout beats. The
+       value is latched at the next start.
+   * - a write to ``TIMEOUT`` during accumulate
+     - moves the frame's end (see `Frame sequencing`_). In fft and readout
+       ``TIMEOUT`` is not used.
+   * - a write to a port register during accumulate
+     - the register is read where it is used. The weights are read at the
+       first range bin of each chirp, channel by channel, so a write that
+       lands during that bin may give the chirp the old weight on some
+       channels and the new one on others. ``CAL_BIN`` is compared at every
+       bin, and ``REF_PHASE``, ``KP`` and ``KI`` are read in the loop update
+       at the end of each chirp. A write answered OKAY before a chirp's first
+       bin enters the rotator applies to the whole chirp.
+   * - ``TRACK_EN`` cleared during a chirp
+     - ``theta``, ``f`` and ``I`` become 0 at once. The chirp being rotated
+       keeps its coefficients, and the next chirp is rotated at phase 0.
+   * - a write to a port register during fft or readout
+     - no effect on the map, which holds the frame's partials already
+   * - a frame start by ``strobe_frame_start`` and by ``FRAME_CMD[0]`` in one
+       cycle
+     - one start
+   * - a frame start and an abort in one cycle
+     - the abort acts and the start is kept pending
+   * - a frame start during clear, fft or readout
+     - kept pending. It begins the next frame when the clearing pass or
+       readout ends.
+   * - an abort and the frame's close, the FFT's end or readout's end in one
+       cycle
+     - in accumulate and fft the abort acts. In readout the end wins, the
+       abort is ignored and ``strobe_frame_done`` pulses.
+   * - an abort during the FFT
+     - both FFT units stop by the third core edge and the clearing pass
+       starts at once (see `Frame sequencing`_)
+   * - a core reset during an AHB access
+     - the access ends with ERROR and has not acted, or with OKAY if the
+       core side answered first (see `AHB-Lite behaviour`_ and `Resets`_)
+   * - ``hresetn`` during an AHB access
+     - an access that the core side has begun completes there, and its
+       response is lost
+   * - a core reset during an AXI4-Stream transfer
+     - a beat accepted by the second core edge of the reset counts. From
+       the third edge ``m_axis_tvalid`` is low and the beat on the bus is
+       withdrawn. The rest of the frame is lost, ``strobe_frame_done`` does
+       not pulse and ``m_axis_tdata`` is 0. A receiver must take
+       ``core_rst_n`` as the stream's reset.
 
 Resets
 ------
@@ -785,8 +856,9 @@ outputs and strobes are low and no input is taken; data outputs such as
        writing until the core side is back. The AHB bridge ends a waiting
        transfer with ERROR and answers ERROR until the core side and all
        partitions are out of reset. The map is cleared after release
-       (``STATUS.STATE`` = 0) before idle. ``m_axis_tvalid`` and the strobes
-       are low in reset.
+       (``STATUS.STATE`` = 0) before idle. ``m_axis_tvalid``,
+       ``m_axis_tlast`` and the strobes are low in reset, and
+       ``m_axis_tdata`` is 0.
    * - ``phyN_rxL_rst_n``
      - 16 lane cycles (51.2 ns)
      - clears the lane's framer (hunt, unlocked) and empties its elastic
@@ -795,8 +867,9 @@ outputs and strobes are low and no input is taken; data outputs such as
        headers. The other lane and the core are not reset.
    * - ``hresetn``
      - 32 ``hclk`` cycles and 32 core cycles (80 ns)
-     - clears the AHB bridge. An access that the core side has already
-       begun completes there; its AHB response is lost. Registers keep their
+     - clears the AHB bridge, with ``ahb_hreadyout`` high and ``ahb_hresp``
+       low. An access that the core side has already begun completes there,
+       and its AHB response is lost. Registers keep their
        values.
 
 The lengths cover every synchronizer in the path (two stages of the slowest

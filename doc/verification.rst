@@ -137,8 +137,9 @@ Top runs
 Every top run also checks the AXI4-Stream rules (a beat, once offered, stays
 unchanged until it is taken), ``m_axis_tlast`` on Doppler bin 63, that
 ``m_axis_tvalid`` and the strobes are low from the first core clock edge of a
-core reset, the two-cycle form of every ERROR response, and that no AHB access
-hangs.
+core reset, that ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the
+third ``hclk`` edge of ``hresetn``, the two-cycle form of every ERROR
+response, and that no AHB access hangs.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +203,8 @@ hangs.
      - the core reset of minimum length in each of eight ``hclk`` cycles of a
        write, with a frame start at the first to fourth core edge after it;
        ``hresetn`` of minimum length in each of nine ``hclk`` cycles of a
-       write, with a write in the first to third ``hclk`` cycle after it;
+       write, with a write in the first to third ``hclk`` cycle after it,
+       which must be answered OKAY and act;
        a core reset in each of 16 ``hclk`` cycles around two back-to-back
        transfers, so that the core-ready flag falls in every phase of the
        second (ERROR for a transfer started after the reset asserted);
@@ -211,7 +213,7 @@ hangs.
        the sync word at the third lane edge, with ``hresetn`` cut into two
        accesses during it, read out with random ``m_axis_tready`` and checked
        against the model
-     - 1, 3, 4, 14
+     - 1, 3, 4, 14, 16
    * - ``registers``
      - reset values of every global and port register on all eight ports,
        field widths, read-only and unmapped addresses, ``SATURATED`` at 0
@@ -223,8 +225,12 @@ hangs.
        ports (4096), write-clear, abort in fft, start and abort in one write
        (abort acts, start pending), a start in accumulate (closes as a
        time-out, start pending), one pending start kept, and an abort in
-       readout that waits for the beat on the bus
-     - 2
+       readout that waits for the beat on the bus. Then an abort in fft
+       600 and 20,000 cycles into the FFT, written together with a start,
+       and an abort in fft followed by a full frame checked against the
+       model: each following frame's ``FFT_CYCLES`` within 16 cycles of an
+       FFT after idle
+     - 2, 17
    * - ``link_errors``
      - a frame with header faults on six chips: a parity error, a lane b
        header with lane a's bit, a chirp number and a frame number that differ
@@ -247,6 +253,100 @@ hangs.
        values), ``CHIRPS_DONE``, and ``MISSING`` and ``TIMED_OUT`` cleared at
        the start after a timed-out frame
      -
+
+Reset tests
+-----------
+
+The table gives, for each reset, the runs that hold it alone in mid-traffic,
+place an access in the first cycle after it ends, apply it at its minimum
+length, apply it together with the other resets, apply it from a random start
+state and sweep it through each cycle of a transfer between clocks. Top and
+partition runs are named by bench and ``+test``. The unit testbenches
+(``make unit-NAME``) run in the four-state simulator. Every run named passed
+on the RTL of commit ``3b5c703``, with the unit testbenches of commit
+``ecd360f``: the top bench in the sign-off's bench check, the partition bench
+likewise, and the unit testbenches one by one.
+
+The lane resets are ``phyN_rxa_rst_n`` and ``phyN_rxb_rst_n`` at the top, and
+``rxa_rst_n`` and ``rxb_rst_n`` at the partition. Both lanes of a port go
+through the same framer and elastic buffer, so the unit testbenches of those
+cover both rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - reset
+     - alone in mid-traffic
+     - access in the first cycle after it
+     - at its minimum length
+     - together with the others
+     - from a random start state
+     - in each cycle of a transfer between clocks
+   * - ``core_rst_n``
+     - ``kaslo_rda_tb core_reset`` (four in mid-chirp, each with an AHB read
+       waiting); ``rda_port_tb core_reset`` (six in mid-chirp): pass
+     - ``kaslo_rda_tb resets`` (frame start at core edges 1 to 4) and
+       ``core_reset`` (first AHB answer after the flag);
+       ``rda_port_tb core_reset`` (register access in the first cycle of
+       ``stat_ready``); ``rda_ahb_bridge_tb`` (read in the first cycle of the
+       flag): pass
+     - ``kaslo_rda_tb resets`` (eight) and ``core_reset`` (one);
+       ``rda_port_tb core_reset`` (two) and ``regs``;
+       ``rda_elastic_buffer_tb``: pass
+     - ``kaslo_rda_tb resets`` (all resets, released at their own minimum
+       and at once); ``rda_ahb_bridge_tb`` (with ``hresetn``);
+       ``rda_elastic_buffer_tb`` (with the lane reset): pass
+     - together with the others only: the power-on of every top and
+       partition run, from the simulator's random initial values. Alone:
+       missing
+     - ``kaslo_rda_tb resets`` (each of eight ``hclk`` cycles of a write,
+       each of 16 around two back-to-back transfers);
+       ``rda_ahb_bridge_tb`` (each of 24 core cycles of the handshake);
+       ``rda_elastic_buffer_tb`` (every 250 ps of a word's passage, 28
+       steps): pass
+   * - ``hresetn``
+     - ``kaslo_rda_tb resets`` (cut into a write nine times, and into two
+       accesses during a frame); ``rda_ahb_bridge_tb`` (16 points of a
+       write): pass
+     - ``kaslo_rda_tb resets`` (a write at ``hclk`` edges 1 to 3, OKAY);
+       ``rda_ahb_bridge_tb`` (reads, writes and an ERROR at edges 1 to 3):
+       pass
+     - ``kaslo_rda_tb resets`` (nine); ``rda_ahb_bridge_tb``: pass
+     - ``kaslo_rda_tb resets``; ``rda_ahb_bridge_tb`` (with the core
+       reset): pass
+     - together with the others only, as for ``core_rst_n``. Alone: missing
+     - ``kaslo_rda_tb resets`` (each of nine ``hclk`` cycles of a write);
+       ``rda_ahb_bridge_tb`` (each of 16 ``hclk`` cycles of a write that
+       the core side holds for 20 cycles): pass
+   * - ``phyN_rxa_rst_n``
+     - ``kaslo_rda_tb lane_reset`` (one on each lane); ``rda_port_tb
+       lane_reset`` (sixteen, alternating lanes); ``rda_link_tb``: pass
+     - ``kaslo_rda_tb resets`` (sync word at the third lane edge on all 16
+       lanes, the frame against the model); ``rda_port_tb lane_reset``
+       (sync word at lane edges 1 to 4): pass
+     - ``kaslo_rda_tb lane_reset`` (four) and ``resets`` (all 16 lanes);
+       ``rda_port_tb lane_reset``; ``rda_elastic_buffer_tb``: pass
+     - ``kaslo_rda_tb resets``; ``rda_elastic_buffer_tb`` (with the core
+       reset): pass
+     - together with the others only, as for ``core_rst_n``. Alone: missing
+     - ``rda_elastic_buffer_tb`` (every 250 ps of a word's passage, 28
+       steps); ``kaslo_rda_tb lane_reset`` and ``rda_port_tb lane_reset``
+       at random points of the lane cycle: pass
+   * - ``phyN_rxb_rst_n``
+     - as for lane a, the same runs: pass
+     - as for lane a: pass
+     - as for lane a: pass
+     - as for lane a: pass
+     - together with the others only. Alone: missing
+     - as for lane a: pass
+
+A reset alone from a random start state is missing for every reset. The
+benches cannot put one clock domain into a random state while the others run
+from reset without reaching into the design, and the simulator draws one set
+of initial values for the whole run. The four-state reset run on the
+netlists (``tb/reset_x_tb.sv``) starts every domain from X, with all resets
+together, and was not rerun for this table.
 
 Rules the benches apply
 -----------------------
@@ -307,6 +407,7 @@ What is not tested
   zeros in the RTL runs, random data in the sign-off's gate-level runs from
   random starts. In the RTL runs the clearing pass is shown by the frames
   that follow a core reset with old sums in the map (``core_reset``).
+* A reset alone from a random start state (see `Reset tests`_).
 * Scan shift, which has its own simulation.
 * The four-state runs are the two register runs only.
 
@@ -366,7 +467,19 @@ Every run passes.
      - pass
 
 The top's eleven runs take 23 s together on an otherwise busy machine, within
-the sign-off's 40 s. The nine runs that came before ``link_errors`` and
+the sign-off's 40 s.
+
+On the RTL of commit ``3b5c703`` (``ahb_hreadyout`` high in ``hresetn``, the
+FFT stopped by an abort, ``m_axis_tdata`` cleared in reset) the sign-off's
+bench check passes all eleven top runs and all seven partition runs, with
+``FIGURE fft_cycles 27158``, ``FIGURE overflows 0`` and ``FIGURE cycles
+85694`` as before. The check started the top's runs together on a loaded
+machine, where they took 0.3 to 3.7 s each and ``sequencing`` 8.2 s, about
+34 s in all. ``sequencing`` grew by four frames of FFT and readout for the
+abort in fft. Run on the RTL before the fix (``0f8ead4``), the same bench
+fails ``sequencing`` with ``FFT_CYCLES`` of 52,645, 33,245 and 38,377 for the
+three frames after an abort, and ``resets`` with ``ahb_hreadyout`` low at the
+fourth ``hclk`` edge of ``hresetn``. The nine runs that came before ``link_errors`` and
 ``readout`` took 17 s on the same machine, and earlier measurements of them
 ranged up to 30 s with the machine's load.
 Before the elastic buffer's rows were written through an enable, their 512
@@ -392,6 +505,9 @@ The sign-off's mutant check passes at both levels, in CI too.
    * - ``kaslo_rda``
      - 27 of 30
      - 18 of 20
+   * - ``kaslo_rda``, commit ``3b5c703``
+     - 27 of 30
+     - 17 of 20
 
 Two partition survivors led to better tests: a clear of ``LINK_ERRORS`` on any
 access to its address (now a second read must return the same count), and
@@ -409,6 +525,22 @@ remain, and each is a weakness of the benches:
   bank holding register's clock gate held open by its test enable (it changes
   only power); the deskew wait count's stop; the rotator's tag timing at step
   11.
+
+The edits of commit ``3b5c703`` moved the top's draw. Its run passes with
+these survivors:
+
+* a Gray pointer synchronizer's reset value bit, a framer state constant and
+  a holding register's clock gate held open, as before;
+* the rotator's step 11 condition held true, which lets ``part_frame``,
+  ``part_range`` and ``part_chirp`` follow the next bin between partials,
+  where the interface note leaves them free, so no test can catch it;
+* an SRAM's chip enable held on in idle cycles (``write_valid`` stuck at 1
+  in the bank's enable), which adds reads that nothing uses and changes only
+  power;
+* the core-ready register at the top held at 1. The flag then rises two core
+  cycles early, but every partition leaves reset on the same edge as the top
+  in simulation, and a register request reaches a partition only after the
+  bridge's synchronizer and the register bus stages, so no port shows it.
 
 Coverage
 ~~~~~~~~
@@ -504,8 +636,8 @@ their line.
      - the accumulate cycle count stops at 2^32 - 1, which a frame reaches
        only after 4.0 s of core clock
    * - ``rda_frame_ctrl``, ``if (fft_count != 16'hFFFF)``
-     - ``FFT_CYCLES`` counts at most one FFT cut by an abort and the frame's
-       own, about 2 x 27,200 cycles, so the 16-bit count never stops
+     - ``FFT_CYCLES`` counts the drain and one FFT, about 27,200 cycles,
+       since an abort stops the FFT at once, so the 16-bit count never stops
 
 Nine points stay open at the top, and none of them shows a defect:
 

@@ -56,32 +56,59 @@ picture-kaslo_rda: final-kaslo_rda
 # HAND-OFF VIEWS
 # The routed top as the processor's integration reads it: abstract, one
 # Liberty view a corner, each written in a session of its own from the
-# extracted wires, the GDS, netlist and SPEF, and each mode's constraints
-# written whole from the final database. Each mode's constraints are then
-# read back alone on the hand-off netlist and must time as the database
-# does. TOP_FINAL can name a copy of the final stage's results, which is
-# then taken as it stands.
+# extracted wires, the GDS, netlist, SPEF under each corner's name, and each
+# mode's constraints written whole from the final database. The kit's
+# extraction rules hold one RC corner, so the three SPEF files are the same
+# extraction. Each mode's constraints must stand alone and are then read
+# back on the hand-off netlist, where they must time as the database does.
+# TOP_FINAL can name a copy of the final stage's results, which is then
+# taken as it stands.
 TOP_FINAL ?= $(TOP)/final
-TOP_HANDOFF = $(TOP)/handoff
+TOP_HANDOFF ?= $(TOP)/handoff
+HANDOFF_CORNERS = slow typical fast
 HANDOFF_THREADS = 4
 HANDOFF_TOLERANCE = 0.5
 top_handoff_env = env DESIGN_NAME=kaslo_rda HANDOFF_THREADS=$(HANDOFF_THREADS) SDC_DIR=constraints \
   DESIGN_DB=$(TOP_FINAL)/final.odb SPEF_FILE=$(TOP_FINAL)/final.spef RESULTS_DIR=$(TOP_HANDOFF)
 top_view = $(top_handoff_env) HANDOFF_STEP=$(1) VIEW_LIB_FILES="$(VIEW_LIBS_$(1)) $(SRAM_LIB) $(HANDOFF)/rda_port_$(1).lib" \
   $(PNR) flow/kaslo_rda/handoff.tcl > $(TOP_HANDOFF)/$(1).log 2>&1
-top_constraints = env $(TOP_BACK_ENV) $(top_handoff_env) HANDOFF_STEP=constraints \
+
+# The reference timing is taken without the flow's sign-off aim, which
+# counts coupling as no plain timer does, so that the read-back can match it.
+top_constraints = env $(TOP_BACK_ENV) TIMING_AIM=0 $(top_handoff_env) HANDOFF_STEP=constraints \
   $(PNR) flow/kaslo_rda/handoff.tcl > $(TOP_HANDOFF)/constraints.log 2>&1
 top_check = $(top_handoff_env) HANDOFF_STEP=check CHECK_MODE=$(1) CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
   CHECK_LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(HANDOFF)/rda_port.lef" \
   CHECK_LIB_FILES="$(SLOW_LIB_FILES) $(SRAM_LIB) $(HANDOFF)/rda_port_slow.lib" \
   $(PNR) flow/kaslo_rda/handoff.tcl > $(TOP_HANDOFF)/check_$(1).log 2>&1 && ! grep -E "$(PNR_UNMATCHED)" $(TOP_HANDOFF)/check_$(1).log
 
+# STANDALONE CONSTRAINTS
+# A handed-off SDC sources no file and calls none of the procedures that
+# the project's constraints define or source. Plain Tcl runs the check.
+HANDOFF_SDC = $(foreach mode,func shift,$(TOP_HANDOFF)/kaslo_rda.$(mode).sdc)
+standalone_sdc = env HANDOFF_STEP=standalone SDC_DIR=constraints CHECK_SDC_FILES="$(1)" tclsh flow/kaslo_rda/handoff.tcl
+
 handoff-kaslo_rda: $(if $(filter $(TOP)/final,$(TOP_FINAL)),final-kaslo_rda) handoff-rda_port
 	$(call stage,$(TOP_HANDOFF),rm -rf $(TOP_HANDOFF)/* && cp $(TOP_FINAL)/final.gds $(TOP_HANDOFF)/kaslo_rda.gds \
-	  && cp $(TOP_FINAL)/final.v $(TOP_HANDOFF)/kaslo_rda.v && cp $(TOP_FINAL)/final.spef $(TOP_HANDOFF)/kaslo_rda.spef \
-	  && $(foreach corner,slow typical fast,$(call top_view,$(corner)) &&) $(top_constraints) \
-	  && $(call top_check,func) && $(call top_check,shift) && ! grep -E '^\s*source' $(TOP_HANDOFF)/kaslo_rda.*.sdc,\
+	  && cp $(TOP_FINAL)/final.v $(TOP_HANDOFF)/kaslo_rda.v \
+	  && $(foreach corner,$(HANDOFF_CORNERS),cp $(TOP_FINAL)/final.spef $(TOP_HANDOFF)/kaslo_rda_$(corner).spef &&) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(corner)) &&) $(top_constraints) \
+	  && $(call standalone_sdc,$(HANDOFF_SDC)) > $(TOP_HANDOFF)/standalone.log 2>&1 \
+	  && $(call top_check,func) && $(call top_check,shift),\
 	  $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.spef $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.v \
 	  $(HANDOFF)/rda_port_slow.lib $(HANDOFF)/rda_port_typical.lib $(HANDOFF)/rda_port_fast.lib $(HANDOFF)/rda_port.lef \
 	  flow/kaslo_rda/handoff.tcl flow/read_design.tcl flow/kaslo_rda/scenes.tcl constraints/kaslo_rda.*.sdc \
-	  flow/kaslo_rda/config.mk $(SETTINGS))
+	  flow/kaslo_rda/config.mk $(TOOL_HOOKS) $(SETTINGS))
+
+check-handoff-sdc: handoff-kaslo_rda
+	$(call standalone_sdc,$(HANDOFF_SDC))
+
+# Each case under tests/cases/handoff must be refused, but for the one
+# written as the final database writes it.
+HANDOFF_SDC_CASES = $(wildcard tests/cases/handoff/*.sdc)
+check-handoff-sdc-cases:
+	@test -n "$(HANDOFF_SDC_CASES)" && for file in $(HANDOFF_SDC_CASES); do \
+	  if $(call standalone_sdc,$$file) > /dev/null 2>&1; then result=accepted; else result=refused; fi; \
+	  case $$file in */standalone*) expected=accepted;; *) expected=refused;; esac; \
+	  echo "$$file: $$result"; test $$result = $$expected || exit 1; \
+	done

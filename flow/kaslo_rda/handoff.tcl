@@ -1,6 +1,75 @@
+set step $::env(HANDOFF_STEP)
+
+# STANDALONE CHECK
+# Runs in plain Tcl. A handed-off SDC may not source a file, nor call a
+# procedure that the project's constraints define or source, such as the
+# sign-off helper's at_mean_arrival. Command words are those at the start
+# of a command and right after an open bracket.
+if {$step eq "standalone"} {
+  set libraries [glob -nocomplain [file join $::env(SDC_DIR) *.sdc]]
+  foreach file $libraries {
+    set channel [open $file]
+    foreach {-> sourced} [regexp -all -inline -line {^\s*source\s+(/\S+)\s*$} [read $channel]] {
+      lappend libraries $sourced
+    }
+    close $channel
+  }
+  set procedures {}
+  foreach file [lsort -unique $libraries] {
+    set channel [open $file]
+    foreach {-> name} [regexp -all -inline -line {^\s*proc\s+(?:\S*::)?(\w+)\s} [read $channel]] {
+      lappend procedures $name
+    }
+    close $channel
+  }
+  if {![llength $procedures]} {
+    puts stderr "handoff: no procedure found in [join $libraries { }]"
+    exit 1
+  }
+  set files [expr {[info exists ::env(CHECK_SDC_FILES)] ? $::env(CHECK_SDC_FILES) : {}}]
+  if {![llength $files]} {
+    puts stderr "handoff: no SDC to check"
+    exit 1
+  }
+  set faults 0
+  foreach file $files {
+    if {![file exists $file] || [file size $file] == 0} {
+      puts stderr "handoff: $file is missing or empty"
+      incr faults
+      continue
+    }
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set number 0
+    set continued 0
+    foreach line $lines {
+      incr number
+      if {$continued} {
+        set words [regexp -all -inline {[\[;]\s*([^\s\[\]{};"]+)} $line]
+      } elseif {[regexp {^\s*#} $line]} {
+        set words {}
+      } else {
+        set words [regexp -all -inline {(?:^|[\[;])\s*([^\s\[\]{};"]+)} $line]
+      }
+      foreach {-> word} $words {
+        if {$word eq "source" || [namespace tail $word] in $procedures} {
+          puts stderr "handoff: $file line $number calls $word"
+          incr faults
+        }
+      }
+      set continued [regexp {\\$} $line]
+    }
+  }
+  if {$faults} {
+    exit 1
+  }
+  puts "handoff: [llength $files] SDC files stand alone ([llength [lsort -unique $procedures]] procedures checked)"
+  exit 0
+}
+
 set design $::env(DESIGN_NAME)
 set out $::env(RESULTS_DIR)
-set step $::env(HANDOFF_STEP)
 
 # Worst slack of each path group at the slow corner, and the setup check's
 # findings, for the read-back to compare.
@@ -68,7 +137,9 @@ if {$step in {slow typical fast}} {
 # Each mode's constraints as the final database's timing holds them, every
 # value expanded, so that they need neither the project's files nor its
 # procedures. The port budgets are read again once the extracted wires are
-# in, so that their reference pins follow the final clock latencies.
+# in, so that their reference pins follow the final clock latencies. The
+# wires are then read once more, because the timer takes a load set after
+# them at its unextracted value.
 if {$step eq "constraints"} {
   source [file join [file dirname [info script]] .. read_design.tcl]
   set ::clock_tree_built 1
@@ -80,6 +151,7 @@ if {$step eq "constraints"} {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
+  read_spef $::env(SPEF_FILE)
   foreach mode $::env(MODES) {
     set_mode $mode
     write_sdc -mode $mode -map_hpins [file join $out $design.$mode.sdc]
@@ -94,12 +166,6 @@ if {$step eq "constraints"} {
 if {$step eq "check"} {
   set mode $::env(CHECK_MODE)
   set sdc [file join $out $design.$mode.sdc]
-  set channel [open $sdc]
-  set text [read $channel]
-  close $channel
-  if {[regexp -line {^\s*source\s} $text] || [regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $text]} {
-    error "handoff: $sdc sources a file or calls a procedure of the project"
-  }
 
   set_thread_count $::env(HANDOFF_THREADS)
   foreach lef $::env(CHECK_LEF_FILES) {
@@ -111,7 +177,7 @@ if {$step eq "check"} {
   read_verilog [file join $out $design.v]
   link_design $design
   read_sdc $sdc
-  read_spef [file join $out $design.spef]
+  read_spef [file join $out ${design}_slow.spef]
 
   set found [timing_summary [file join $out check_$mode.txt]]
   set channel [open [file join $out reference_$mode.txt]]

@@ -22,7 +22,8 @@ every reset for its minimum length from the interface note's Resets
 section and releases it, with all inputs at rest. From the third edge of
 each clock it checks that every control output is 0 or 1, that valids,
 strobes and ``cfg_ack`` stay low with no traffic, and that
-``ahb_hreadyout`` is low while ``hresetn`` is. The top's run goes on for
+``ahb_hreadyout`` is high while ``hresetn`` is low, as AHB-Lite asks of a
+slave in reset. The top's run goes on for
 1,500 core cycles after the core reset, past the clearing pass of the map,
 so the control outputs are also seen not to depend on the SRAM contents,
 which are X until then.

@@ -268,8 +268,8 @@ module reset_x_tb #(
       checks++;
       if ($isunknown(bus_controls))
         fail($sformatf("AHB control outputs unknown: %b", bus_controls));
-      else if (bus_controls[1] && !hresetn)
-        fail("ahb_hreadyout is high in reset");
+      else if (!bus_controls[1] && !hresetn)
+        fail("ahb_hreadyout is low in reset");
       else if (bus_controls[0])
         fail("ahb_hresp is high with no transfer");
     end

@@ -127,8 +127,14 @@ check-floorplan-kaslo_rda: abstract-rda_port floorplan-kaslo_rda
 early: early-rda_port early-kaslo_rda
 
 # HAND-OFF
-# Every view of both levels that goes to the processor's integration.
-handoff: handoff-rda_port handoff-kaslo_rda
+# Every view of both levels that goes to the processor's integration, and
+# the check that the top's constraints stand alone.
+handoff: handoff-rda_port handoff-kaslo_rda check-handoff-sdc
+
+# The pin map of the integration notes, from the routed top.
+INTEGRATION_PINS = doc/integration_pins.rst
+pins-kaslo_rda: $(if $(filter $(TOP)/final,$(TOP_FINAL)),final-kaslo_rda)
+	python3 scripts/pin_map.py --def $(TOP_FINAL)/final.def --rst $(INTEGRATION_PINS) --title "Kaslo-RDA pin map"
 
 bench: function-rda_port function-kaslo_rda
 

@@ -1,11 +1,6 @@
-# SIGN-OFF AIM
-# Repairs and reports read late and early edges as sign-off does, with the
-# coupling between routed wires, so that repeaters are sized for the wire
-# that the router lays rather than for a quiet estimate. Port buffers stay
-# at their pins. TIMING_AIM=0 turns the aim off, for views and trials.
-if {[info exists ::env(TIMING_AIM)] && !$::env(TIMING_AIM)} {
-  set_signoff_aim -off
-} else {
-  set_signoff_aim
-  set_opt_config -keep_port_buffers 1
-}
+# REPAIR AIM
+# The core has about three times the cells' area free, so repair may spend
+# area on speed: far from the target, 1% of the period is worth 20% of area,
+# and the ends within reach are closed even where the worst is not. Port
+# buffers stay, with the inputs' buffers at their pins.
+set_opt_config -area_per_period 20 -close_reachable 1 -keep_port_buffers 1

@@ -28,5 +28,5 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_mode [lindex $::env(MODES) 0]
 }
 
-# SIGN-OFF AIM
+# REPAIR AIM
 source $::env(TIMING_AIM_TCL)

@@ -14,13 +14,31 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, held against repair. They
+# come after the stitch, which rewires the scan ports' nets, and the
+# incremental placement puts them beside their pins. The clocks get theirs
+# from the trees.
+set db [ord::get_db]
+set block [ord::get_db_block]
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+set port_buffer [$db findMaster $::env(PORT_BUFFER_CELL)]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] eq $port_buffer} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+
 global_placement -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)
 
 # REGIONS
 # The regions only guide global placement. Legalization would take them as
 # fences: it pulls the members' repair buffers, wherever their wires need
 # them, into the region, and pushes the units' unnamed gates out of it.
-set block [ord::get_db_block]
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst

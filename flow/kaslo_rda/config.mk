@@ -85,7 +85,9 @@ export SRAM_POWER_MW = 3
 export PARTITION_POWER_MW = 10
 
 # PORT BUFFERS
+# Lane data and resets pass straight to a partition pin.
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export PASS_THROUGH_PORTS = phy*_rx?_data* phy*_rx?_rst_n
 
 # TAPS
 export TAPCELL_DISTANCE = 25

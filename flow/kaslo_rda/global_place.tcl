@@ -19,10 +19,16 @@ source [file join [file dirname [info script]] .. scan_stitch.tcl]
 # Every switching port meets a buffer of its own, held against repair. They
 # come after the stitch, which rewires the scan ports' nets, and the
 # incremental placement puts them beside their pins. The clocks get theirs
-# from the trees.
+# from the trees. The lane ports (PASS_THROUGH_PORTS) each feed one
+# partition pin straight above them, behind which the partition has its own
+# port buffer; a buffer at the top could only stand in a partition gap, and
+# the detours to the gaps overflowed the routes over the partitions' edges.
 set db [ord::get_db]
 set block [ord::get_db_block]
+set pass_through [get_nets -of_objects [get_ports $::env(PASS_THROUGH_PORTS)]]
+set_dont_touch $pass_through
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+unset_dont_touch $pass_through
 set port_buffer [$db findMaster $::env(PORT_BUFFER_CELL)]
 foreach bterm [$block getBTerms] {
   if {[$bterm getNet] eq "NULL"} continue

@@ -71,7 +71,7 @@ if {$step eq "standalone"} {
 set design $::env(DESIGN_NAME)
 set out $::env(RESULTS_DIR)
 
-# Worst slack of each path group at the slow corner, and the setup check's
+# Worst slack of each path group in one scene, and the setup check's
 # findings, for the read-back to compare.
 proc timing_summary {file args} {
   set lines {}
@@ -154,17 +154,32 @@ if {$step eq "constraints"} {
   read_spef $::env(SPEF_FILE)
   foreach mode $::env(MODES) {
     set_mode $mode
-    write_sdc -mode $mode -map_hpins [file join $out $design.$mode.sdc]
-    timing_summary [file join $out reference_$mode.txt] -scene ${mode}_slow
+    set sdc [file join $out $design.$mode.sdc]
+    write_sdc -mode $mode -map_hpins $sdc
+    foreach corner $::env(CORNERS) {
+      timing_summary [file join $out reference_${mode}_$corner.txt] -scene ${mode}_$corner
+    }
+
+    # The writer names the slow library of each driving cell, which a
+    # session at another corner does not hold, so the cell is left to be
+    # found in whichever library is read, as the project's SDC has it.
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    set channel [open $sdc w]
+    puts -nonewline $channel [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+    close $channel
   }
 }
 
 # READ-BACK
 # A session of its own reads each written mode alone on the hand-off
-# netlist and wires, at the slow corner, and must find the same slack in
-# every path group and the same setup check findings as the database.
+# netlist and wires, at one corner (the slow one unless CHECK_CORNER names
+# another), and must find the same slack in every path group and the same
+# setup check findings as the database.
 if {$step eq "check"} {
   set mode $::env(CHECK_MODE)
+  set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
   set sdc [file join $out $design.$mode.sdc]
 
   set_thread_count $::env(HANDOFF_THREADS)
@@ -177,10 +192,10 @@ if {$step eq "check"} {
   read_verilog [file join $out $design.v]
   link_design $design
   read_sdc $sdc
-  read_spef [file join $out ${design}_slow.spef]
+  read_spef [file join $out ${design}_$corner.spef]
 
-  set found [timing_summary [file join $out check_$mode.txt]]
-  set channel [open [file join $out reference_$mode.txt]]
+  set found [timing_summary [file join $out check_${mode}_$corner.txt]]
+  set channel [open [file join $out reference_${mode}_$corner.txt]]
   set expected [split [string trimright [read $channel] "\n"] "\n"]
   close $channel
   if {[llength $found] != [llength $expected]} {
@@ -197,5 +212,5 @@ if {$step eq "check"} {
       error "handoff: $mode read back gives '$line' where the database gives '$reference'"
     }
   }
-  puts "Hand-off constraints for $mode: [llength $found] summary lines match the database"
+  puts "Hand-off constraints for $mode at $corner: [llength $found] summary lines match the database"
 }

@@ -1,0 +1,79 @@
+Top closure trials
+==================
+
+The routed top of the last record (``runs/kaslo_rda_route.rst``) missed
+setup by 477.3 ps at SS. Its failing-path table showed the long port buses
+and readout buses carried by repeaters at about 3,000 ps/mm where a well
+repeated wire on M6 takes 336 ps/mm, with the transport register of each
+port sitting on top of its input register, so that one hop carried the
+whole span. It also lacked a buffer at 304 ports. The trials below were all
+run to global route (8 cores each, two side by side), judged there, and
+only the last taken further. Slacks are the flow's own, at SS in ``func``.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - repair at placement
+     - global route
+   * - T1 (1339a00)
+     - transport registers in regions midway to the farthest bank; every
+       port buffered; the layout tool's sign-off aim on (A) or off (B)
+     - A -754.1 ps, B -216.8 ps
+     - both overflowed: A 76,196 tracks over 115%, up to 217% at
+       (623.6, 54.7) um
+   * - T2 (00f5f85)
+     - regions taken out; aim on (A) or off (B)
+     - A -605.9 ps (read under the aim), B +23.3 ps
+     - A -3,013.3 ps, 10,039 tracks over 115%; B -856.5 ps, 6,528 tracks
+       over 115%, no overflow
+   * - T3 (6f35be2)
+     - aim off; repair prices 1% of period at 20% of area and closes the
+       ends within reach; port buffers held at their pins
+     - -134.8 ps
+     - overflowed, 154% at (705.7, 4.6) um
+   * - T4 (04fb48e)
+     - as T3, port buffers placed freely
+     - -92.6 ps
+     - overflowed, 148% at (705.7, 33.1) um; 4,634 nets across the middle
+       cut against 4,398 tracks
+
+T1. A transport copy feeds banks on both sides of the point midway to its
+farthest bank. Port 7's west copy, for instance, feeds all four banks, and
+from a midpoint at x = 479 um its wires to bank 3 (x = 620 um) run back
+over the first hop. That doubled the band's wires between each copy's
+nearer banks and its midpoint (congestion summed 33,100 in y = 60 to 80 um
+in T1 A, against 8,000 in T2 B), so the regions were taken out. The hop
+geometry is not what limits the buses: at 336 ps/mm a 550 um hop takes
+about 185 ps of the 941 ps period.
+
+T2. Under the layout tool's sign-off aim (coupling counted twice) repair
+added 15,000 more nets than without it and still read -3,013 ps on the
+global routes, at 2,421 ps of buffer delay on a 641 um readout path. The
+aim was dropped. Without it the worst path on the global routes was port
+7's west copy into bank 0's holding register: 508 um, seven repeaters with
+951 ps of buffer delay and 606 ps of wire, 2,980 ps/mm. The repeaters were
+INVx1, INVx2 and BUFx2 driving 30 to 40 fF with 300 ps slews; the repair
+report gave the reason, that further steps "gained less than they cost" at
+the default price of area. The reset's path into partition 0 showed the
+same (1,087.5 ps against an 800 ps bound in shift mode).
+
+T2 B was routed: detailed routing left 80 violations over the partitions
+(most over ``u_port3``), the routed setup slack was -503.4 ps and the
+repair rounds on the routed layout were taken back, so extraction at the
+final stage refused the 77 remaining faults.
+
+T3 and T4. With the higher price the repair at placement reached -134.8
+and -92.6 ps. Both global routes overflowed at the east edges of the
+partitions: the lane ports' new buffers could only stand in the 12 um
+partition gaps, so each lane's data and reset went from its pin under the
+partition to the gap and back over the partition on M6 and M7.
+
+T5 (8b19eab) leaves the 272 lane data and reset ports without a top buffer.
+Each feeds one partition pin 2.2 um above it, behind which the partition has
+its own port buffer; sign-off's electrical check counts them as unbuffered
+(``signoff/pending``).

@@ -1,118 +1,348 @@
 Kaslo-RDA integration notes
 ===========================
 
-Kaslo-RDA is delivered as one hard block, ``kaslo_rda``, which contains eight
-copies of the hardened partition ``rda_port``. The processor's top-level owner
-receives the views listed below and places the block between the SerDes PHY
-column (south) and the radar DSP cluster (north). Ports, registers and
-behaviour are specified in the interface note; this page covers what the
-integrator needs beyond it.
+Kaslo-RDA is one hard block, ``kaslo_rda``, that sits in the processor between
+the SerDes PHY column to its south and the radar DSP cluster to its north. It
+holds eight copies of the hardened partition ``rda_port`` along its south
+edge and sixteen SRAM macros along its north edge. The die is 932.796 x
+159.840 um, routed on M1 to M7. Behaviour at the ports and registers is
+specified in the interface note, and these notes add what the processor's
+top-level owner needs to place, connect and time the block.
+
+**The block is not signed off.** The open items are listed at the end.
+Figures here are from the top's final database (``final.def`` sha256
+``bb087dd880a3``) with the partition's hand-off views beside it
+(``rda_port_slow.lib`` sha256 ``f214463c060b``). The top's views were
+written from it by the hand-off rules of commit 9ca664f into a folder of
+their own.
 
 Hand-off views
 --------------
 
-The views below are the hand-off set. They are built from a clean checkout
-into ``build/handoff/`` and never committed. Today the flow stops at
-placement, so only the partition's abstract (LEF and one Liberty view per
-corner, written from the placed partition) and the constraints exist; GDS,
-netlists and SPEF follow routing.
+``make handoff`` writes the views from the final databases of both levels
+into ``build/kaslo_rda/handoff/`` and ``build/rda_port/handoff/``. Nothing in
+them is committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 38 40
 
    * - view
-     - file
-     - notes
-   * - GDS
+     - top (``kaslo_rda``)
+     - partition (``rda_port``)
+   * - layout
      - ``kaslo_rda.gds``
-     - partitions and SRAM abstracts merged
-   * - LEF
+     - ``rda_port.gds``
+   * - abstract
      - ``kaslo_rda.lef``
-     - abstract, supply pins on M7
-   * - Liberty
-     - ``kaslo_rda_ss.lib``, ``kaslo_rda_ff.lib``, ``kaslo_rda_tt.lib``
-     - one session per corner, written from an SDC without driving cells
+     - ``rda_port.lef``
+   * - timing model
+     - ``kaslo_rda_slow.lib``, ``kaslo_rda_typical.lib``, ``kaslo_rda_fast.lib``
+     - ``rda_port_slow.lib``, ``rda_port_typical.lib``, ``rda_port_fast.lib``
    * - netlist
-     - ``kaslo_rda.v``, ``rda_port.v``
-     - final, with scan
-   * - SPEF
-     - ``kaslo_rda_CORNER.spef``, ``rda_port_CORNER.spef``
-     - extracted from the final layouts
-   * - SDC
+     - ``kaslo_rda.v``, the partitions as instances of ``rda_port``
+     - ``rda_port.v``
+   * - parasitics
+     - ``kaslo_rda_slow.spef``, ``kaslo_rda_typical.spef``, ``kaslo_rda_fast.spef``
+     - ``rda_port.spef``
+   * - constraints
      - ``kaslo_rda.func.sdc``, ``kaslo_rda.shift.sdc``
-     - the block's own constraints by mode
-   * - partition abstract
-     - ``rda_port.lef``, ``rda_port_CORNER.lib``
-     - for flat analysis and for reuse
+     -
 
-Clocks and resets
------------------
+The views are written as follows.
 
-All clocks are asynchronous to each other, and every crossing inside the block
-is bounded by its own constraints. The integrator must not add clock groups
-between them.
+* Each Liberty view is written by ``write_timing_model`` in a session that
+  has loaded only its own corner's libraries (SS at 0.63 V and 100 C, TT, FF)
+  and the extracted wires. The constraints read there have no
+  ``set_driving_cell``, because the driving cell's delay would otherwise be
+  counted into every arc, the clock ports' arcs included. The constraints
+  that each view was written from are kept beside it in
+  ``view_constraints/``. They source the project's files and are not part of
+  the hand-off. The model writer leaves out exceptions given with ``-to`` or
+  ``-through``, which here are only the AHB bridge's crossing bounds inside
+  the block.
+* The LEF abstract blocks every layer that the level uses over the whole die
+  and keeps the pins and supply pins.
+* The kit's extraction rules hold one RC corner, so the three SPEF files of
+  the top are the same extraction under each corner's name.
+* The GDS of the top takes the partitions from their own GDS. The SRAM
+  macros are the kit's ``fakeram7_256x256``, which has no layout, so their
+  cells are empty and must be filled by the real memory's layout.
+* The SDC of each mode is written from the final database after its
+  constraints have been read with the extracted wires in, with every value
+  expanded. It sources no file and calls no procedure of the project, which
+  ``make check-handoff-sdc`` checks. Each mode's SDC is then read alone on
+  the hand-off netlist and SPEF at SS, and its worst slack in every clock
+  group must be within 0.5 ps of the final database's.
+
+Placement and pins
+------------------
+
+Every signal pin is on M5, 0.384 um long. The `Kaslo-RDA pin map
+<integration_pins.rst>`_ lists each edge's pins in order with their
+positions. It is generated from the final DEF by ``make pins-kaslo_rda``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 84
 
-   * - clock
-     - period
-     - source
-     - pin side
+   * - edge
+     - pins
+   * - south
+     - the sixteen PHY lanes in the PHY's lane order (``phy0_rxa``,
+       ``phy0_rxb``, ``phy1_rxa``, ... ``phy7_rxb``) from west to east, each
+       under the partition that it feeds. A lane's pins are its reset,
+       ``data[15:8]``, clock and ``data[7:0]``, west to east.
+   * - north, centre
+     - ``core_clk``, ``core_rst_n``, ``scan_mode``, ``scan_en`` and chain 18
+   * - north, east
+     - AXI4-Stream, strobes, AHB-Lite with ``hclk`` and ``hresetn``, and
+       chains 17 (out) and 19
+   * - north, above each partition
+     - the scan ports of that partition's lane chains; chains 16 and 17 enter
+       above partitions 0 and 4, and chain 16 leaves at the west end
+   * - west, east
+     - none
+
+The pin map has 202 signal pins on the north edge and 288 on the south
+edge.
+
+Clocks
+------
+
+All clocks are asynchronous to each other and enter at their own pins. The
+SDC holds no clock groups: every crossing inside the block carries its own
+``set_max_delay -ignore_clock_latency`` of 800 ps and a hold false path, and
+the integrator must not add groups or false paths between these clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 14 32
+
+   * - clock (pin)
+     - ``func``
+     - ``shift``
+     - setup uncertainty
+     - source and pin
    * - ``core_clk``
-     - 941 ps
-     - chip PLL
-     - north, centre
-   * - ``phyN_rxa_clk``, ``phyN_rxb_clk``
+     - 941.2 ps
+     - 10 ns
+     - 28.3 ps
+     - chip PLL, north centre
+   * - ``phyN_rxa_clk``, ``phyN_rxb_clk`` (N = 0 to 7)
      - 3.2 ns
-     - CDR of each PHY lane
-     - south, beside the lane's data
+     - 10 ns
+     - 96 ps
+     - the lane's CDR, south, beside the lane's data
    * - ``hclk``
      - 2.5 ns
-     - fabric
-     - north, east
+     - 10 ns
+     - 75 ps
+     - fabric, north east
 
-Every clock must run while its reset is asserted, for at least the minimum
-length in the interface note. The PHY asserts a lane's reset while its CDR is
-unlocked. Partitions may leave the core reset one or two cycles apart, and
-nothing in the design depends on them leaving together.
+Hold uncertainty is 8 ps on every clock, and shift mode takes 300 ps of setup
+uncertainty. The Liberty views' arcs count from the clock pin, so they
+include the clock tree's insertion.
 
-Port timing
------------
+Constraints and port budgets
+----------------------------
 
-The block's budgets, as its SDC states them:
+Each input is taken as driven by ``BUFx2_ASAP7_75t_R`` and each output as
+loaded with 4 fF. Cell and net delays carry 5% derates early and late, and
+the SRAMs 10%. Budgets below are the share of the period that the block
+leaves outside. Those marked "mean" count from the mean clock arrival at the
+block's own registers, which the SDC gives as a ``-reference_pin`` on one
+register clock pin near the mean. The PHY lanes count from the clock at the
+pin, since the PHY abuts the block.
+
+``func`` mode holds ``scan_mode`` and ``scan_en`` at 0.
 
 .. list-table::
    :header-rows: 1
+   :widths: 36 18 16 14 16
 
-   * - interface
-     - budget inside the block
+   * - ports
+     - clock
+     - input max
+     - output max
      - reference
-   * - PHY lanes
-     - input 1.12 ns max, 0 min
-     - the lane clock at the pin (abutted PHY)
-   * - AXI4-Stream, strobes
-     - 376 ps in and out
-     - mean clock arrival at the block's registers
-   * - AHB-Lite
-     - 1.38 ns in and out
-     - mean clock arrival at the block's registers
+   * - ``phyN_rxL_data[15:0]``
+     - ``phyN_rxL_clk``
+     - 1,120 ps
+     -
+     - pin
+   * - ``m_axis_*``, ``strobe_*``
+     - ``core_clk``
+     - 376 ps
+     - 376 ps
+     - mean
+   * - ``ahb_*``
+     - ``hclk``
+     - 1,380 ps
+     - 1,380 ps
+     - mean
+   * - ``scan_in``, ``scan_out`` 0 to 15
+     - lane clock of the chain
+     - 1,920 ps
+     - 1,920 ps
+     - mean
+   * - ``scan_in``, ``scan_out`` 16 to 18
+     - ``core_clk``
+     - 565 ps
+     - 565 ps
+     - mean
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - 1,500 ps
+     - 1,500 ps
+     - mean
+   * - ``core_rst_n``, ``hresetn``, ``phyN_rxL_rst_n``
+     - own domain, 0 ps
+     - 800 ps bound
+     -
+     - no hold check
 
-Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every output
-to see 4 fF.
+``shift`` mode holds ``scan_mode`` and ``scan_en`` at 1 and runs every clock
+at 10 ns. Every data port, the scan ports included, is timed on its own clock
+with 6 ns outside, against the mean arrival. Every minimum delay is 0 in both
+modes.
 
-Test
-----
+Resets
+------
 
-Scan is full, with one chain per clock domain. ``scan_mode`` and ``scan_en``
-are 1 in shift, at 100 MHz on every clock. Chains are listed in the interface
-note. Resets are held inactive by ``scan_mode``, and clock gates are opened by
-their test enable.
+Each clock domain has its own active-low reset, asserted asynchronously and
+released inside the block through a synchronizer of its own domain. Every
+clock must run while its reset is low. The resets can be released in any
+order, and each partition may leave the core reset one or two cycles after
+another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - reset
+     - minimum length
+     - note
+   * - ``core_rst_n``
+     - 128 ``core_clk`` and 32 ``hclk`` cycles (120 ns)
+     - the map is then cleared, 1,024 core cycles, before the block is idle
+   * - ``phyN_rxL_rst_n``
+     - 16 lane clock cycles (51.2 ns)
+     - the PHY holds it while the lane's CDR is unlocked
+   * - ``hresetn``
+     - 32 ``hclk`` and 32 ``core_clk`` cycles (80 ns)
+     - registers keep their values
+
+At power-up all clocks are started and all resets held for their minimum
+length. AHB transfers are answered with ERROR until the core side and every
+partition are out of reset, and a frame start is kept pending until the
+clearing pass ends (``STATUS.STATE`` leaves 0). ``scan_mode`` holds every
+reset inactive.
 
 Power
 -----
 
-The block takes one supply (``VDD``) and ground (``VSS``), with pins on M7
-straps at the top. Static IR drop inside the block is held to 2% at the top
-and 1% in each partition, with 3 mW for each SRAM macro. The SRAMs are the
-kit's ``fakeram7_256x256`` abstracts, so their timing and power are estimates.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
+the top's vertical M7 straps, 86 of each, 0.544 um wide at a pitch of 10.8 um
+and running the height of the core, and the processor's grid connects to
+them from above.
+
+The static IR drop of 3% of the supply is the block's own: 1% inside each
+partition and 2% at the top, taking 3 mW for each SRAM. Drop in the
+processor's grid up to these pins comes on top and is the integrator's
+budget. The routed partition's drop is 0.21% on ``VDD`` in its own
+sign-off, and the top's has not been measured on this database.
+
+Scan
+----
+
+Scan is full, with twenty chains, none of which mixes clocks. In ``shift``
+each chain shifts on its own clock at 100 MHz, with clock gates opened by
+their test enable. The lengths below are traced from the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 16 40
+
+   * - chain
+     - clock
+     - flops
+     - path
+   * - ``2N``, ``2N+1``
+     - ``phyN_rxa_clk``, ``phyN_rxb_clk``
+     - 674 each
+     - partition N's lane chains
+   * - 16
+     - ``core_clk``
+     - 10,802
+     - core chains of partitions 0 to 3 (1,705 each), then top registers
+   * - 17
+     - ``core_clk``
+     - 10,802
+     - core chains of partitions 4 to 7, then top registers
+   * - 18
+     - ``core_clk``
+     - 10,804
+     - top registers
+   * - 19
+     - ``hclk``
+     - 90
+     - the AHB bridge
+
+Every chain has an even number of inversions, so ``scan_out`` repeats
+``scan_in`` after as many shift cycles as the chain has flops. All 43,282
+flops are on chains.
+
+Partition abstract
+------------------
+
+The partition's views are written from its own final database as the top's
+are: one Liberty view a corner, each in its own session from the extracted
+wires and constraints without driving cells, and an abstract LEF with every
+layer from M1 to M5 blocked. Its pins are on M5 on the north and south
+edges, and its supply pins are the M5 straps. The top's back end reads the
+abstract written from the placed partition, whose outline and pins are the
+same, and these Liberty views, and the top's own Liberty views time the
+partitions through them. For
+flat analysis, each level's netlist is read and linked with the top, and the
+partition's SPEF is read once for each instance (``read_spef -path
+u_portN``). The partition's budgets are 1,200 ps on its lane data from the
+clock at the pin, and 565 ps (60% of the core period) on its core ports
+against the mean arrival.
+
+Estimates
+---------
+
+The SRAM has a typical view only, which every corner uses with a 10% derate
+each way. These figures rest on it and are estimates:
+
+* setup and hold on every path to or from an SRAM at SS and FF, and so the
+  top's worst slacks;
+* the top's power and its static IR drop, which take each SRAM at 3 mW.
+
+The Liberty views of the top do not depend on the SRAM model, since no port
+path passes through an SRAM.
+
+Open items
+----------
+
+The items below stand on this database. The sign-off's own list is kept in
+``signoff/pending``.
+
+* Setup at SS misses by 485.9 ps on the core clock in ``func``, worst from
+  partition 7's port bus into bank 0's holding registers, with failing
+  endpoints in every bank, both FFT units and readout. Every other clock
+  meets setup, ``func`` meets it at FF (+64.5 ps), and hold is met at both
+  corners (+9.5 ps at SS, +3.4 ps at FF, worst on the core clock). These are
+  the slacks of the hand-off's read-back.
+* The core clock reaches the top's latest register 812.6 ps after its pin
+  at SS, against the 595 ps target for insertion.
+* ``ahb_htrans[0]`` is read by nothing, since the bridge treats SEQ as
+  NONSEQ, and the timer reports it as the one unconstrained endpoint.
+* Flat timing of both levels' final netlists has not been run on this
+  database, and the last run of it had not settled how the partitions'
+  exceptions are read flat.
+* ``make handoff`` has not yet written ``build/kaslo_rda/handoff/``. The same
+  rules wrote this database's views into a test folder in 2.7 minutes, where
+  both modes' SDC stood alone and matched the database in all 38 clock and
+  check lines at SS, and at FF when read with the fast libraries alone.

@@ -6,8 +6,11 @@ the Gray pointer buses, the SLVT share, the top's utilization or flat timing
 across the levels. Our own scripts do, and each exits with 1 on a missing
 input, a file it cannot read, an empty result or a figure over its limit.
 The make targets are in ``scripts/reports.mk``. By default they read each
-level's final database and SPEF under ``build/NAME/final/``, and each timing
-report runs one session for each corner (slow, typical, fast).
+level's final database and SPEF under ``build/NAME/final/`` and write their
+logs to ``build/NAME/reports/`` (``PORT_REPORTS`` and ``TOP_REPORTS`` move
+them). Each timing report runs one session for each corner (slow, typical,
+fast), and every report begins with the files it read, their dates, and
+the commit of the checkout with the number of tracked files changed.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +29,9 @@ report runs one session for each corner (slow, typical, fast).
    * - ``gray-report-rda_port``
      - ``scripts/gray_report.tcl``
      - 800 ps datapath, 150 ps bit to bit, on each of the four Gray buses
+   * - ``gray-report-kaslo_rda``
+     - the same, flat
+     - as above, on the 32 buses of the eight partitions
    * - ``vt-share-rda_port``, ``vt-share-kaslo_rda``
      - ``scripts/vt_share.py``
      - 32% SLVT of the level's own cells
@@ -35,102 +41,246 @@ report runs one session for each corner (slow, typical, fast).
        SRAMs over the top's core, at the floorplan
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
-     - no negative setup or hold slack in any mode or corner
+     - every loaded net annotated; no negative setup or hold slack in any
+       mode or corner
 
-Insertion counts from the level's clock pin to the register clock pins.
-Skew is the spread of the latest rising arrivals at one corner, so the
-early and late derates do not widen it. The Gray buses are timed under
-their ``-ignore_clock_latency`` bound, so the path's arrival is the
-datapath delay, and bit-to-bit skew adds each launching register's clock
-latency back. The partition's utilization at the floorplan is already held
-by the floorplan check, so only the top's is measured here.
+``make -k reports-rda_port reports-kaslo_rda`` runs them all and exits
+non-zero if any of them fails.
+
+Insertion counts from the level's clock pin to the register clock pins, so
+at the top a lane clock is measured from the PHY pin through the top's port
+buffer and the partition's tree. Skew is the spread of the latest rising
+arrivals at one corner, so the early and late derates do not widen it. The
+Gray buses are timed under their ``-ignore_clock_latency`` bound, so the
+path's arrival is the datapath delay, and bit-to-bit skew adds each
+launching register's clock latency back. A Gray bit whose path is timed
+between the two clocks instead of under the bound fails the report. The
+partition's utilization at the floorplan is already held by the floorplan
+check, so only the top's is measured here.
+
+Partition exceptions in flat runs
+---------------------------------
+
+The top's constraints do not name anything inside a partition, so a flat
+run would time the partition's crossings as single-cycle paths between
+unrelated clocks. Every flat script therefore reads the partition's own
+constraints of the same mode once for each instance, with each cell, pin
+and net pattern put under the instance name. On the final top this gives 48
+exceptions in each mode (six for each of the eight instances):
+
+* the Gray pointer bound and its hold false path, for both pointers;
+* the elastic buffer words into the read register;
+* the framers' lock flags into their synchronizers.
+
+What the partition sets on its ports and clocks (clocks, uncertainty, case
+analysis, port delays, driving cells, loads, derates, and the raw reset
+bound that starts at its ports) is left to the top's constraints, which time
+those pins in the flat netlist. Any other constraint command in the
+partition's file stops the run, and so does a pattern that matches nothing
+under an instance.
+
+The readout's abort flag (``u_frame_ctrl.readout_abort``) is a top core-clock
+register into ``u_axis_out`` and carries no exception at either level. It
+is timed as a single-cycle path: 199.1 ps of setup slack and 126.7 ps of
+hold slack at the slow corner in the flat run below.
 
 Results
 -------
 
-On the partition's placed database the clocks have no tree. The clock
-report then refuses to measure, and the Gray report times with ideal
-clocks and says so:
+Partition figures come from ``build/rda_port/final/final.odb`` and
+``final.spef`` (written 16:53) at commit ``28e22a8``. The flat figures come
+from the top's ``build/kaslo_rda/final/final.v`` and ``final.spef``
+(written 19:10) with the partition's ``final.v`` and ``final.spef`` in each
+instance, at commit ``c0de7cf``. Only files under ``doc/`` differed from
+either commit. The slow corner is shown, with the fast corner in brackets.
 
-::
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 24 12
 
-  FAIL  core_clk/tree: core_clk reaches 1705 register clock pins with no buffer: no clock tree, so insertion and skew are not measured
-  FAIL  rxa_clk/tree: rxa_clk reaches 674 register clock pins with no buffer: no clock tree, so insertion and skew are not measured
-  FAIL  rxb_clk/tree: rxb_clk reaches 674 register clock pins with no buffer: no clock tree, so insertion and skew are not measured
+   * - item
+     - partition
+     - top, flat
+     - result
+   * - core clock insertion (595 ps)
+     - 146.3 ps (85.6)
+     - 812.6 ps (537.4), 630.2 at typical
+     - top fails
+   * - core clock skew in a partition (80 ps)
+     - 4.3 ps (4.1)
+     - 4.3 ps (4.1) in each
+     - pass
+   * - core clock skew over the block (100 ps)
+     -
+     - 169.3 ps (107.8)
+     - fails
+   * - SRAM clock pins ahead of the mean (60 to 80 ps)
+     -
+     - 23.8 to 117.0 ps (-9.3 to 60.6)
+     - fails
+   * - lane clock insertion (350 ps)
+     - 114.4, 113.4 ps (65.5, 65.9)
+     - 153.8 to 184.3 ps (87.9 to 100.8)
+     - pass
+   * - lane clock skew (80 ps)
+     - 3.4, 3.2 ps (3.6, 2.8)
+     - at most 3.4 ps (3.6)
+     - pass
+   * - worst Gray datapath (800 ps)
+     - 180.2 ps (83.3)
+     - 180.2 ps (83.3) over 32 buses
+     - pass
+   * - worst Gray bit-to-bit skew (150 ps)
+     - 29.0 ps (11.9)
+     - 29.0 ps (11.9)
+     - pass
+   * - SLVT share (32%)
+     - 3.4% (539 of 15,785 cells)
+     - 11.7% (10,589 of 90,469)
+     - pass
+   * - utilization at the floorplan (52% + 0.5)
+     -
+     - 52.01% of 144,396.6 um2
+     - pass
 
-The partition's clock trees, routing and extraction have since been built,
-and every item passes on the final database with its SPEF. Figures at the
-slow corner (fast corner in brackets):
+The partition's trees meet every limit at every corner. At the top the
+trunk is too slow and too uneven: the latest register is in the banks
+(``g_bank[1].u_bank.add_forward[117]``), while every partition sees the
+same 4.3 ps spread inside it. The SRAMs' early clock spreads over 93 ps
+instead of sitting in its 20 ps window. These are the top's clock tree
+work, not faults of the reports.
+
+Flat timing
+-----------
+
+Every loaded net of the flat design carries extracted parasitics (none
+unannotated or partly annotated at any corner). The worst setup slack at the
+slow corner, -485.9 ps, equals the top flow's own figure on the same
+database (-485.92 ps), so reading the partitions flat moves nothing on the
+critical paths.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - placed
-     - after the tree (estimate)
-     - final (extracted)
-   * - core clock insertion
-     - not measured
-     - 134.2 ps
-     - 126.0 ps (73.6)
-   * - core clock skew
-     - not measured
-     - 8.2 ps
-     - 7.4 ps (6.7)
-   * - lane clock insertion, a and b
-     - not measured
-     - 104.9, 103.0 ps
-     - 99.4, 99.4 ps (58.1, 58.4)
-   * - lane clock skew, a and b
-     - not measured
-     - 4.6, 3.8 ps
-     - 4.7, 5.0 ps (5.8, 4.7)
-   * - worst Gray datapath
-     - 176.3 ps, ideal clocks
-     - 194.0 ps
-     - 188.4 ps (87.2)
-   * - worst Gray bit-to-bit skew
-     - 27.5 ps, ideal clocks
-     - 35.7 ps
-     - 34.6 ps (15.0)
-   * - SLVT share
-     - 2.4%
-     -
-     - 3.0% (465 of 15,490 cells)
+   * - scene
+     - setup WNS
+     - failing setup endpoints
+     - hold WNS
+   * - func, slow
+     - -485.9 ps
+     - 6,460 in 48 classes
+     - 9.5 ps
+   * - shift, slow
+     - -141.2 ps
+     - 4 in 4 classes
+     - 9.5 ps
+   * - func, typical
+     - -71.0 ps
+     - 365 in 6 classes
+     - 9.3 ps
+   * - shift, typical
+     - 168.3 ps
+     - 0
+     - 9.3 ps
+   * - func, fast
+     - 64.5 ps
+     - 0
+     - 5.3 ps
+   * - shift, fast
+     - 343.9 ps
+     - 0
+     - 5.3 ps
 
-The flow's own latency report on the final partition spans 56.9 to
-126.0 ps (69.2 ps), because its session holds the slow and fast corners
-together and takes the extremes of both. At the slow corner alone, the
-early and late derates give 27.0 ps.
+A class is the block or register group at each end of the path, with bit,
+bank and partition numbers taken out. The largest classes at the slow
+corner in func (from ``flat_func_slow_classes.rpt``):
 
-At the top, the SLVT share after placement is 8.6% (6,821 of 79,549
-cells). The top's utilization fails at the floorplan:
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 14
 
-::
+   * - class
+     - endpoints
+     - worst
+   * - ``strip_select[N]`` to the bank SRAMs' write data
+     - 2,966
+     - -325.7 ps
+   * - ``g_bank[N].u_bank`` inside the bank pipeline
+     - 1,263
+     - -244.8 ps
+   * - ``g_port_bus[N].u_port_bus`` to the banks' holding registers
+     - 503
+     - -485.9 ps
+   * - ``strip_chirps[N]`` to the port buses
+     - 335
+     - -225.5 ps
+   * - ``strip_accumulate`` to the port buses
+     - 239
+     - -313.8 ps
+   * - ``u_fft_b`` to the banks
+     - 220
+     - -191.2 ps
+   * - ``strip_frame_num[N]`` to the port buses
+     - 210
+     - -248.3 ps
+   * - ``g_bank[N].u_bank`` to ``u_fft_b``, ``u_fft_a``
+     - 173, 104
+     - -305.9, -460.1 ps
+   * - ``u_cfg_west`` to the partitions' ``u_regs``
+     - 110
+     - -364.4 ps
+   * - 38 smaller classes
+     - 337
+     - -405.6 ps (``strip_rdata[N]`` to ``u_axis_out``)
 
-  FAIL  utilization: 52.93% of the 141158.8 um2 core (11364.3 um2 own cells, 8 x 2332.2 um2 partition cells, 16 macros 44688.0 um2; at most 52% + 0.5)
+Every failing class is a top core-clock path along the strip, and none lies
+wholly inside a partition. Those that end inside one are:
 
-The top's floorplan was sized on 2,168.6 um2 of partition cells, and the
-partition has since grown to 2,332.2 um2 at placement. The strip must be
-widened, or the partition brought back, before the top is placed again.
-The top is not yet routed, so its clock report and flat timing stop on
-the missing final netlist:
+* the raw ``core_rst_n`` into the first stage of ``u_port7``'s three core
+  reset synchronizers misses the top's 800 ps bound by 141.2 ps (895.0 ps
+  through six repeaters along the strip), in both modes, and into the
+  top's own ``u_core_reset`` by 66.6 ps;
+* ``u_cfg_west`` and ``u_cfg_east`` to the partitions' register requests
+  (110 and 48 endpoints), which is the register bus stage along the strip;
+* ``scan_in[16]`` to ``u_buffer_a.u_lane_reset_sync`` (2 endpoints, -79.2 ps).
 
-::
-
-  flat-timing: no final netlist of the top 'build/kaslo_rda/final/final.v'; build it or set TOP_REPORT_NETLIST
-
-The flat scripts were run end to end on a trial: trees built with the tree
-builder's defaults on copies of both placed levels, without timing repair,
-netlists written and parasitics estimated, beside the partition's final
-netlist and SPEF. Each partition's SPEF was read into its instance, and
-both scripts reported their items (the trial's timing fails, as an
-unrepaired tree will). These figures are not results.
+No Gray pointer, elastic buffer word or lock flag path fails, since each
+instance is timed under its own bounds. In shift mode only the four raw
+reset paths fail. Hold passes everywhere.
 
 Bad inputs
 ----------
 
-Each script was seen to fail once on a damaged input or a doctored limit:
+Each check was seen to fail once on a damaged input. The partition
+constraint copies are kept under ``tests/cases/flat_timing/``, and are run
+with ``make flat-timing PARTITION_REPORT_SDC_DIR=tests/cases/flat_timing/NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - output
+   * - flat timing, the partition's Gray pointer bound left out
+       (``gray_bound_dropped``), on the final top at ``28e22a8``
+     - ``FAIL  func_slow/setup: -696.1 ps at u_port4/u_buffer_a.u_rd_gray_sync.stage[3]$_DFF_P_/D``,
+       with 96 endpoints more than the clean run in two new classes
+       (``u_portN/u_buffer_a to u_portN/u_buffer_a.u_rd_gray_sync``, 48
+       endpoints, and the same for ``u_buffer_b``)
+   * - the same, on a test top of eight partitions with one buffer on each
+       clock, which passes with the committed constraints
+     - ``FAIL  func_slow/setup: -194.6 ps at u_port0/u_buffer_b.u_wr_gray_sync.stage[2]$_DFF_P_/D``,
+       192 failing endpoints in the four Gray classes
+   * - flat timing, a lock flag pattern that no longer matches
+       (``cell_renamed``)
+     - ``Error: flat_timing.tcl, 1 get_cells u_framer_*.lock*_q matches nothing under u_port0``
+   * - flat timing, the test top without a SPEF of its own
+     - ``FAIL  parasitics: 17 loaded drivers without parasitics (core_clk, phy0_rxa_clk, ...)``
+   * - Gray report on the partition, ``gray_bound_dropped`` constraints
+     - ``FAIL  u_buffer_a.rd_gray/paths: bits 0, 1, 2, 3, 4, 5 are timed between clocks, not under a delay bound``,
+       and the same on the other three buses
+
+Earlier, on the partition's build before the machine was replaced:
 
 .. list-table::
    :header-rows: 1
@@ -153,16 +303,14 @@ Each script was seen to fail once on a damaged input or a doctored limit:
    * - flat timing, run without the top's SPEF
      - ``Error: flat_timing.tcl, 1 the variable TOP_SPEF is not set``
 
-The cut DEF first passed, because its components were whole and the check
-read nothing after them. The check now requires the DEF's last line.
-
 Not checked
 -----------
 
-* Flat timing, the block's core skew and the SRAMs' early clock, until the
-  top is routed and extracted.
-* Whether every net of each partition is annotated in a flat run. The
-  scripts rely on the timer's warnings for that.
+* The figures above name the checkout that read the databases, not the one
+  that built them. The layout stages record no commit of their own.
+* Whether a partition exception that names a port (the raw reset bound)
+  is matched at the top is left to the top's constraints and the sign-off's
+  crossing check, not to these scripts.
 * The timing scripts run in the layout tool's session, which the make
   targets call. OpenROAD 26Q2 reads the final DEF and SPEF with them, but
   its timer lacks the path and port arrival properties that they ask for,

@@ -75,11 +75,27 @@ to = ["u_port0.core_rst_n", "u_port1.core_rst_n", "u_port2.core_rst_n", "u_port3
 modes = ["func"]
 reason = "raw core reset into each partition's core_rst_n pin; synchronized inside rda_port by u_core_reset_sync and the elastic buffers' read-side reset chains, which the partition's own crossings run verifies; not verified at the top"
 
+# Each raw lane reset enters its partition's lane reset pin, which the
+# partition releases through its own synchronizers (u_rxa_reset_sync or
+# u_rxb_reset_sync, and the elastic buffer's u_lane_reset_sync); the
+# partition's own crossings run checks them.
+[[crossing]]
+scheme = "other"
+from = ["phy0_rxa_rst_n", "phy0_rxb_rst_n", "phy1_rxa_rst_n", "phy1_rxb_rst_n", "phy2_rxa_rst_n", "phy2_rxb_rst_n",
+      "phy3_rxa_rst_n", "phy3_rxb_rst_n", "phy4_rxa_rst_n", "phy4_rxb_rst_n", "phy5_rxa_rst_n", "phy5_rxb_rst_n",
+      "phy6_rxa_rst_n", "phy6_rxb_rst_n", "phy7_rxa_rst_n", "phy7_rxb_rst_n"]
+to = ["u_port0.rxa_rst_n", "u_port0.rxb_rst_n", "u_port1.rxa_rst_n", "u_port1.rxb_rst_n", "u_port2.rxa_rst_n",
+      "u_port2.rxb_rst_n", "u_port3.rxa_rst_n", "u_port3.rxb_rst_n", "u_port4.rxa_rst_n", "u_port4.rxb_rst_n",
+      "u_port5.rxa_rst_n", "u_port5.rxb_rst_n", "u_port6.rxa_rst_n", "u_port6.rxb_rst_n", "u_port7.rxa_rst_n",
+      "u_port7.rxb_rst_n"]
+modes = ["func"]
+reason = "raw lane resets into each partition's rxa_rst_n and rxb_rst_n pins; synchronized inside rda_port by u_rxa_reset_sync, u_rxb_reset_sync and the elastic buffers' u_lane_reset_sync, which the partition's own crossings run verifies; not verified at the top"
+
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn", "phy*_rst_n"]
+from = ["core_rst_n", "hresetn"]
 modes = ["func"]
-reason = "raw resets, each released through a reset synchronizer in every domain that it clears"
+reason = "raw core and bus resets, each released through a reset synchronizer in every top domain that it clears; the lane resets clear no top register"
 
 # STRUCTURE
 [[allow]]

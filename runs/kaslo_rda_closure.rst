@@ -77,3 +77,84 @@ T5 (8b19eab) leaves the 272 lane data and reset ports without a top buffer.
 Each feeds one partition pin 2.2 um above it, behind which the partition has
 its own port buffer; sign-off's electrical check counts them as unbuffered
 (``signoff/pending``).
+
+T5, routed
+----------
+
+T5 routed globally with no overflow (5,025 tracks over 115%, up to 141% at
+(489.1, 36.5) um) and read -908.8 ps on the global routes. Its worst path,
+bank 2's read word into FFT unit B, runs 244 um through four repeaters that
+take 835 ps, 5,319 ps/mm. Detailed routing ended with no violation, at
+-689.8 ps on extracted wires; nine repair rounds on the routed layout
+brought the flow's reading to -485.9 ps, hold to +5.3 ps and the pins over
+a limit from 2,995 to 447. The GDS merged clean.
+
+A study from T5's global routes tried repair there at the same price: it
+took the slack from -908.8 to -216.8 ps with 6,570 buffers on the old
+routes, but the incremental route of the new buffers came back at
+-783.8 ps with 18,473 tracks over 115%, so the flow keeps its repair on the
+routed layout.
+
+The whole sign-off of this layout (``signoff run signoff/kaslo_rda.toml
+--record``, at commit c0de7cf, the flow of 8b19eab) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - last record (3c4f9c4)
+     - T5
+   * - setup at SS, func
+     - -477.3 ps, 4,710 endpoints
+     - -478.2 ps, 6,211 of 42,613 endpoints
+   * - setup at TT
+     - -89.3 ps
+     - -85.7 ps
+   * - hold at FF
+     - -2.6 ps, 2 scan inputs into partition 5
+     - -3.9 ps, 20 scan inputs of bank 2's holding registers
+   * - setup in shift mode, ``core_rst_n``
+     - -41.1 ps
+     - -67.8 ps
+   * - pins over the slew limit at SS
+     - 1,253 (worst 1.0 ns)
+     - 516 (worst 0.627 ns, scan-enable pins in bank 3)
+   * - ports without a buffer
+     - 304
+     - 248 lane ports
+   * - port-register skew
+     - 47.1 ps (limit 47.06)
+     - 50.6 ps
+   * - core clock insertion, block skew (project's clock report)
+     - 733.0 ps, 147.5 ps
+     - 812.6 ps, 169.3 ps
+   * - size, structure, crossings
+     - fail
+     - pass (crossings once the lane resets' entry was added)
+
+The worst path is still port 7's west transport register into bank 0's
+holding register. The setup class is not closed by any of the five trials:
+its cause is the sizing of the repeaters on the long routed buses, which
+the repair at placement does not see and the repair on the routed layout
+cannot rebuild in a crowded band.
+
+Core clock
+----------
+
+On T5's global routes the trunk's root drives 94 fF and reaches the first
+repeaters at 218 to 241 ps, the first-level taps at 337 to 371 ps and the
+leaves at 530 to 626 ps, against 376 ps for the latest leaf on the
+placement's estimate. The leaf balance then puts up to five BUFx4 in series
+behind a leaf (651 to 841 ps at ``clock_trunk_18``, one of them driving
+64.5 fF at a 222 ps slew), and the leaf's own tree adds about 135 ps, so
+bank 2's registers are clocked at 976 ps on those routes while bank 0's
+SRAM clock pin sees 635 ps. The trunk needs wider wires or more repeaters
+on its first two levels, and the leaf balance a stronger delay cell; both
+are open.
+
+Not run
+-------
+
+The trunk and leaf-balance changes above, a layer rule that holds the long
+buses on M6 and M7 in detailed routing, and a repeater plan for them were
+not tried.

@@ -69,6 +69,16 @@ bound, and every port ended locked and tracking. No check failed on an X from
 the unknown start, and the simulator printed no warning on either netlist. The
 four-state run took about a minute, so Verilator was not needed.
 
+Final netlists of the rebuilt layout
+------------------------------------
+
+After the RTL changes of the design review's rows 16 to 18 and the rebuild
+of both levels (top flow of 8b19eab), ``make sustained-final`` ran on the
+top's final netlist ``build/kaslo_rda/final/final.v`` (``433e9b4db507``)
+with the partition's ``build/rda_port/final/final.v`` (``d80f9cc27ecc``):
+BENCH PASS, ``FIGURE fft_cycles 27158``, ``FIGURE overflows 0``, exit 0 and
+no failure line, in 117 s for the target.
+
 Bad inputs
 ----------
 

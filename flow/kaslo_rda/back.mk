@@ -73,9 +73,7 @@ top_handoff_env = env DESIGN_NAME=kaslo_rda HANDOFF_THREADS=$(HANDOFF_THREADS) S
 top_view = $(top_handoff_env) HANDOFF_STEP=$(1) VIEW_LIB_FILES="$(VIEW_LIBS_$(1)) $(SRAM_LIB) $(HANDOFF)/rda_port_$(1).lib" \
   $(PNR) flow/kaslo_rda/handoff.tcl > $(TOP_HANDOFF)/$(1).log 2>&1
 
-# The reference timing is taken without the flow's sign-off aim, which
-# counts coupling as no plain timer does, so that the read-back can match it.
-top_constraints = env $(TOP_BACK_ENV) TIMING_AIM=0 $(top_handoff_env) HANDOFF_STEP=constraints \
+top_constraints = env $(TOP_BACK_ENV) $(top_handoff_env) HANDOFF_STEP=constraints \
   $(PNR) flow/kaslo_rda/handoff.tcl > $(TOP_HANDOFF)/constraints.log 2>&1
 top_check = $(top_handoff_env) HANDOFF_STEP=check CHECK_MODE=$(1) CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
   CHECK_LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(HANDOFF)/rda_port.lef" \

@@ -132,6 +132,14 @@ The whole sign-off of this layout (``signoff run signoff/kaslo_rda.toml
      - fail
      - pass (crossings once the lane resets' entry was added)
 
+That run failed on three pending rows that nothing failed under any more
+(size, structure, record) and on the lane resets' crossings. With the
+pending list brought up to date and an entry for the lane resets, a second
+whole run with ``--record`` on the same layout (at commit 2a8d707) gave
+SIGNOFF OPEN: 26 checks passed, slack, clocks and electrical open, with the
+same figures; ``runs/kaslo_rda_signoff_excerpt.txt`` is its excerpt and the
+top's rows in ``runs/signoff.csv`` are its figures.
+
 The worst path is still port 7's west transport register into bank 0's
 holding register. The setup class is not closed by any of the five trials:
 its cause is the sizing of the repeaters on the long routed buses, which

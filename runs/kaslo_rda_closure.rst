@@ -140,6 +140,11 @@ SIGNOFF OPEN: 26 checks passed, slack, clocks and electrical open, with the
 same figures; ``runs/kaslo_rda_signoff_excerpt.txt`` is its excerpt and the
 top's rows in ``runs/signoff.csv`` are its figures.
 
+The release run (``signoff run signoff/kaslo_rda.toml --release``, at
+8b2651e, same layout) gave SIGNOFF FAIL: 27 checks passed, and slack, clocks
+and electrical failed, since the release bars allow no open item. The
+partition's release run gave SIGNOFF PASS with 28 checks.
+
 The worst path is still port 7's west transport register into bank 0's
 holding register. The setup class is not closed by any of the five trials:
 its cause is the sizing of the repeaters on the long routed buses, which

@@ -89,6 +89,11 @@ export PARTITION_POWER_MW = 10
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export PASS_THROUGH_PORTS = phy*_rx?_data* phy*_rx?_rst_n
 
+# CORE RESET
+# The raw core reset's repeaters along the band.
+export RESET_PORT = core_rst_n
+export RESET_REPEATER = BUFx12f_ASAP7_75t_R
+
 # TAPS
 export TAPCELL_DISTANCE = 25
 
@@ -162,7 +167,7 @@ export LONG_NET_LENGTH = 100
 export BUS_LAYERS = M6-M7
 export BUS_LAYER_ADJUSTMENT = 0.15
 export GLOBAL_ROUTE_REPAIR = 0
-export ROUTE_HOLD_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 15
 
 # DETAILED ROUTE AND REPAIR
 export DETAILED_ROUTE_ITERATIONS = 64

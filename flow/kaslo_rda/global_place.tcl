@@ -7,6 +7,76 @@ set_dont_use $::env(DONT_USE_CELLS)
 # platform's average over M2 to M7.
 set_wire_rc -signal -layers $::env(ESTIMATE_LAYERS)
 
+# CORE RESET
+# The raw core reset runs from its port buffer down to the band and along
+# it in a chain of repeaters, one over the middle of each partition, each
+# driving that partition's reset pin and the next repeater. Left to repair,
+# the net got a string of small inverters across the strip that took the
+# farthest partition 130 ps past the reset's 800 ps bound. The top's own
+# synchronizer hangs on the middle repeater. The repeaters are fixed on
+# the second row above the partitions' halo before global placement, which
+# would else buffer the net its own way.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reset_net [[$block findBTerm $::env(RESET_PORT)] getNet]
+set reset_loads [lmap iterm [$reset_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+foreach iterm $reset_loads {
+  $iterm disconnect
+}
+set repeater_master [$db findMaster $::env(RESET_REPEATER)]
+set pin_x [lindex [[[lindex [[$block findBTerm $::env(RESET_PORT)] getBPins] 0] getBBox] xCenter]]
+set partition_top [lindex [lsort -integer -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "rda_port" ? [[$inst getBBox] yMax] : [continue]}
+}]] end]
+set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set spine_row [lindex [lsort -integer -index 0 [lmap row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  expr {$y >= $partition_top + $halo + [$repeater_master getHeight] ? [list $y $row] : [continue]}
+}]] 0 1]
+set spine_y [[$spine_row getBBox] yMin]
+set site_width [[$spine_row getSite] getWidth]
+set row_x [[$spine_row getBBox] xMin]
+proc reset_repeater {name x y input} {
+  global block repeater_master spine_row site_width row_x
+  set inst [odb::dbInst_create $block $repeater_master $name]
+  set x [expr {$row_x + ($x - $row_x) / $site_width * $site_width}]
+  $inst setOrient [$spine_row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm Y] connect $output
+  return [list $inst $output $x]
+}
+set spine [list [reset_repeater core_reset_middle $pin_x $spine_y $reset_net]]
+set middle_net [lindex $spine 0 1]
+set partitions [lsort -integer -index 0 [lmap iterm $reset_loads {
+  set inst [$iterm getInst]
+  expr {[[$inst getMaster] getName] eq "rda_port" ? [list [[$inst getBBox] xCenter] $iterm] : [continue]}
+}]]
+foreach side {west east} {
+  set input $middle_net
+  set order [expr {$side eq "west" ? [lreverse $partitions] : $partitions}]
+  foreach partition $order {
+    lassign $partition x iterm
+    if {($side eq "west") != ($x < $pin_x)} continue
+    set repeater [reset_repeater core_reset_[[$iterm getInst] getName] $x $spine_y $input]
+    $iterm connect [lindex $repeater 1]
+    set input [lindex $repeater 1]
+    lappend spine $repeater
+  }
+}
+foreach iterm $reset_loads {
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect $middle_net
+  }
+}
+foreach repeater $spine {
+  set_dont_touch [get_cells [[lindex $repeater 0] getName]]
+  set_dont_touch [get_nets [[lindex $repeater 1] getName]]
+}
+global_connect
+
 # GLOBAL PLACEMENT
 # Timing-driven, at the slow corner in both modes. The partitions and SRAMs
 # are fixed; the end units stay in their regions.
@@ -23,8 +93,6 @@ source [file join [file dirname [info script]] .. scan_stitch.tcl]
 # partition pin straight above them, behind which the partition has its own
 # port buffer; a buffer at the top could only stand in a partition gap, and
 # the detours to the gaps overflowed the routes over the partitions' edges.
-set db [ord::get_db]
-set block [ord::get_db_block]
 set pass_through [get_nets -of_objects [get_ports $::env(PASS_THROUGH_PORTS)]]
 set_dont_touch $pass_through
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)

@@ -165,9 +165,55 @@ SRAM clock pin sees 635 ps. The trunk needs wider wires or more repeaters
 on its first two levels, and the leaf balance a stronger delay cell; both
 are open.
 
+Trunk on a wide rule (T6)
+-------------------------
+
+T6 gave the trunk's nets above the leaves a rule of twice the least width
+and spacing on M6 and M7, held them to those layers and took out the
+first-level repeaters, since a 232 um branch on a wire of half the
+resistance costs less than a buffer stage. Everything else was as in T5,
+with the core reset chain of T7 below. It was judged at global route
+against the same flow without the change (the rebuild of 02989a4 on this
+machine), and a second global route on the same clock tree also bounded
+each trunk net to 1.1 times its pin box and routed it first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T5 flow
+     - T6
+   * - latest trunk leaf, placement estimate
+     - 378.4 ps
+     - 319.2 ps
+   * - registers behind the latest leaf, placement estimate
+     - 598.7 ps
+     - 560.3 ps
+   * - first-level taps, global routes
+     - 325.0 and 340.9 ps
+     - 391.0 and 476.9 ps
+   * - trunk leaves, global routes
+     - 498.3 to 588.9 ps
+     - 678.9 to 876.6 ps
+   * - overflow after global route
+     - 11,302 tracks, 1 edge short
+     - 13,611 tracks, 46 edges short
+   * - setup at SS, global routes
+     - -908.8 ps
+     - -859.6 ps
+
+The root's net carried 167 fF of wire for a 464 um span. Its route left
+the band at x = 466 um, climbed over the SRAM row to y = 140 um and only
+then turned west, because the band's M6 tracks are taken by the buses and a
+wide wire needs three of them. The length bound and routing order changed
+nothing: the second global route gave the same arrivals to the tenth of a
+picosecond. T6 was dropped. A trunk on wide wires needs tracks set aside for
+it along the band, or a run over the SRAM row with its buffers in the pin
+channels; neither was tried.
+
 Not run
 -------
 
-The trunk and leaf-balance changes above, a layer rule that holds the long
-buses on M6 and M7 in detailed routing, and a repeater plan for them were
-not tried.
+The leaf-balance change above, tracks set aside for the trunk, a layer rule
+that holds the long buses on M6 and M7 in detailed routing, and a repeater
+plan for them were not tried.

@@ -21,3 +21,8 @@ export REPAIR_DESIGN_ARGS = -case_ports
 # Compiles and runs a testbench in one call, in four states; exits 1 on an
 # error or a failed assertion.
 UNIT_SIM = poppy sim
+
+# Random start: every variable of the named modules and of the modules below
+# them, memories included, begins at a two-state value drawn from the seed.
+# Arguments: seed, modules.
+UNIT_RANDOM_START = --seed $(1) --two-state=random:$(1) $(foreach module,$(2),--two-state-module $(module))

@@ -38,7 +38,7 @@ unit:
 define unit_rule
 unit-$(call unit_name,$(1)):
 	@mkdir -p $(UNIT)/$(call unit_name,$(1))
-	@cd $(UNIT)/$(call unit_name,$(1)) && $(UNIT_SIM) $(call unit_params,$(1)) \
+	@cd $(UNIT)/$(call unit_name,$(1)) && $(UNIT_SIM) $(call unit_params,$(1)) $(2) \
 	  --top $(call unit_bench,$(1)) $(abspath tb/unit/$(call unit_bench,$(1)).sv) $(UNIT_SOURCES) \
 	  > run.log 2>&1; status=$$$$?; \
 	  last=$$$$(grep -v '^$$$$' run.log | tail -n 1); \
@@ -46,6 +46,32 @@ unit-$(call unit_name,$(1)):
 	  test $$$$status -eq 0 && case "$$$$last" in "BENCH PASS"*) ;; *) exit 1;; esac
 endef
 $(foreach run,$(UNIT_RUNS),$(eval $(call unit_rule,$(run))))
+
+# RANDOM START
+# Each run starts with every register and memory of its testbench's listed
+# modules drawn from the seed (UNIT_RANDOM_START, from the tools' make
+# include) and asserts one reset alone. A run is named TESTBENCH.RESET.SEED.
+# They run apart from make unit, with make unit-start.
+START_SEEDS = 1 2 3 4 5 6 7 8
+
+START_SETS = \
+  rda_bridge_start_tb.hresetn:RESET=0 \
+  rda_bridge_start_tb.core:RESET=1
+
+START_MODULES_rda_bridge_start_tb = rda_ahb_bridge rda_reset_sync
+
+start_run = $(call unit_name,$(1)).$(2)$(foreach parameter,$(wordlist 2,9,$(subst :, ,$(1))),:$(parameter)):SEED=$(2)
+start_seed = $(patsubst SEED=%,%,$(filter SEED=%,$(subst :, ,$(1))))
+start_options = $(call UNIT_RANDOM_START,$(call start_seed,$(1)),$(START_MODULES_$(call unit_bench,$(1))))
+
+START_RUNS = $(foreach set,$(START_SETS),$(foreach seed,$(START_SEEDS),$(call start_run,$(set),$(seed))))
+START_TARGETS = $(foreach run,$(START_RUNS),unit-$(call unit_name,$(run)))
+
+.PHONY: unit-start $(START_TARGETS)
+unit-start:
+	@$(MAKE) --no-print-directory -k -j 4 $(START_TARGETS)
+
+$(foreach run,$(START_RUNS),$(eval $(call unit_rule,$(run),$(call start_options,$(run)))))
 
 # REFERENCE MODEL
 # The model's self-tests, and the generated test cases against a fresh run of

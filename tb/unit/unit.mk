@@ -56,9 +56,13 @@ START_SEEDS = 1 2 3 4 5 6 7 8
 
 START_SETS = \
   rda_bridge_start_tb.hresetn:RESET=0 \
-  rda_bridge_start_tb.core:RESET=1
+  rda_bridge_start_tb.core:RESET=1 \
+  rda_link_start_tb.lane_a:RESET=0 \
+  rda_link_start_tb.lane_b:RESET=1 \
+  rda_link_start_tb.core:RESET=2
 
 START_MODULES_rda_bridge_start_tb = rda_ahb_bridge rda_reset_sync
+START_MODULES_rda_link_start_tb = rda_lane_framer rda_elastic_buffer rda_deskew rda_unpack rda_reset_sync
 
 start_run = $(call unit_name,$(1)).$(2)$(foreach parameter,$(wordlist 2,9,$(subst :, ,$(1))),:$(parameter)):SEED=$(2)
 start_seed = $(patsubst SEED=%,%,$(filter SEED=%,$(subst :, ,$(1))))

@@ -59,10 +59,12 @@ START_SETS = \
   rda_bridge_start_tb.core:RESET=1 \
   rda_link_start_tb.lane_a:RESET=0 \
   rda_link_start_tb.lane_b:RESET=1 \
-  rda_link_start_tb.core:RESET=2
+  rda_link_start_tb.core:RESET=2 \
+  kaslo_rda_start_tb.core
 
 START_MODULES_rda_bridge_start_tb = rda_ahb_bridge rda_reset_sync
 START_MODULES_rda_link_start_tb = rda_lane_framer rda_elastic_buffer rda_deskew rda_unpack rda_reset_sync
+START_MODULES_kaslo_rda_start_tb = kaslo_rda
 
 start_run = $(call unit_name,$(1)).$(2)$(foreach parameter,$(wordlist 2,9,$(subst :, ,$(1))),:$(parameter)):SEED=$(2)
 start_seed = $(patsubst SEED=%,%,$(filter SEED=%,$(subst :, ,$(1))))

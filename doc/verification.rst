@@ -262,10 +262,13 @@ place an access in the first cycle after it ends, apply it at its minimum
 length, apply it together with the other resets, apply it from a random start
 state and sweep it through each cycle of a transfer between clocks. Top and
 partition runs are named by bench and ``+test``. The unit testbenches
-(``make unit-NAME``) run in the four-state simulator. Every run named passed
-on the RTL of commit ``3b5c703``, with the unit testbenches of commit
-``ecd360f``: the top bench in the sign-off's bench check, the partition bench
-likewise, and the unit testbenches one by one.
+(``make unit-NAME``) run in the four-state simulator, and the random-start
+runs (``make unit-start``) are named by testbench, reset and seed. Every run
+named passed on the RTL of commit ``3b5c703``, with the unit testbenches of
+commit ``ecd360f`` and the random-start testbenches of commit ``c040f5e``:
+the top bench in the sign-off's bench check, the partition bench likewise,
+and the unit testbenches one by one. The exception is ``hresetn`` alone from
+a random start, which fails on two of eight seeds (below).
 
 The lane resets are ``phyN_rxa_rst_n`` and ``phyN_rxb_rst_n`` at the top, and
 ``rxa_rst_n`` and ``rxb_rst_n`` at the partition. Both lanes of a port go
@@ -297,9 +300,8 @@ cover both rows.
      - ``kaslo_rda_tb resets`` (all resets, released at their own minimum
        and at once); ``rda_ahb_bridge_tb`` (with ``hresetn``);
        ``rda_elastic_buffer_tb`` (with the lane reset): pass
-     - together with the others only: the power-on of every top and
-       partition run, from the simulator's random initial values. Alone:
-       missing
+     - ``rda_bridge_start_tb`` core, ``rda_link_start_tb`` core and
+       ``kaslo_rda_start_tb`` core, seeds 1 to 8 each: pass
      - ``kaslo_rda_tb resets`` (each of eight ``hclk`` cycles of a write,
        each of 16 around two back-to-back transfers);
        ``rda_ahb_bridge_tb`` (each of 24 core cycles of the handshake);
@@ -315,7 +317,8 @@ cover both rows.
      - ``kaslo_rda_tb resets`` (nine); ``rda_ahb_bridge_tb``: pass
      - ``kaslo_rda_tb resets``; ``rda_ahb_bridge_tb`` (with the core
        reset): pass
-     - together with the others only, as for ``core_rst_n``. Alone: missing
+     - ``rda_bridge_start_tb`` hresetn, seeds 1 to 8: seeds 5 and 8 fail
+       (the first transfer after the reset never ends), the other six pass
      - ``kaslo_rda_tb resets`` (each of nine ``hclk`` cycles of a write);
        ``rda_ahb_bridge_tb`` (each of 16 ``hclk`` cycles of a write that
        the core side holds for 20 cycles): pass
@@ -329,7 +332,7 @@ cover both rows.
        ``rda_port_tb lane_reset``; ``rda_elastic_buffer_tb``: pass
      - ``kaslo_rda_tb resets``; ``rda_elastic_buffer_tb`` (with the core
        reset): pass
-     - together with the others only, as for ``core_rst_n``. Alone: missing
+     - ``rda_link_start_tb`` lane a, seeds 1 to 8: pass
      - ``rda_elastic_buffer_tb`` (every 250 ps of a word's passage, 28
        steps); ``kaslo_rda_tb lane_reset`` and ``rda_port_tb lane_reset``
        at random points of the lane cycle: pass
@@ -338,15 +341,217 @@ cover both rows.
      - as for lane a: pass
      - as for lane a: pass
      - as for lane a: pass
-     - together with the others only. Alone: missing
+     - ``rda_link_start_tb`` lane b, seeds 1 to 8: pass
      - as for lane a: pass
 
-A reset alone from a random start state is missing for every reset. The
-benches cannot put one clock domain into a random state while the others run
-from reset without reaching into the design, and the simulator draws one set
-of initial values for the whole run. The four-state reset run on the
-netlists (``tb/reset_x_tb.sv``) starts every domain from X, with all resets
-together, and was not rerun for this table.
+Random start
+~~~~~~~~~~~~
+
+In a random-start run every register and memory of the unit starts at a
+two-state value drawn from the seed, and the reset under test is asserted
+from time 0 and passes its synchronizer. The raw resets of the other
+domains stay high for the whole run and their clocks run. Where the
+testbench owns their synchronizers, their synchronized resets are tied high,
+so those domains start random and are never reset. The synchronizers inside
+the unit (the elastic buffers' cross resets, and at the top every
+synchronizer) start random like any other register, so at time 0 they can
+give their domain a reset of one or two cycles. Each check of a reset's own
+outputs samples from the fourth edge of its clock, since the reset clears
+its logic at the second edge through the synchronizer and the outputs
+settle one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - run
+     - drawn at random
+     - what it checks
+   * - ``rda_bridge_start_tb`` hresetn
+     - the bridge, both sides
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` 0 in the
+       reset, which lasts 32 to 71 ``hclk`` cycles. An address phase in the
+       reset is answered OKAY and reaches no register. The first transfer
+       is placed at the first, second or third ``hclk`` edge after the
+       release and must be answered OKAY and act, followed by a read back,
+       an ERROR for a halfword and four writes and reads. Once the random
+       state has been flushed (ten ``hclk`` edges), every core request must
+       belong to a transfer, in order, and no response may show while no
+       transfer is open
+   * - ``rda_bridge_start_tb`` core
+     - the bridge, both sides
+     - a read and a write in the reset (128 to 327 core cycles) get ERROR
+       and reach no register, the core-ready flag is clear, and the first
+       transfer in the first ``hclk`` cycle of the flag is answered OKAY.
+       The same traffic and request and response checks follow
+   * - ``rda_link_start_tb`` lane a, lane b
+     - both framers, both elastic buffers, deskew and unpack
+     - the reset lane's framer unlocked and not writing, and its buffer
+       empty with the peer reset shown, in the reset. Odd seeds hold the
+       reset for its minimum of 16 lane cycles. Even seeds hold it over
+       chirps 0 and 1 and release it so that the third lane edge after the
+       release samples chirp 2's first sync word. After the release the
+       framer must write exactly the header and the 1024 payload words of
+       every chirp whose first sync word it samples at the third edge or
+       later. From the fourth core edge every entry read from the reset
+       lane's buffer must be one written since the reset, in order, and
+       every bin must be the next bin of a chirp that was sent, bit for
+       bit. Chirps 2 to 4 must arrive whole. Chirps 0 and 1 must not
+       appear at all after a long reset, and whole or not at all after a
+       short one
+   * - ``rda_link_start_tb`` core
+     - as above
+     - both framers not writing, both buffers empty, and no bin, abort,
+       chirp start or event out of deskew and unpack, in the reset. Odd
+       seeds hold it for its minimum of 128 core cycles. Even seeds hold it
+       over chirps 0 and 1 and release it 4 to 19 words before chirp 2's
+       sync on its earlier lane. Both buffers are checked entry by entry
+       and the bins and chirps as for a lane reset
+   * - ``kaslo_rda_start_tb`` core
+     - the whole top, the SRAM models included
+     - ``m_axis_tvalid``, ``m_axis_tlast`` and the strobes low and
+       ``m_axis_tdata`` 0 in the reset (128 to 227 core cycles), a read and
+       a write in it answered ERROR without effect. A frame start at the
+       third core edge after the release is held through the clearing
+       pass (``STATUS`` shows clear and ``START_PENDING`` in the first
+       ``hclk`` cycle of the core-ready flag). Every global and port
+       register reads its reset value. The frame, set to ``PORT_EN`` = 0
+       and four chirps before the pass ends, must give four chirp strobes
+       and 16,384 beats of zeros with random ``m_axis_tready``, one frame
+       strobe, and ``DROPPED`` and ``SATURATED`` of 0
+
+Each testbench prints the state it started from, such as the framers'
+states and how far apart each buffer's pointers were. Across the eight
+seeds the buffers started with their pointers 2 to 61 entries apart, deskew
+or unpack in a chirp, framers in every state including the unused codes,
+and at the top every word of the SRAM that is printed nonzero, the frame
+controller in illegal phases and ``m_axis_tvalid`` set. All 48 runs take
+about 8 s with four jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - seeds 1 to 8
+   * - ``rda_bridge_start_tb`` hresetn
+     - 1 to 4, 6, 7 pass. 5 and 8 fail
+   * - ``rda_bridge_start_tb`` core
+     - all pass
+   * - ``rda_link_start_tb`` lane a
+     - all pass
+   * - ``rda_link_start_tb`` lane b
+     - all pass
+   * - ``rda_link_start_tb`` core
+     - all pass
+   * - ``kaslo_rda_start_tb`` core
+     - all pass
+
+``hresetn`` alone does not clear the bridge's core side, as the interface
+note states, and from a random start that side can wait for an answer that
+nothing will give. On seed 5 it starts in its access state with no request
+at the register block, so no acknowledge ever comes. On seed 8 it starts at
+rest with its answer level high, so the ``hclk`` side waits in its
+"previous handshake not yet at rest" state. In both runs the first transfer
+after ``hresetn`` keeps ``ahb_hreadyout`` low until the time limit::
+
+    bridge start, seed 5: bus state 6, request 1, core state 1, answer 0, flag 0
+    MISS at 1131.900 ns: transfer at 044 never ended
+    bridge start, seed 8: bus state 6, request 0, core state 3, answer 1, flag 0
+    MISS at 1167.290 ns: transfer at 044 never ended
+
+Only a core reset frees the bridge from these states. The interface note
+says that an access the core side has already begun completes there, which
+does not hold for a core side that starts random. The runs stay failing
+until the design or the note changes. For the same reason the core side
+issued one or two register accesses of its own, at random addresses and
+with random data, in the first few nanoseconds of six hresetn runs and one
+core reset run, while the random state settled. At the top these would
+reach a register whenever ``core_rst_n`` is not asserted at power-up.
+
+In six of the eight top runs the banks' assertions, and once an FFT unit's,
+failed at the first core edge on the random state. They are disabled only
+while the synchronized reset is low, and the random synchronizer may still
+be high at that edge. The top testbench therefore holds the design's
+assertions off for the first three core edges.
+
+Each check was seen to fail on a bad input, except those named after the
+table. Each fault below was put into a scratch copy of the RTL or
+testbench, not committed, and run on one or more of seeds 1 to 12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - fault
+     - what failed
+   * - ``ahb_hrdata``, or ``ahb_hreadyout`` and ``ahb_hresp``, kept through
+       ``hresetn``
+     - HRDATA, HREADYOUT and HRESP in the reset, on every seed tried
+   * - an address phase in ``hresetn`` raises the core request
+     - address phase reached the core, core request with no transfer,
+       wrong request, two core accesses for one transfer
+   * - the core side's address off by one word
+     - core request against the transfer, read data
+   * - the core-ready flag tied high
+     - transfer in the core reset never ended and got no ERROR, response
+       with no transfer open
+   * - ``ahb_hresp`` raised while the flag is clear
+     - response with no transfer open, ERROR form
+   * - a buffer's read side not cleared by the lane reset, or its write side
+       not cleared by the core reset
+     - buffer shows an entry in the reset, entries out of the buffer with
+       nothing written
+   * - the framer's lock, or its state, kept through its reset
+     - framer locked in its reset (seeds 5 to 7 of 12), framer writes
+       against the chirps (seeds 2, 3)
+   * - the framer writing while the core side is in reset
+     - framer free to write in the core reset (seeds 2, 4)
+   * - unpack's word counts kept through the core reset
+     - core side not idle in the reset, a bin of an unknown chirp (seed 2)
+   * - a sample inverted in unpack, the frame number off in deskew, a range
+       bin skipped, the last-bin flag one bin early
+     - bin samples, bin of an unknown chirp, bin order, first and last
+       flags, a chirp starting while another is open, chirps not whole
+   * - ``m_axis_tvalid`` or ``m_axis_tdata`` kept through the core reset
+     - stream valid in the reset (seed 6), tdata in the reset
+   * - the clearing pass skipped after reset, or skipped in bank 0
+     - ``STATUS`` not clear in the first cycle of the flag, and the frame
+       never ends. Beats from bank 0's random contents
+   * - ``TIMEOUT`` reset to 1
+     - ``TIMEOUT`` reset value
+   * - ``m_axis_tlast`` on Doppler bin 62, a beat replaced before it is taken
+     - tlast position, beat withdrawn or changed
+   * - testbench: chirp 2's sync word at the second lane edge after the
+       release, chirp 2 expected to be absent, a sync pattern in the
+       payload, five chirp strobes expected
+     - chirp 2 not whole, chirp 2 gave bins, stimulus sync check, chirp
+       strobe count
+
+The checks not seen to fail are the core-ready flag's (set in the reset,
+never rising), the frame strobe count and the beat count at the frame
+strobe at the top, and the end-of-run counts of transfers that never
+reached the core and of chirp entries the framer never wrote. A fault that
+shows only in some random states is caught only on the seeds that draw such
+a state, as the seed lists above show. Every fault in the table failed on
+at least one of seeds 1 to 8.
+
+These are still not covered:
+
+* A lane reset or ``hresetn`` alone from a random start at the partition or
+  the top. The lane resets are run on the link path, whose rotator is a
+  testbench model, and ``hresetn`` on the bridge alone.
+* Partials after a reset alone from a random start. The link path checks
+  bins, and the top run has idle lanes, so the rotator, tracker, NCO and
+  port registers are checked only for their reset values and for giving no
+  partial.
+* A random state reached in mid-run. Every run asserts its reset from time
+  0, with the other domains random too.
+* The gate-level netlists. The four-state reset run on them
+  (``tb/reset_x_tb.sv``) starts every domain from X, with all resets
+  together, and was not rerun for this table.
+* The random-start runs are not part of ``make unit`` or CI, since the
+  hresetn runs fail.
 
 Rules the benches apply
 -----------------------
@@ -404,10 +609,15 @@ What is not tested
   or a loss of lock while an abort entry still waits for room, are reached by
   neither bench.
 * The first frame after power-up starts from whatever the SRAM models hold:
-  zeros in the RTL runs, random data in the sign-off's gate-level runs from
-  random starts. In the RTL runs the clearing pass is shown by the frames
-  that follow a core reset with old sums in the map (``core_reset``).
-* A reset alone from a random start state (see `Reset tests`_).
+  zeros in the top and partition benches, random data in the sign-off's
+  gate-level runs from random starts and in ``kaslo_rda_start_tb``. In the
+  benches the clearing pass is shown by the frames that follow a core reset
+  with old sums in the map (``core_reset``), and ``kaslo_rda_start_tb``
+  reads out its first frame, an empty one, as zeros. A first frame with
+  partials over random SRAM contents is run only at gate level.
+* A lane reset or ``hresetn`` alone from a random start at the partition or
+  the top, and partials after a reset alone from a random start (see
+  `Random start`_).
 * Scan shift, which has its own simulation.
 * The four-state runs are the two register runs only.
 

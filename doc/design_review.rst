@@ -7,6 +7,8 @@ ordinary operation, limits and error cases, and budgets. A second review of the
 plan followed with five more cases (rows 11 to 15). Rows 16 to 18 are faults
 found later in the RTL of the routed top, each shown by a testbench run on
 the RTL before its fix (commit ``0f8ead4``) and after it (``3b5c703``).
+Row 19 was found by the random-start runs of the reset tests and is not
+fixed.
 Every row below gives the failing case as it was shown, its severity, what
 the design now does about it, and the bench run or layout run that covers
 it. Bench runs are named by their
@@ -200,6 +202,20 @@ the partition).
        with ``m_axis_tvalid`` low equals the last beat or 0 after a reset,
        failed before the fix (X), passes after. The top bench's check of
        the same runs in the two-state simulator and cannot see X
+   * - 19
+     - ``hresetn`` alone, from a random start of the AHB bridge, leaves the
+       bridge's core side waiting for an acknowledge that no register
+       access will give (seed 5), or for its answer level to return (seed
+       8), and the first transfer after the reset holds ``ahb_hreadyout``
+       low for good. The same random core side issued one or two register
+       accesses of its own.
+     - moderate
+     - None in the RTL, which is frozen. Only a core reset clears the
+       bridge's core side, so the integration notes ask for ``core_rst_n``
+       to be asserted at power-up whenever ``hresetn`` is. The miss is
+       listed in the verification note.
+     - ``rda_bridge_start_tb`` hresetn, seeds 1 to 8 (``make unit-start``):
+       seeds 5 and 8 fail, the other six pass
 
 Checked and found sound by the first review, by arithmetic only: the 13.6-cycle
 range-bin rate and 12-cycle partial spacing at 300 ppm, bank load (59% at two

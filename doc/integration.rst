@@ -216,6 +216,11 @@ clock must run while its reset is low. The resets can be released in any
 order, and each partition may leave the core reset one or two cycles after
 another.
 
+At power-up ``core_rst_n`` must be asserted together with ``hresetn``. The
+AHB bridge's core side is cleared only by the core reset, and from its
+power-up state it can hold the first transfer after ``hresetn`` for good
+(``doc/design_review.rst``, row 19).
+
 .. list-table::
    :header-rows: 1
    :widths: 24 36 40

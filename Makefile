@@ -139,14 +139,19 @@ pins-kaslo_rda: $(if $(filter $(TOP)/final,$(TOP_FINAL)),final-kaslo_rda)
 bench: function-rda_port function-kaslo_rda
 
 # SIGN-OFF
-# Every level to GDS from this checkout, the whole sign-off run of each level
-# and the project's own reports. Every step runs, and the closing line counts
-# the failures.
+# Every level to GDS from this checkout, the whole sign-off run of each level,
+# the project's own reports and the hand-off views. Every step runs, and the
+# closing line counts the failures.
 SIGNOFF_STEPS = handoff-rda_port final-kaslo_rda signoff-rda_port signoff-kaslo_rda reports-rda_port reports-kaslo_rda \
   scan-shift-rda_port scan-shift-kaslo_rda reset-x-rda_port reset-x-kaslo_rda equiv-final-rda_port equiv-final-kaslo_rda \
-  sustained-final
+  sustained-final handoff-kaslo_rda check-handoff-sdc
+# A level passes only on the verdict SIGNOFF PASS, since an OPEN verdict also
+# exits with 0.
 signoff-rda_port signoff-kaslo_rda: signoff-%:
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; status=$$?; \
+	  cat $(SIGNOFF_OUT)/$*.log; test $$status -eq 0
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$*.log
 
 signoff:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff.log; failed=0; \

@@ -73,7 +73,6 @@ foreach iterm $reset_loads {
 }
 foreach repeater $spine {
   set_dont_touch [get_cells [[lindex $repeater 0] getName]]
-  set_dont_touch [get_nets [[lindex $repeater 1] getName]]
 }
 global_connect
 

@@ -211,6 +211,86 @@ picosecond. T6 was dropped. A trunk on wide wires needs tracks set aside for
 it along the band, or a run over the SRAM row with its buffers in the pin
 channels; neither was tried.
 
+Core reset chain, routed repair and hold margin (T7)
+---------------------------------------------------
+
+T7 took the smaller classes at their causes:
+
+- The raw ``core_rst_n`` runs from its port down to the band and along it
+  in a chain of BUFx12f repeaters, one over the middle of each partition and
+  fixed there before global placement, each driving its partition's reset
+  pin and the next repeater. Left to repair, the net had become a string of
+  INVx1 to INVx4 across the strip, 217 ps over its 800 ps bound in shift
+  mode on the global routes.
+- The repair on the routed layout takes the earlier stages' slew options,
+  so that it may buffer the scan enable, which both modes hold constant.
+- The routed hold margin went from 5 to 15 ps, since the routed top missed
+  hold at FF by 3.9 ps on the sign-off's extraction.
+- The ECO stage reroutes the nets of any routing marker before the repair
+  as well as after it. In a trial build detailed routing left 66 markers,
+  and the repair then undid every round, each of which ended with markers,
+  so the flow's setup reading stayed at -581.9 ps. With the markers rerouted
+  first, the repair on the same routed layout kept its rounds and read
+  -457.3 ps, hold +5.8 ps and 161 pins over a limit, against 2,364 when it
+  began.
+- A held net from the chain's middle repeater left the top's own reset
+  synchronizer 145% over the slew limit in that trial, so only the
+  repeaters are held.
+
+Both columns below are clean rebuilds with ``make signoff`` on this
+machine, the first of 02989a4 (the T5 flow) and the second of 14d7564.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T5 flow (02989a4)
+     - T7 (14d7564)
+   * - global route: setup at SS, overflow
+     - -908.8 ps; 11,302 tracks, 1 edge short
+     - -970.8 ps; 13,099 tracks, 14 edges short
+   * - setup at SS, func (sign-off)
+     - -478.2 ps, 6,211 of 42,613 endpoints
+     - -598.3 ps, 5,411 of 42,613 endpoints
+   * - setup at TT
+     - -85.7 ps
+     - -105.3 ps
+   * - hold at FF
+     - -3.9 ps, 20 scan inputs
+     - +1.5 ps
+   * - setup in shift mode, ``core_rst_n``
+     - -67.8 ps
+     - passes
+   * - pins over the slew limit at SS
+     - 516 (worst 0.627 ns)
+     - 642 (worst 0.913 ns, inverters of the scan-enable tree over
+       partition 7)
+   * - ports without a buffer
+     - 248 lane ports
+     - 148 lane ports
+   * - port-register skew
+     - 50.6 ps (limit 47.06)
+     - passes
+   * - core clock insertion, block skew, SRAM lead (clock report)
+     - 812.6 ps, 169.3 ps, 23.8 to 117.0 ps
+     - 824.6 ps, 191.5 ps, 2.2 to 88.2 ps
+   * - flat timing: ``core_rst_n`` into partition 7
+     - 141.2 ps over its bound
+     - passes
+   * - sign-off checks passed
+     - 27, slack, clocks and electrical open
+     - 26, slack and electrical open, clocks and record failed on the
+       pending list and the recorded figures of the older layout
+
+The reset chain, hold and the port-register skew are closed. The setup miss
+grew by 120 ps, on a global route that overflowed more with the same
+settings. The worst path is now port 5's west transport register into
+bank 0's holding register, the same class as before, and the flow's
+reading at the ECO stage (-597.5 ps) matched the sign-off's. The slew
+count grew too. Its worst pins are small inverters that repair put on the
+scan-enable net, which the routed repair did not replace. The best setup
+figure therefore stays that of the T5 layout, -478.2 ps.
+
 Not run
 -------
 

@@ -289,7 +289,12 @@ bank 0's holding register, the same class as before, and the flow's
 reading at the ECO stage (-597.5 ps) matched the sign-off's. The slew
 count grew too. Its worst pins are small inverters that repair put on the
 scan-enable net, which the routed repair did not replace. The best setup
-figure therefore stays that of the T5 layout, -478.2 ps.
+figure therefore stays that of the T5 layout, -478.2 ps. The chain also
+pulled the top's own reset synchronizer to the middle of the strip, so its
+synchronized output into bank 0 and the strip registers at the ends is a
+new failing class (84 endpoints, -296.5 ps, ``runs/project_checks.rst``).
+A copy of the synchronizer's second stage at each end of the strip would
+be its fix, and was not tried.
 
 Not run
 -------

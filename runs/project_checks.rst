@@ -87,12 +87,14 @@ hold slack at the slow corner in the flat run below.
 Results
 -------
 
-Partition figures come from ``build/rda_port/final/final.odb`` and
-``final.spef`` (written 16:53) at commit ``28e22a8``. The flat figures come
-from the top's ``build/kaslo_rda/final/final.v`` and ``final.spef``
-(written 19:10) with the partition's ``final.v`` and ``final.spef`` in each
-instance, at commit ``c0de7cf``. Only files under ``doc/`` differed from
-either commit. The slow corner is shown, with the fast corner in brackets.
+The figures come from the clean rebuild of ``make signoff`` at commit
+``14d7564``. The partition's from ``build/rda_port/final/final.odb`` and
+``final.spef`` (written 23:41), the flat ones from the top's
+``build/kaslo_rda/final/final.v`` and ``final.spef`` (written 00:04) with the
+partition's ``final.v`` and ``final.spef`` in each instance. The top's
+reports ran at commit ``f4fd3d0``, which differs from ``14d7564`` only in
+``signoff/pending``. The slow corner is shown, with the fast corner in
+brackets.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +106,7 @@ either commit. The slow corner is shown, with the fast corner in brackets.
      - result
    * - core clock insertion (595 ps)
      - 146.3 ps (85.6)
-     - 812.6 ps (537.4), 630.2 at typical
+     - 824.6 ps (557.6), 646.1 at typical
      - top fails
    * - core clock skew in a partition (80 ps)
      - 4.3 ps (4.1)
@@ -112,31 +114,31 @@ either commit. The slow corner is shown, with the fast corner in brackets.
      - pass
    * - core clock skew over the block (100 ps)
      -
-     - 169.3 ps (107.8)
+     - 191.5 ps (138.6)
      - fails
    * - SRAM clock pins ahead of the mean (60 to 80 ps)
      -
-     - 23.8 to 117.0 ps (-9.3 to 60.6)
+     - 2.2 to 88.2 ps (-2.3 to 51.9)
      - fails
    * - lane clock insertion (350 ps)
-     - 114.4, 113.4 ps (65.5, 65.9)
-     - 153.8 to 184.3 ps (87.9 to 100.8)
+     - 113.4, 114.4 ps (65.5, 65.9)
+     - 153.7 to 184.7 ps (87.9 to 101.3)
      - pass
    * - lane clock skew (80 ps)
-     - 3.4, 3.2 ps (3.6, 2.8)
+     - 3.4 ps (3.6)
      - at most 3.4 ps (3.6)
      - pass
    * - worst Gray datapath (800 ps)
      - 180.2 ps (83.3)
-     - 180.2 ps (83.3) over 32 buses
+     - 180.2 ps over 32 buses
      - pass
    * - worst Gray bit-to-bit skew (150 ps)
      - 29.0 ps (11.9)
-     - 29.0 ps (11.9)
+     - 29.0 ps
      - pass
    * - SLVT share (32%)
      - 3.4% (539 of 15,785 cells)
-     - 11.7% (10,589 of 90,469)
+     - 16.1% (14,840 of 92,041)
      - pass
    * - utilization at the floorplan (52% + 0.5)
      -
@@ -145,19 +147,19 @@ either commit. The slow corner is shown, with the fast corner in brackets.
 
 The partition's trees meet every limit at every corner. At the top the
 trunk is too slow and too uneven: the latest register is in the banks
-(``g_bank[1].u_bank.add_forward[117]``), while every partition sees the
-same 4.3 ps spread inside it. The SRAMs' early clock spreads over 93 ps
-instead of sitting in its 20 ps window. These are the top's clock tree
-work, not faults of the reports.
+(``g_bank[1].u_bank.read_cell[57]``), while every partition sees the same
+4.3 ps spread inside it. The SRAMs' early clock spreads over 86 ps instead
+of sitting in its 20 ps window. These are the top's clock tree work, not
+faults of the reports.
 
 Flat timing
 -----------
 
 Every loaded net of the flat design carries extracted parasitics (none
-unannotated or partly annotated at any corner). The worst setup slack at the
-slow corner, -485.9 ps, equals the top flow's own figure on the same
-database (-485.92 ps), so reading the partitions flat moves nothing on the
-critical paths.
+unannotated or partly annotated at any corner). The worst setup slack at
+the slow corner, -597.5 ps, equals the top flow's own figure on the same
+database, so reading the partitions flat moves nothing on the critical
+paths.
 
 .. list-table::
    :header-rows: 1
@@ -167,29 +169,29 @@ critical paths.
      - failing setup endpoints
      - hold WNS
    * - func, slow
-     - -485.9 ps
-     - 6,460 in 48 classes
-     - 9.5 ps
+     - -597.5 ps
+     - 5,933 in 35 classes
+     - 19.1 ps
    * - shift, slow
-     - -141.2 ps
-     - 4 in 4 classes
-     - 9.5 ps
+     - 72.4 ps
+     - 0
+     - 19.1 ps
    * - func, typical
-     - -71.0 ps
-     - 365 in 6 classes
-     - 9.3 ps
+     - -103.4 ps
+     - 271 in 5 classes
+     - 17.8 ps
    * - shift, typical
-     - 168.3 ps
+     - 237.2 ps
      - 0
-     - 9.3 ps
+     - 17.8 ps
    * - func, fast
-     - 64.5 ps
+     - 74.3 ps
      - 0
-     - 5.3 ps
+     - 3.1 ps
    * - shift, fast
-     - 343.9 ps
+     - 325.6 ps
      - 0
-     - 5.3 ps
+     - 3.1 ps
 
 A class is the block or register group at each end of the path, with bit,
 bank and partition numbers taken out. The largest classes at the slow
@@ -203,50 +205,48 @@ corner in func (from ``flat_func_slow_classes.rpt``):
      - endpoints
      - worst
    * - ``strip_select[N]`` to the bank SRAMs' write data
-     - 2,966
-     - -325.7 ps
+     - 2,734
+     - -297.6 ps
    * - ``g_bank[N].u_bank`` inside the bank pipeline
-     - 1,263
-     - -244.8 ps
-   * - ``g_port_bus[N].u_port_bus`` to the banks' holding registers
-     - 503
-     - -485.9 ps
-   * - ``strip_chirps[N]`` to the port buses
-     - 335
-     - -225.5 ps
-   * - ``strip_accumulate`` to the port buses
-     - 239
-     - -313.8 ps
-   * - ``u_fft_b`` to the banks
-     - 220
-     - -191.2 ps
+     - 1,159
+     - -217.1 ps
    * - ``strip_frame_num[N]`` to the port buses
-     - 210
-     - -248.3 ps
+     - 571
+     - -413.1 ps
+   * - ``g_port_bus[N].u_port_bus`` to the banks' holding registers
+     - 506
+     - -597.5 ps
    * - ``g_bank[N].u_bank`` to ``u_fft_b``, ``u_fft_a``
-     - 173, 104
-     - -305.9, -460.1 ps
+     - 179, 125
+     - -385.3, -303.0 ps
+   * - ``u_fft_b`` to the banks
+     - 173
+     - -205.8 ps
    * - ``u_cfg_west`` to the partitions' ``u_regs``
-     - 110
-     - -364.4 ps
-   * - 38 smaller classes
-     - 337
-     - -405.6 ps (``strip_rdata[N]`` to ``u_axis_out``)
+     - 100
+     - -317.5 ps
+   * - ``u_core_reset`` to the banks, port buses and strip registers (9
+       classes)
+     - 84
+     - -296.5 ps
+   * - 18 smaller classes
+     - 302
+     - -428.8 ps (``strip_rdata[N]`` to ``u_axis_out``)
 
 Every failing class is a top core-clock path along the strip, and none lies
-wholly inside a partition. Those that end inside one are:
-
-* the raw ``core_rst_n`` into the first stage of ``u_port7``'s three core
-  reset synchronizers misses the top's 800 ps bound by 141.2 ps (895.0 ps
-  through six repeaters along the strip), in both modes, and into the
-  top's own ``u_core_reset`` by 66.6 ps;
-* ``u_cfg_west`` and ``u_cfg_east`` to the partitions' register requests
-  (110 and 48 endpoints), which is the register bus stage along the strip;
-* ``scan_in[16]`` to ``u_buffer_a.u_lane_reset_sync`` (2 endpoints, -79.2 ps).
+wholly inside a partition. Those that end inside one are ``u_cfg_west`` and
+``u_cfg_east`` to the partitions' register requests (100 and 47 endpoints),
+the register bus stage along the strip, and ``scan_in[16]`` to
+``u_buffer_a.u_lane_reset_sync`` (1 endpoint, -54.2 ps). The raw
+``core_rst_n`` now reaches every partition's reset synchronizers and the
+top's own within its 800 ps bound in both modes, through the repeater chain
+along the band. That chain pulls the top's reset synchronizer to the middle
+of the strip, so its synchronized output into the banks and strip
+registers at the ends now fails (84 endpoints, -296.5 ps at bank 0).
 
 No Gray pointer, elastic buffer word or lock flag path fails, since each
-instance is timed under its own bounds. In shift mode only the four raw
-reset paths fail. Hold passes everywhere.
+instance is timed under its own bounds. Shift mode and hold pass
+everywhere.
 
 Bad inputs
 ----------

@@ -112,3 +112,14 @@ Not checked
 * Timing: the cell models have no delay and the SRAM model none either.
 * One seed and one lane-rate draw. The sign-off's random and all-ones
   starts are not repeated here.
+
+Final netlists of the release build
+-----------------------------------
+
+In the clean rebuild of ``make signoff`` at commit ``14d7564``,
+``make sustained-final`` ran on the top's final netlist
+``build/kaslo_rda/final/final.v`` (``e73795bacbc8``) with the partition's
+``build/rda_port/final/final.v`` (``d80f9cc27ecc``, the same as before):
+BENCH PASS, ``FIGURE fft_cycles 27158``, ``FIGURE overflows 0``, exit 0 and
+no failure line, in 175 s, with the sign-off of the partition running
+beside it.

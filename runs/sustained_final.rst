@@ -121,5 +121,4 @@ In the clean rebuild of ``make signoff`` at commit ``14d7564``,
 ``build/kaslo_rda/final/final.v`` (``e73795bacbc8``) with the partition's
 ``build/rda_port/final/final.v`` (``d80f9cc27ecc``, the same as before):
 BENCH PASS, ``FIGURE fft_cycles 27158``, ``FIGURE overflows 0``, exit 0 and
-no failure line, in 175 s, with the sign-off of the partition running
-beside it.
+no failure line, in 175 s, with other sign-off runs on the machine.

@@ -23,3 +23,8 @@ groute-2,kaslo_rda,global route,83993,17960,,-1104.1,-1087249,-115.7,0,,,"as gro
 groute-3,kaslo_rda,global route,,18853,,-903.2,-1010009,,0,,,"every net on every layer, 0.15 reduction on M6 and M7; 7,530 tracks over 115% of what detailed routing fills"
 final-2,kaslo_rda,detailed route,,18853,13782,-484.1,-468479,2.0,0,0,64,"eight rounds of routed repair from -903.2 ps, 89 marked nets routed again; extracted, SS and FF"
 signoff-1,kaslo_rda,sign-off,65957,18853,13782,-477.3,,-2.6,,0,,"FAIL: structure, crossings, slack, clocks, electrical, record; size open; 23 passed; patience 3"
+groute-T6,kaslo_rda,global route,,,,-859.6,,,13611,,,"trial T6: the trunk on a wide rule on M6 and M7 without first-level repeaters; leaves 678.9 to 876.6 ps; 46 edges short; dropped (runs/kaslo_rda_closure.rst)"
+final-3,kaslo_rda,detailed route,,,13772,-485.9,-700526,5.3,11302,0,64,"clean rebuild of the T5 flow (02989a4) in make signoff; global route 11,302 tracks over, 1 edge short; flow's reading, extracted, SS and FF"
+signoff-6,kaslo_rda,sign-off,66394,,13772,-478.2,,-3.9,,0,,"SIGNOFF OPEN, 27 passed; slack, clocks, electrical open; make signoff at 02989a4"
+final-4,kaslo_rda,detailed route,,,14036,-597.5,-713679,3.1,13099,0,64,"trial T7 (14d7564), clean rebuild in make signoff: core reset chain, routed slew options, 15 ps hold margin, markers rerouted before repair; global route 13,099 tracks over, 14 edges short"
+signoff-7,kaslo_rda,sign-off,66394,,14036,-598.3,,1.5,,0,,"SIGNOFF FAIL in make signoff at 14d7564: clocks (a pending row with nothing under it) and record failed, slack and electrical open, 26 passed"

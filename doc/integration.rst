@@ -10,11 +10,11 @@ specified in the interface note, and these notes add what the processor's
 top-level owner needs to place, connect and time the block.
 
 **The block is not signed off.** The open items are listed at the end.
-Figures here are from the top's final database (``final.def`` sha256
-``bb087dd880a3``) with the partition's hand-off views beside it
-(``rda_port_slow.lib`` sha256 ``f214463c060b``). The top's views were
-written from it by the hand-off rules of commit 9ca664f into a folder of
-their own.
+Figures here are from the top's final database of the release build
+(``final.def`` sha256 ``28987e3542ee``, commit ``14d7564``) with the
+partition's hand-off views beside it (``rda_port_slow.lib`` sha256
+``f214463c060b``). The top's views were written from it by ``make
+handoff`` in the same build.
 
 Hand-off views
 --------------
@@ -331,23 +331,28 @@ path passes through an SRAM.
 Open items
 ----------
 
-The items below stand on this database. The sign-off's own list is kept in
+The items below stand on the database of the release build (commit
+``14d7564``). The sign-off's own list is kept in
 ``signoff/pending``.
 
-* Setup at SS misses by 485.9 ps on the core clock in ``func``, worst from
-  partition 7's port bus into bank 0's holding registers, with failing
-  endpoints in every bank, both FFT units and readout. Every other clock
-  meets setup, ``func`` meets it at FF (+64.5 ps), and hold is met at both
-  corners (+9.5 ps at SS, +3.4 ps at FF, worst on the core clock). These are
-  the slacks of the hand-off's read-back.
-* The core clock reaches the top's latest register 812.6 ps after its pin
-  at SS, against the 595 ps target for insertion.
+* Setup at SS misses by 597.5 ps on the core clock in ``func``, worst from
+  partition 5's port bus into bank 0's holding registers, with failing
+  endpoints in every bank, both FFT units and readout, and by about 105 ps
+  at TT. Every other clock meets setup, ``func`` meets it at FF (+74.3 ps),
+  and hold is met at both corners (+19.1 ps at SS, +1.3 ps at FF on the
+  core clock). These are the slacks of the hand-off's read-back, and flat
+  timing of both levels gives the same setup figure.
+* The core clock reaches the top's latest register 824.6 ps after its pin
+  at SS, against the 595 ps target for insertion, and spreads over 191.5 ps
+  across the block against 100 ps.
+* 642 pins break the slew limit at SS, and 148 lane ports reach their
+  partition pin without a buffer of the top.
 * ``ahb_htrans[0]`` is read by nothing, since the bridge treats SEQ as
   NONSEQ, and the timer reports it as the one unconstrained endpoint.
-* Flat timing of both levels' final netlists has not been run on this
-  database, and the last run of it had not settled how the partitions'
-  exceptions are read flat.
-* ``make handoff`` has not yet written ``build/kaslo_rda/handoff/``. The same
-  rules wrote this database's views into a test folder in 2.7 minutes, where
-  both modes' SDC stood alone and matched the database in all 38 clock and
-  check lines at SS, and at FF when read with the fast libraries alone.
+* ``hresetn`` alone from a random start can hang the bridge's first
+  transfer, so ``core_rst_n`` must be asserted with it at power-up (see
+  Resets).
+
+``make handoff`` wrote ``build/kaslo_rda/handoff/`` from this database in the
+release build. Both modes' SDC stand alone and match the database in all 38
+clock and check lines at SS.

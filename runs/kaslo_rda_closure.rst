@@ -296,6 +296,13 @@ new failing class (84 endpoints, -296.5 ps, ``runs/project_checks.rst``).
 A copy of the synchronizer's second stage at each end of the strip would
 be its fix, and was not tried.
 
+With the pending list brought to this layout (commit f4fd3d0, which changes
+only ``signoff/pending``), the whole run with ``--record`` on the same
+databases gave SIGNOFF OPEN, 27 checks passed, slack and electrical open,
+and the release run gave SIGNOFF FAIL, 28 checks passed, slack and
+electrical failed. ``runs/kaslo_rda_signoff_excerpt.txt`` is the excerpt of
+the ``--record`` run.
+
 Not run
 -------
 

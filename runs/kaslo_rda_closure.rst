@@ -212,7 +212,7 @@ it along the band, or a run over the SRAM row with its buffers in the pin
 channels; neither was tried.
 
 Core reset chain, routed repair and hold margin (T7)
----------------------------------------------------
+----------------------------------------------------
 
 T7 took the smaller classes at their causes:
 

@@ -72,20 +72,27 @@ foreach node $trunk {
 set leaves [lmap node $trunk { expr {[lindex $node 1] == $levels ? $node : [continue]} }]
 
 # TRUNK REPEATERS
-# The first level's branches run about a quarter of the strip each, and a
-# wire that long costs more than a buffer. Each gets a repeater of the
-# root's size at its midpoint, in the band.
+# On the global routes the trunk's wires zigzag round the buses in the band,
+# and a branch's delay grows with the square of its length. Every branch
+# above the leaves is cut by repeaters of the root's size, evenly spaced and
+# no more than TRUNK_REPEATER_SPACING um apart, in the band.
 set repeaters {}
 foreach node $trunk {
   lassign $node rank level inst net x
-  if {$level < 1 || $level > $::env(TRUNK_REPEAT_LEVELS)} continue
+  if {$level < 1 || $level >= $levels} continue
   set parent_net [[$inst findITerm A] getNet]
   set parent_x [lindex [lsearch -inline -index 3 $trunk $parent_net] 4]
-  set y [lindex [$inst getLocation] 1]
-  set middle [expr {($x + $parent_x) / 2.0 / $dbu}]
-  lappend repeaters [insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell $::env(TRUNK_ROOT_BUFFER) \
-    -location [list $middle [expr {double($y) / $dbu}]] -buffer_name clock_trunk_${rank}_repeater \
-    -net_name clock_trunk_${rank}_in]
+  set y [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
+  set length [expr {abs($x - $parent_x) / double($dbu)}]
+  set count [expr {int(ceil($length / $::env(TRUNK_REPEATER_SPACING))) - 1}]
+  set load [get_pins [$inst getName]/A]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set at [expr {($parent_x + ($x - $parent_x) * double($index) / ($count + 1)) / $dbu}]
+    set repeater [insert_buffer -load_pins $load -buffer_cell $::env(TRUNK_ROOT_BUFFER) \
+      -location [list $at $y] -buffer_name clock_trunk_${rank}_repeater$index -net_name clock_trunk_${rank}_in$index]
+    lappend repeaters $repeater
+    set load [get_pins [get_full_name $repeater]/A]
+  }
 }
 
 # TAPS

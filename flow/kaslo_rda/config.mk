@@ -93,6 +93,7 @@ export PASS_THROUGH_PORTS = phy*_rx?_data* phy*_rx?_rst_n
 # The raw core reset's repeaters along the band.
 export RESET_PORT = core_rst_n
 export RESET_REPEATER = BUFx12f_ASAP7_75t_R
+export RESET_SYNCHRONIZER = u_core_reset.
 
 # TAPS
 export TAPCELL_DISTANCE = 25
@@ -171,4 +172,4 @@ export ROUTE_HOLD_MARGIN = 15
 
 # DETAILED ROUTE AND REPAIR
 export DETAILED_ROUTE_ITERATIONS = 64
-export ECO_ROUNDS = 8
+export ECO_ROUNDS = 16

@@ -42,6 +42,16 @@ proc reset_repeater {name x y input} {
   set x [expr {$row_x + ($x - $row_x) / $site_width * $site_width}]
   $inst setOrient [$spine_row getOrient]
   $inst setLocation $x $y
+  # A repeater that meets a tap moves east past it.
+  foreach tap [$block getInsts] {
+    if {[[$tap getMaster] getName] ne $::env(TAP_CELL_NAME)} continue
+    set box [$tap getBBox]
+    set own [$inst getBBox]
+    if {[$box yMin] < [$own yMax] && [$own yMin] < [$box yMax] && [$box xMin] < [$own xMax] && [$own xMin] < [$box xMax]} {
+      set x [expr {[$box xMax]}]
+      $inst setLocation $x $y
+    }
+  }
   $inst setPlacementStatus FIRM
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
@@ -74,6 +84,25 @@ foreach iterm $reset_loads {
 foreach repeater $spine {
   set_dont_touch [get_cells [[lindex $repeater 0] getName]]
 }
+
+# The top's own synchronizer stands beside the middle repeater, in the row
+# above it, so that its output reaches both ends of the strip alike. Placed
+# freely it went to the east region, 700 um from bank 0.
+set middle_x [lindex $spine 0 2]
+set synchronizer_y [expr {$spine_y + [$repeater_master getHeight]}]
+set stages [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
+  expr {[string match "$::env(RESET_SYNCHRONIZER)*" [$inst getName]] ? [list [$inst getName] $inst] : [continue]}
+}]]
+if {[llength $stages] != 2} {
+  error "[llength $stages] cells of the reset synchronizer $::env(RESET_SYNCHRONIZER), not two"
+}
+foreach stage $stages {
+  set inst [lindex $stage 1]
+  set middle_x [expr {$middle_x - [[$inst getMaster] getWidth]}]
+  $inst setOrient [expr {[$spine_row getOrient] eq "N" ? "FS" : "R0"}]
+  $inst setLocation $middle_x $synchronizer_y
+  $inst setPlacementStatus FIRM
+}
 global_connect
 
 # GLOBAL PLACEMENT
@@ -83,6 +112,46 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
+# SCAN ENABLE
+# The scan enable reaches every scan flop of the strip. It runs along the
+# band in a chain of repeaters like the core reset's, two rows above it, and
+# each flop and partition pin hangs on the nearest repeater, under which
+# repair builds a local tree. Left to repair, the net became a tree of
+# small inverters whose wires across the strip broke the slew limit.
+set enable_net [$block findNet $::env(SCAN_ENABLE)]
+set enable_loads [lmap iterm [$enable_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+foreach iterm $enable_loads {
+  $iterm disconnect
+}
+set spine_y [expr {$spine_y + 2 * [$repeater_master getHeight]}]
+set enable_pin_x [lindex [[[lindex [[$block findBTerm $::env(SCAN_ENABLE)] getBPins] 0] getBBox] xCenter]]
+set enable_spine [list [reset_repeater scan_enable_middle $enable_pin_x $spine_y $enable_net]]
+foreach side {west east} {
+  set input [lindex $enable_spine 0 1]
+  set order [expr {$side eq "west" ? [lreverse $partitions] : $partitions}]
+  foreach partition $order {
+    lassign $partition x iterm
+    if {($side eq "west") != ($x < $enable_pin_x)} continue
+    set repeater [reset_repeater scan_enable_[[$iterm getInst] getName] $x $spine_y $input]
+    set input [lindex $repeater 1]
+    lappend enable_spine $repeater
+  }
+}
+foreach iterm $enable_loads {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [[[$iterm getInst] getBBox] xCenter]
+  }
+  set nearest [lindex [lsort -integer -index 0 [lmap repeater $enable_spine {
+    list [expr {abs($x - [lindex $repeater 2])}] [lindex $repeater 1]
+  }]] 0 1]
+  $iterm connect $nearest
+}
+foreach repeater $enable_spine {
+  set_dont_touch [get_cells [[lindex $repeater 0] getName]]
+}
+global_connect
 
 # PORT BUFFERS
 # Every switching port meets a buffer of its own, held against repair. They

@@ -2,11 +2,15 @@ export DESIGN_NAME = kaslo_rda
 export MODES = func shift
 
 # FLOORPLAN
-# The core is frozen at the plan's outline: the partition row, the band and
-# the SRAM row high (CORE_HEIGHT), and CORE_WIDTH wide, which held both
-# levels' cells and the SRAMs at TOP_UTILIZATION at the netlist's freeze.
+# The core is frozen at the plan's outline: the port buffer rows, the
+# partition row, the band and the SRAM row high (CORE_HEIGHT), and
+# CORE_WIDTH wide, which held both levels' cells and the SRAMs at
+# TOP_UTILIZATION at the netlist's freeze. The port buffer rows lie in what
+# was the die's south margin, so the die is unchanged. Of their six rows the
+# two lowest stand clear of the partitions' halo and take the buffers.
 export CORE_WIDTH = 928.476
-export CORE_HEIGHT = 155.52
+export CORE_HEIGHT = 157.14
+export PORT_BUFFER_ROWS = 6
 export TOP_UTILIZATION = 52
 export CORE_MARGIN = 2.16
 export BAND_HEIGHT = 12
@@ -75,6 +79,9 @@ export CFG_BUS_BITS = 74
 export PDN_M5_PITCH = 2.976
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_PITCH = 8.64
+# The M6 straps keep their place over the partitions below the port buffer
+# rows, clear of the partitions' south pins (1.5 um above the partition row).
+export PDN_M6_OFFSET = 3.12
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_PITCH = 10.8
 
@@ -85,9 +92,10 @@ export SRAM_POWER_MW = 3
 export PARTITION_POWER_MW = 10
 
 # PORT BUFFERS
-# Lane data and resets pass straight to a partition pin.
+# Lane data and resets are buffered in the rows under the partitions,
+# straight above their pins.
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
-export PASS_THROUGH_PORTS = phy*_rx?_data* phy*_rx?_rst_n
+export LANE_PORTS = phy*_rx?_data* phy*_rx?_rst_n
 
 # CORE RESET
 # The raw core reset's repeaters along the band.

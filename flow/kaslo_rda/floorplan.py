@@ -137,8 +137,9 @@ def main():
     width = number("CORE_WIDTH")
     sram_area = banks * per_bank * sram_width * sram_height
     failed = []
-    if abs(height - number("CORE_HEIGHT")) > 1e-3:
-        failed.append(f"the strip is {height:.3f} um high, the frozen core {number('CORE_HEIGHT'):.3f}")
+    if abs(height + int(settings["PORT_BUFFER_ROWS"]) * ROW - number("CORE_HEIGHT")) > 1e-3:
+        failed.append(f"the strip is {height:.3f} um high with the port buffer rows under it, "
+                      f"the frozen core {number('CORE_HEIGHT'):.3f}")
     if arguments.netlist and arguments.partition_def:
         sizes = read_sizes(arguments.cell_lef)
         top_cells, top_count = netlist_cell_area(arguments.netlist, sizes)
@@ -154,10 +155,16 @@ def main():
     least = max(sram_row + 2 * number("REGION_WIDTH_MIN"), count * part_width)
     if width < least:
         failed.append(f"the frozen width {width:.3f} um is under {least:.3f} um, the least that holds both rows")
-    core = (margin, margin, margin + width, margin + height)
+    # Rows of port buffers under the partition row take part of the core's
+    # south margin, so that the die stays as frozen.
+    buffer_rows = int(settings["PORT_BUFFER_ROWS"]) * ROW
+    if buffer_rows >= margin:
+        failed.append(f"{buffer_rows:.2f} um of port buffer rows leave no south margin")
+    core = (margin, margin - buffer_rows, margin + width, margin + height)
     die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
-    share = f"{100 * total / (width * height):.1f}%" if total else "not measured"
-    report.append(f"core: {width:.3f} x {height:.3f} um = {width * height:.0f} um2, aspect {width / height:.2f}, "
+    base = margin
+    share = f"{100 * total / (width * (core[3] - core[1])):.1f}%" if total else "not measured"
+    report.append(f"core: {width:.3f} x {core[3] - core[1]:.3f} um = {width * (core[3] - core[1]):.0f} um2, aspect {width / height:.2f}, "
                   f"utilization {share}")
     report.append(f"die: {die[2]:.3f} x {die[3]:.3f} um = {die[2] * die[3]:.0f} um2")
 
@@ -166,12 +173,12 @@ def main():
     gap = min(channel_max, snap((width - count * part_width) / (count - 1), SITE))
     row = count * part_width + (count - 1) * gap
     start = core[0] + snap((width - row) / 2, SITE)
-    partitions = [(start + index * (part_width + gap), core[1]) for index in range(count)]
+    partitions = [(start + index * (part_width + gap), base) for index in range(count)]
 
     # SRAM ROW
     # Facing pairs (MY west, R0 east) around a pin channel, pairs back to
     # back, banks west to east, flush with the core's top edge.
-    sram_y = core[1] + part_height + band
+    sram_y = base + part_height + band
     regions_width = width - sram_row
     west = snap(regions_width * number("WEST_REGION_SHARE"), SITE)
     sram_x0 = core[0] + west
@@ -189,7 +196,7 @@ def main():
     # row; each port's bus stage in the band's lower half over its
     # partition; each bank in the band's upper half under its SRAMs and in
     # its pin channels.
-    band_y = core[1] + part_height
+    band_y = base + part_height
     band_middle = band_y + snap(band / 2, ROW)
     regions = {
         "west": (settings["WEST_REGION_UNITS"], [(core[0], band_middle, sram_x0, core[3])]),
@@ -220,7 +227,7 @@ def main():
     if ROW <= core[3] - sram_y - sram_height < number("CHANNEL_MIN"):
         blockages.append((sram_x0, sram_y + sram_height, sram_x1, core[3]))
     if 0 < gap < number("CHANNEL_MIN"):
-        blockages += [(x + part_width, core[1], x + part_width + gap, core[1] + part_height) for x, _ in partitions[:-1]]
+        blockages += [(x + part_width, base, x + part_width + gap, base + part_height) for x, _ in partitions[:-1]]
     report.append(f"{'channel':32} {'width':>8} {'length':>8}")
     for name, size, length in channels:
         report.append(f"{name:32} {size:8.3f} {length:8.1f}")

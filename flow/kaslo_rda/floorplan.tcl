@@ -179,6 +179,29 @@ foreach entry $plan_pins {
 tapcell -distance $::env(TAPCELL_DISTANCE) -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
 
+# PORT BUFFER ROWS
+# The tap step cuts the rows under the partitions with them, although the
+# lowest stand clear of their halo. Those rows are made whole across the
+# core again, so that the lane ports' buffers stand under their partition
+# pins and the rails reach them from the gaps.
+set partition_bottom [tcl::mathfunc::min {*}[lmap entry $partitions { [[lindex $entry 1] getBBox] yMin }]]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set core [$block getCoreArea]
+set buffer_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $partition_bottom - $halo} {
+    dict set buffer_rows [$box yMin] [list [$row getSite] [$row getOrient]]
+    odb::dbRow_destroy $row
+  }
+}
+foreach y [lsort -integer [dict keys $buffer_rows]] {
+  lassign [dict get $buffer_rows $y] site orient
+  set count [expr {([$core xMax] - [$core xMin]) / [$site getWidth]}]
+  odb::dbRow_create $block ROW_PORT_BUFFER_$y $site [$core xMin] $y $orient HORIZONTAL $count [$site getWidth]
+}
+puts "Port buffer rows: [dict size $buffer_rows] under the partitions"
+
 # CLOCK TRUNK SITES
 # Each buffer site of the trunk is kept clear of cells until the trunk is
 # built; a site that meets a tap moves east past it.

@@ -157,14 +157,10 @@ global_connect
 # Every switching port meets a buffer of its own, held against repair. They
 # come after the stitch, which rewires the scan ports' nets, and the
 # incremental placement puts them beside their pins. The clocks get theirs
-# from the trees. The lane ports (PASS_THROUGH_PORTS) each feed one
-# partition pin straight above them, behind which the partition has its own
-# port buffer; a buffer at the top could only stand in a partition gap, and
-# the detours to the gaps overflowed the routes over the partitions' edges.
-set pass_through [get_nets -of_objects [get_ports $::env(PASS_THROUGH_PORTS)]]
-set_dont_touch $pass_through
+# from the trees. Each lane port's buffer is fixed in the rows under the
+# partitions, straight above its pin and under the partition pin that it
+# feeds, the rows taken in turn so that neighbours never overlap.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
-unset_dont_touch $pass_through
 set port_buffer [$db findMaster $::env(PORT_BUFFER_CELL)]
 foreach bterm [$block getBTerms] {
   if {[$bterm getNet] eq "NULL"} continue
@@ -173,6 +169,43 @@ foreach bterm [$block getBTerms] {
       set_dont_touch [get_cells [[$iterm getInst] getName]]
     }
   }
+}
+set partition_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "rda_port" ? [$inst getBBox] : [continue]} }]
+set partition_bottom [tcl::mathfunc::min {*}[lmap box $partition_boxes { $box yMin }]]
+set partition_west [tcl::mathfunc::min {*}[lmap box $partition_boxes { $box xMin }]]
+set partition_east [tcl::mathfunc::max {*}[lmap box $partition_boxes { $box xMax }]]
+set buffer_rows [lsort -integer -index 0 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  expr {[$box yMax] <= $partition_bottom && [$box xMin] <= $partition_west && [$box xMax] >= $partition_east \
+    ? [list [$box yMin] $row] : [continue]}
+}]]
+if {![llength $buffer_rows]} {
+  error "no rows under the partitions for the lane ports' buffers"
+}
+set lane_pins [lsort -integer -index 0 [lmap port [get_ports $::env(LANE_PORTS)] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  list [[[lindex [$bterm getBPins] 0] getBBox] xCenter] $bterm
+}]]
+set turn 0
+foreach entry $lane_pins {
+  lassign $entry x bterm
+  set buffer {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] eq $port_buffer} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq {}} {
+    error "lane port [$bterm getName] has no port buffer"
+  }
+  lassign [lindex $buffer_rows [expr {$turn % [llength $buffer_rows]}]] y row
+  set site [[$row getSite] getWidth]
+  set row_x [[$row getBBox] xMin]
+  set x [expr {$row_x + ($x - [$port_buffer getWidth] / 2 - $row_x) / $site * $site}]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  incr turn
 }
 
 global_placement -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)

@@ -200,7 +200,38 @@ foreach y [lsort -integer [dict keys $buffer_rows]] {
   set count [expr {([$core xMax] - [$core xMin]) / [$site getWidth]}]
   odb::dbRow_create $block ROW_PORT_BUFFER_$y $site [$core xMin] $y $orient HORIZONTAL $count [$site getWidth]
 }
-puts "Port buffer rows: [dict size $buffer_rows] under the partitions"
+
+# The tap step has run, so the rows made whole get their taps here, every
+# TAPCELL_DISTANCE um and staggered between the two rows, each tap moved
+# east past a tap or end cap that the rows kept from before.
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_step [expr {round($::env(TAPCELL_DISTANCE) * $dbu) / [$tap_master getWidth] * [$tap_master getWidth]}]
+set taps_added 0
+set stagger 0
+foreach y [lsort -integer [dict keys $buffer_rows]] {
+  lassign [dict get $buffer_rows $y] site orient
+  set width [$site getWidth]
+  set kept [lmap inst [$block getInsts] {
+    set box [$inst getBBox]
+    expr {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [$box yMin] == $y ? [list [$box xMin] [$box xMax]] : [continue]}
+  }]
+  set first [expr {[$core xMin] + $stagger * $tap_step / 2 / $width * $width}]
+  set stagger [expr {1 - $stagger}]
+  for {set x $first} {$x + [$tap_master getWidth] <= [$core xMax]} {incr x $tap_step} {
+    set at $x
+    foreach span $kept {
+      if {[lindex $span 0] < $at + [$tap_master getWidth] && $at < [lindex $span 1]} {
+        set at [lindex $span 1]
+      }
+    }
+    set tap [odb::dbInst_create $block $tap_master PORT_BUFFER_TAP_${y}_$at]
+    $tap setOrient $orient
+    $tap setLocation $at $y
+    $tap setPlacementStatus FIRM
+    incr taps_added
+  }
+}
+puts "Port buffer rows: [dict size $buffer_rows] under the partitions, $taps_added taps"
 
 # CLOCK TRUNK SITES
 # Each buffer site of the trunk is kept clear of cells until the trunk is

@@ -186,6 +186,14 @@ set lane_pins [lsort -integer -index 0 [lmap port [get_ports $::env(LANE_PORTS)]
   set bterm [$block findBTerm [get_full_name $port]]
   list [[[lindex [$bterm getBPins] 0] getBBox] xCenter] $bterm
 }]]
+set fixed_cells [dict create]
+foreach row $buffer_rows {
+  set y [lindex $row 0]
+  dict set fixed_cells $y [lmap inst [$block getInsts] {
+    set box [$inst getBBox]
+    expr {[$inst getPlacementStatus] in {FIRM LOCKED} && [$box yMin] == $y ? [list [$box xMin] [$box xMax]] : [continue]}
+  }]
+}
 set turn 0
 foreach entry $lane_pins {
   lassign $entry x bterm
@@ -202,6 +210,12 @@ foreach entry $lane_pins {
   set site [[$row getSite] getWidth]
   set row_x [[$row getBBox] xMin]
   set x [expr {$row_x + ($x - [$port_buffer getWidth] / 2 - $row_x) / $site * $site}]
+  # A buffer that meets a tap moves east past it.
+  foreach span [dict get $fixed_cells $y] {
+    if {[lindex $span 0] < $x + [$port_buffer getWidth] && $x < [lindex $span 1]} {
+      set x [lindex $span 1]
+    }
+  }
   $buffer setOrient [$row getOrient]
   $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM

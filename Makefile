@@ -146,10 +146,12 @@ SIGNOFF_STEPS = handoff-rda_port final-kaslo_rda signoff-rda_port signoff-kaslo_
   scan-shift-rda_port scan-shift-kaslo_rda reset-x-rda_port reset-x-kaslo_rda equiv-final-rda_port equiv-final-kaslo_rda \
   sustained-final handoff-kaslo_rda check-handoff-sdc
 # A level passes only on the verdict SIGNOFF PASS, since an OPEN verdict also
-# exits with 0.
+# exits with 0. SIGNOFF_ARGS=--record makes the runs record their figures in
+# runs/signoff.csv, to be committed after a change that moves them.
+SIGNOFF_ARGS ?=
 signoff-rda_port signoff-kaslo_rda: signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; status=$$?; \
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; status=$$?; \
 	  cat $(SIGNOFF_OUT)/$*.log; test $$status -eq 0
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$*.log
 

@@ -103,6 +103,15 @@ export RESET_PORT = core_rst_n
 export RESET_REPEATER = BUFx12f_ASAP7_75t_R
 export RESET_SYNCHRONIZER = u_core_reset.
 
+# SCAN ENABLE
+# The enable's chain along the band and its tree below each repeater.
+export ENABLE_CLUSTER = 15
+export ENABLE_CLUSTER_LOADS = 24
+export ENABLE_LEAF_BUFFER = BUFx6f_ASAP7_75t_R
+export ENABLE_GROUP = 45
+export ENABLE_GROUP_LOADS = 12
+export ENABLE_GROUP_BUFFER = BUFx12f_ASAP7_75t_R
+
 # TAPS
 export TAPCELL_DISTANCE = 25
 

@@ -113,46 +113,6 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 # SCAN CHAINS
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 
-# SCAN ENABLE
-# The scan enable reaches every scan flop of the strip. It runs along the
-# band in a chain of repeaters like the core reset's, two rows above it, and
-# each flop and partition pin hangs on the nearest repeater, under which
-# repair builds a local tree. Left to repair, the net became a tree of
-# small inverters whose wires across the strip broke the slew limit.
-set enable_net [$block findNet $::env(SCAN_ENABLE)]
-set enable_loads [lmap iterm [$enable_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-foreach iterm $enable_loads {
-  $iterm disconnect
-}
-set spine_y [expr {$spine_y + 2 * [$repeater_master getHeight]}]
-set enable_pin_x [lindex [[[lindex [[$block findBTerm $::env(SCAN_ENABLE)] getBPins] 0] getBBox] xCenter]]
-set enable_spine [list [reset_repeater scan_enable_middle $enable_pin_x $spine_y $enable_net]]
-foreach side {west east} {
-  set input [lindex $enable_spine 0 1]
-  set order [expr {$side eq "west" ? [lreverse $partitions] : $partitions}]
-  foreach partition $order {
-    lassign $partition x iterm
-    if {($side eq "west") != ($x < $enable_pin_x)} continue
-    set repeater [reset_repeater scan_enable_[[$iterm getInst] getName] $x $spine_y $input]
-    set input [lindex $repeater 1]
-    lappend enable_spine $repeater
-  }
-}
-foreach iterm $enable_loads {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set x [[[$iterm getInst] getBBox] xCenter]
-  }
-  set nearest [lindex [lsort -integer -index 0 [lmap repeater $enable_spine {
-    list [expr {abs($x - [lindex $repeater 2])}] [lindex $repeater 1]
-  }]] 0 1]
-  $iterm connect $nearest
-}
-foreach repeater $enable_spine {
-  set_dont_touch [get_cells [[lindex $repeater 0] getName]]
-}
-global_connect
-
 # PORT BUFFERS
 # Every switching port meets a buffer of its own, held against repair. They
 # come after the stitch, which rewires the scan ports' nets, and the

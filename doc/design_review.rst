@@ -8,7 +8,10 @@ plan followed with five more cases (rows 11 to 15). Rows 16 to 18 are faults
 found later in the RTL of the routed top, each shown by a testbench run on
 the RTL before its fix (commit ``0f8ead4``) and after it (``3b5c703``).
 Row 19 was found by the random-start runs of the reset tests and is not
-fixed.
+fixed. Rows 20 to 25 are the findings of a review of the floorplan change
+that gave the lane ports their buffers in rows under the partitions (trial
+T10 of the closure record), by a reviewer who saw the requirements, the
+plan with the change and the floorplan and power grid scripts' diff.
 Every row below gives the failing case as it was shown, its severity, what
 the design now does about it, and the bench run or layout run that covers
 it. Bench runs are named by their
@@ -216,6 +219,61 @@ the partition).
        listed in the verification note.
      - ``rda_bridge_start_tb`` hresetn, seeds 1 to 8 (``make unit-start``):
        seeds 5 and 8 fail, the other six pass
+   * - 20
+     - The reviewed diff held no step that inserts the lane buffers, so the
+       renamed port list would be read by nothing and the buffers left to
+       the placer.
+     - serious, as shown
+     - Not a fault of the flow: the step is in the global placement script,
+       which the reviewed diff left out. It buffers every port, then fixes
+       each lane port's buffer in a row under the partitions straight above
+       its pin, moved east past any tap.
+     - Sign-off of trial T10 and of T15: 0 ports without a buffer
+   * - 21
+     - The top's M5 straps now run in the two rows under every partition,
+       and with the partitions 82.956 um apart against a 2.976 um strap
+       pitch each lane pin position meets a strap pair in at least one
+       partition, in the path of a straight M5 route from PHY pin to
+       partition pin.
+     - moderate
+     - None. The stubs join the rails of the buffer rows; the lane nets go
+       through their buffers in any case and route round them.
+     - Detailed routing of T10, T15 and the build of 7258fe7: every lane net
+       routed, no marker, the sign-off's DRC passes
+   * - 22
+     - ``CORE_HEIGHT`` moved from 155.52 to 157.14 um, so the top's
+       utilization over its core reads 51.5% where the plan states 52%, and
+       part of the added rows lies in the partitions' halo.
+     - moderate
+     - The plan now names the strip (partition row, band and SRAM row) as
+       what was frozen at 52% and gives the core as the strip plus the
+       buffer rows; the die is unchanged. The project's checks report the
+       share of the whole core, under the plan's 54% bound.
+     - ``make check-floorplan-kaslo_rda``: 51.48% of the core
+   * - 23
+     - The change gave no reason for 272 more cells, when each partition pin
+       already has the partition's own port buffer behind it.
+     - moderate
+     - The sign-off's electrical check requires a buffer between every
+       switching port and its logic, and failed on 148 lane ports before;
+       the plan now says so.
+     - Sign-off of the build of 7258fe7: ``port_buffers`` passes
+   * - 24
+     - The partition's lane constraints still take 1.12 ns at its own pin,
+       which now sees the top buffer's delay (about 40 ps at SS) on top.
+     - minor
+     - None. The top's sign-off times every lane input from the top's pin
+       through the buffer into the partition's timing view, with about
+       1.9 ns of setup margin left.
+     - Sign-off of the top, setup and hold on the lane clocks
+   * - 25
+     - The tap step may not cut rows that stand clear of the halo, in which
+       case the new taps double those already there.
+     - minor
+     - None needed: the rows were cut, seen in the first T10 run, whose
+       rows under the partitions ended at each partition's halo; the new
+       taps step past any tap that the rows kept.
+     - Sign-off of T14 and T15: the tap check passes
 
 Checked and found sound by the first review, by arithmetic only: the 13.6-cycle
 range-bin rate and 12-cycle partial spacing at 300 ppm, bank load (59% at two

@@ -366,7 +366,9 @@ for the partition's port buffer and pin wire. Skew is held to 80 ps inside a
 partition and 100 ps across the block. The top's trunk is built as placed
 buffers with equal-length taps at every partition's ``core_clk`` pin, the
 banks and the two logic regions; 31 buffer sites are kept free for it along
-the middle of the band. SRAM clock pins are to be clocked 60 to 80 ps ahead of
+the middle of the band. Every branch above the leaves is cut by repeaters at
+most 60 um apart, since the branches zigzag round the buses on the routed
+band and a branch's delay grows with the square of its length. SRAM clock pins are to be clocked 60 to 80 ps ahead of
 the registers that drive them, which covers their 50 ps hold on 4,256 input
 pins without hold buffers and gives the read path the same time back. Lane
 clocks reach only the framer and buffer write side near the south edge, with
@@ -384,7 +386,9 @@ now fixed.
   58%. The partition's height is the strip's height less the band and the SRAM
   row.
 * Top: standard-cell area of both levels plus the SRAMs' area over the top
-  core, 52%.
+  strip (the partition row, the band and the SRAM row), 52%. The core adds
+  the lane ports' buffer rows under the strip, and the same cells take 51.5%
+  of it.
 
 .. list-table::
    :header-rows: 1
@@ -395,11 +399,15 @@ now fixed.
    * - SRAMs
      - 16 x 33.25 x 84 um
      - 44,688 um2
-   * - top core
+   * - top strip
      - (8 x partition cells + top cells + SRAMs) / 0.52, about 6:1
      - 928.476 x 155.520 um
+   * - top core
+     - the strip and six rows of port buffers under it
+     - 928.476 x 157.140 um
    * - top die
-     - core plus 2.16 um margins
+     - the strip plus 2.16 um margins; the port buffer rows take 1.62 um
+       of the south margin
      - 932.796 x 159.840 um (149,098 um2)
    * - partition core
      - partition cells / 0.58, height from the strip
@@ -416,11 +424,17 @@ each level's floorplan settings); the floorplan scripts report the
 utilization that a netlist gives in it (run record on the outline).
 
 * South row: the eight partitions in PHY lane order at a 12 um gap, each
-  partition's lane pins directly above its PHY pins. Inside a partition the
+  partition's lane pins directly above its PHY pins. Each lane port's buffer
+  stands between the two, in the two rows under the partition row that are
+  clear of the partitions' 1 um halo, since the sign-off wants a buffer
+  between every switching port and its logic. Inside a partition the
   framers and buffer write sides stay along the south edge, and the core
   pipeline runs north to the output register.
 * Band: the input and transport registers of every port, the banks' holding
-  registers, the register bus stages and the clock trunk.
+  registers, the register bus stages and the clock trunk. The rows just above
+  the partitions' halo carry the repeaters of the raw core reset and of the scan
+  enable, one over each partition, and the top's reset synchronizer beside
+  the middle one.
 * North row: each bank's four SRAMs as two facing pairs (``MY`` and ``R0``,
   pins on M4 towards a 12 um pin channel), the pairs back to back, banks 0 to
   3 west to east. The banks' pipelines sit in their pin channels. FFT unit A

@@ -303,6 +303,194 @@ and the release run gave SIGNOFF FAIL, 28 checks passed, slack and
 electrical failed. ``runs/kaslo_rda_signoff_excerpt.txt`` is the excerpt of
 the ``--record`` run.
 
+Second pass (T8 to T13)
+-----------------------
+
+The trials of the second pass each changed one cause from the flow of
+14d7564 (T7), ran from the stage that the change touched to the routed top
+(5 threads, three side by side) and were judged by the sign-off's slack and
+electrical checks alone (``signoff run --only slack,electrical``) on their
+final databases. T12 to T15 started from the flow of 7258fe7, which took
+T8 to T10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - global route: setup, overflow
+     - sign-off: setup SS / TT, hold FF, slew pins, unbuffered ports
+   * - T7 (14d7564)
+     - as released
+     - -970.8 ps, 13,099 tracks
+     - -598.3 / -105.3 ps, +1.5 ps, 642, 148
+   * - T8
+     - scan enable on a chain of repeaters along the band; the top's reset
+       synchronizer fixed beside the middle reset repeater; 16 routed
+       repair rounds
+     - -877.3 ps, 12,437 tracks
+     - -412.2 / -95.1 ps, -22.5 ps, 189, 66
+   * - T9
+     - trunk branches cut by repeaters at most 60 um apart; BUFx8 for the
+       leaf balance
+     - -716.6 ps, 11,694 tracks
+     - -446.7 / -50.8 ps, +3.8 ps, 308, 68
+   * - T10
+     - lane port buffers in rows under the partitions
+     - -778.2 ps, 8,955 tracks
+     - -592.7 / -133.4 ps, -3.6 ps, 812, 0
+   * - T12
+     - tap trees built from sink clusters (20 sinks, 15 um)
+     - -712.6 ps, 7,445 tracks
+     - not run (dropped at the tree)
+   * - T13
+     - the scan enable's tree built by the flow below its chain
+     - -722.9 ps, 11,563 tracks
+     - -474.9 / -78.7 ps, passes, 1,817, 0
+   * - T14
+     - taps in the port buffer rows; early port registers delayed in the
+       ECO stage
+     - -825.3 ps, 9,812 tracks
+     - -452.5 / -74.4 ps, passes (slack, clocks and placement only)
+   * - T15
+     - as T14, with the scan enable's tree built in the repair stage
+     - -831.4 ps, 9,177 tracks
+     - slew 47 pins, 0 unbuffered ports (electrical and placement only)
+
+T8. The reset chain of T7 had left the top's own reset synchronizer in the
+east region, 700 um from bank 0. T8 fixed both stages beside the middle
+repeater of the chain, but the class stayed (-291.2 ps at SS against
+-296.5 ps): the synchronized reset reaches its registers through synthesized
+logic, an AND2x6 with 133 loads and behind it nets of up to 318 loads, and
+on the global routes the worst of these paths ran 1,586 um of wire through
+19 buffers for 322 um of distance. The scan enable's chain did nothing,
+which only T13 showed: by the time the chain is built, global placement has
+already buffered the enable (1,187 buffers), so the chain carried that
+tree's root alone. The gain in setup and slew came with the 16 repair
+rounds and the changed placement. Of the 189 pins over the slew limit, 177
+were on the scan enable's tree, whose nets the routed repair left as they
+were while its own count fell to 5 pins. Hold at FF missed by 22.5 ps from
+``scan_in[18]`` into a scan input in bank 2: the port's reference register
+is clocked 120 ps before that flop at FF, and the repair's reading of the
+same path was -1.4 ps.
+
+T9. More repeaters cost 35 ps on the placement's estimate (leaves at 410 to
+418 ps against 373 to 380 ps) and gained on the routes, where the branches
+zigzag round the buses in the band: the first-level taps came at 299 to
+306 ps against 348 to 389 ps and the leaves at 462 to 540 ps against 502.5
+to 615.6 ps. The project's clock report on its final database gave an
+insertion of 781.6 ps (824.6 ps at T7), block skew 139.5 ps (191.5 ps) and
+SRAM clock pins 17.5 to 85.4 ps ahead.
+
+T10. Three runs stopped before the layout was whole. The tap step cuts the
+rows under a macro along the macro's whole width, so the rows clear of the
+partitions' halo are made whole again after it; the buffers had first gone
+onto rows in the gaps; and with the core 1.62 um lower the M6 straps, whose
+offset counts from the core's lower edge, lay over the partitions' south
+pins, which the detailed router then could not reach (DRT-0073 on all 288).
+``PDN_M6_OFFSET`` keeps the straps where they were. Every port then has its
+buffer, and the global route overflowed least of all the trials.
+
+T12. On the flow of 7258fe7 the tap trees' registers came at 633 to
+654 ps with sink clusters, against 610 to 633 ps without, and the trees kept
+six to nine levels. The clock path of the latest register shows why: below
+the trunk's leaf the tree builder put a BUFx12 with twelve branches, then
+two BUFx4 in series with one load each, a BUFx4, a BUFx12 and the leaf
+buffer, six stages and 200 to 265 ps, where the partition's tree has four
+levels and 126 ps. The single-load stages are branch points of the builder's
+H-tree in the sparse parts of a tap. T12 was dropped.
+
+T13. The chain of T8 now gets its sinks back: the placement's tree on the
+enable is taken out, and below each repeater the flops are gathered into
+clusters of at most 24 on a 15 um grid, each driven by a BUFx4 at its centre,
+and the clusters into groups of at most 12 on a 45 um grid, each driven by
+a BUFx8 (9 repeaters, 128 group and 972 leaf buffers). Slew came out worse: 1,817 pins over the limit, 1,762 of
+them scan enable pins at up to 0.40 ns. The tree was built right after the
+first global placement, and the incremental placement after the port
+buffers then moved the flops and the new buffers apart, so that a leaf's
+24 loads no longer lay within 15 um of it. The worst pins, at 0.467 ns,
+were the ``scan_mode`` pins of partitions 0 and 1, whose net T13 did not
+touch.
+
+Combined flow (7258fe7)
+-----------------------
+
+T8, T9 and T10 were taken together into the flow at 7258fe7 and rebuilt
+with ``make signoff`` from a clean checkout (94 minutes). The top's whole
+sign-off gave SIGNOFF FAIL, 25 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T7 (14d7564)
+     - 7258fe7
+   * - global route: setup at SS, overflow
+     - -970.8 ps, 13,099 tracks
+     - -829.6 ps, 10,511 tracks, no edge short
+   * - setup at SS, func (sign-off)
+     - -598.3 ps, 5,411 endpoints, 693.5 ns in all
+     - -422.9 ps, 1,883 endpoints, 119.3 ns in all
+   * - setup at TT
+     - -105.3 ps
+     - -24.0 ps, 5 endpoints
+   * - hold at FF
+     - +1.5 ps
+     - passes
+   * - pins over the slew limit at SS
+     - 642
+     - 199
+   * - ports without a buffer
+     - 148
+     - 0
+   * - core clock insertion, block skew, SRAM lead (clock report)
+     - 824.6 ps, 191.5 ps, 2.2 to 88.2 ps
+     - 796.0 ps, 167.1 ps, 4.9 to 108.3 ps
+   * - flat timing
+     - setup -597.5 ps at SS
+     - setup -424.7 ps at SS on 1,856 endpoints, -24.1 ps at TT; hold
+       -13.0 ps at FF at ``scan_out[16]``
+   * - new failures
+     - none
+     - taps: 420 cells in the port buffer rows more than 30 um from a tap;
+       port-register skew: 58.8 ps (limit 47.06) at
+       ``u_fft_a.table_entry[106][0]``, the last flop of chain 16, behind a
+       clock gate
+
+The worst setup path moved to the register bus: ``u_cfg_west``'s write data
+into partition 0's ``cfg_wdata[11]``. The two new failures are the flow's:
+the rows that T10 made whole had no taps, since the tap step had run before
+them, and the port register was clocked early on the routed wires while on
+the tree's estimate every port register had been within 25 ps of the mean.
+The flat hold miss at ``scan_out[16]`` is the same early register.
+
+Taps, port registers and the scan enable's tree (T14, T15)
+----------------------------------------------------------
+
+T14 fixed the two new failures of the combined build. The rows under the
+partitions get their own taps every 25 um, staggered between the two rows,
+in the floorplan stage, and the lane port buffers step past them. The ECO
+stage now extracts the routed layout, finds the core clock's registers at
+ports (the registers that a data input reaches, or that reach an output,
+489 of them), and puts delay buffers in front of the clock pin of any that
+is more than 25 ps ahead of their mean, one for each 18 ps, before the
+routed repair. In T14 it found ``u_fft_a.table_entry[105][0]``, the last
+flop of chain 16, at 663.4 ps against a mean of 692.7 ps, and gave it two
+buffers. T14's sign-off passed the clocks check, port-register skew
+included (worst 41.1 ps, now a late register in bank 2, which the step does
+not move), and the tap check; setup read -452.5 ps at SS.
+
+T15 built the scan enable's tree as T13 did, but in the repair stage, once
+global placement is over, and with a BUFx6f at each cluster and a BUFx12f at
+each group (9 repeaters, 111 group and 907 leaf buffers). Taking the
+placement's tree out showed one reason why the routed repair had never
+mended it: among its 1,211 buffers were BUFx4, the port buffers' cell, held
+against repair at depths 3 to 6 of the tree. The flow holds every BUFx4 on a
+port's net once the port buffers are in, and the tree's first buffers stood
+there then. T15's sign-off counted 47 pins over the
+slew limit at SS (199 for 7258fe7), the worst 0.536 ns on two logic pins,
+and none on the scan enable; the tap check passed.
+
 Not run
 -------
 

@@ -26,15 +26,24 @@ Frozen figures
    * - partition die
      - core plus 1.08 um margins
      - 70.956 x 59.400 um = 4,214.8 um2
-   * - top core height
+   * - top strip height
      - 59.40 (partition die) + 12 (band, 11.88 on whole rows) + 84 (SRAM row), up to whole rows
      - 155.520 um
    * - top core width
      - both levels' cells and the SRAMs at 52% over that height, on whole sites
      - 928.476 um
    * - top die
-     - core plus 2.16 um margins
+     - strip plus 2.16 um margins
      - 932.796 x 159.840 um = 149,098 um2
+   * - top core height
+     - strip plus six rows (1.62 um) of the south margin for the lane ports' buffers
+     - 157.140 um
+
+The top's core was frozen at the strip's height at first. The lane ports'
+buffers were then given rows under the partition row, taken from the die's
+south margin, so the die and every macro's place are unchanged and only
+``CORE_HEIGHT`` grew (trial T10 in the closure record). Of the six rows, the
+two lowest stand clear of the partitions' 1 um halo and hold the buffers.
 
 The locked goals on the die are 4,170 to 4,260 um2 for the partition and
 147,600 to 150,600 um2 for the top, so both frozen dies lie inside them.
@@ -57,6 +66,9 @@ From the floorplan stages of the run that introduced the frozen outline
    * - top
      - 66,394 cells, 11,759.7 um2 with scan flops; 8 x 2,332.2 um2 of placed partition cells; SRAMs 44,688 um2
      - 52.0% of the 144,397 um2 core
+
+With the port buffer rows, the same top netlist takes 51.5% of the
+145,901 um2 core (``plan.txt`` of trial T10).
 
 Partition row
 -------------

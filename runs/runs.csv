@@ -28,3 +28,13 @@ final-3,kaslo_rda,detailed route,,,13772,-485.9,-700526,5.3,11302,0,64,"clean re
 signoff-6,kaslo_rda,sign-off,66394,,13772,-478.2,,-3.9,,0,,"SIGNOFF OPEN, 27 passed; slack, clocks, electrical open; make signoff at 02989a4"
 final-4,kaslo_rda,detailed route,,,14036,-597.5,-713679,3.1,13099,0,64,"trial T7 (14d7564), clean rebuild in make signoff: core reset chain, routed slew options, 15 ps hold margin, markers rerouted before repair; global route 13,099 tracks over, 14 edges short"
 signoff-7,kaslo_rda,sign-off,66394,,14036,-598.3,,1.5,,0,,"SIGNOFF FAIL in make signoff at 14d7564: clocks (a pending row with nothing under it) and record failed, slack and electrical open, 26 passed"
+groute-T8,kaslo_rda,global route,,,,-877.3,,,12437,,,"trial T8: scan enable chain, reset synchronizer fixed at the middle, 16 routed repair rounds (runs/kaslo_rda_closure.rst)"
+signoff-T8,kaslo_rda,sign-off,,,,-412.2,,-22.5,,,,"trial T8, signoff --only slack,electrical: TT -95.1 ps; hold miss at scan_in[18]; 189 slew pins, 66 unbuffered ports"
+groute-T9,kaslo_rda,global route,,,,-716.6,,,11694,,,"trial T9: trunk branches cut every 60 um at most, BUFx8 leaf balance; leaves 462 to 540 ps"
+signoff-T9,kaslo_rda,sign-off,,,,-446.7,,3.8,,,,"trial T9, signoff --only slack,electrical: TT -50.8 ps; 308 slew pins, 68 unbuffered ports; clock report 781.6 ps, 139.5 ps"
+groute-T10,kaslo_rda,global route,,,,-778.2,,,8955,,,"trial T10: lane port buffers in rows under the partitions"
+signoff-T10,kaslo_rda,sign-off,,,,-592.7,,-3.6,,,,"trial T10, signoff --only slack,electrical: every port buffered; TT -133.4 ps; 812 slew pins"
+groute-T12,kaslo_rda,global route,,,,-712.6,,,7445,,,"trial T12 on 7258fe7: tap trees from sink clusters; registers 20 ps later at the tree; dropped"
+signoff-T13,kaslo_rda,sign-off,,,,-474.9,,,,,,"trial T13 on 7258fe7: scan enable tree built at global placement; 1,817 slew pins; dropped"
+final-5,kaslo_rda,detailed route,,,14105,-428.2,-149508,8.7,10511,0,,"7258fe7 (T8 to T10) in make signoff; flow's reading, extracted, SS and FF"
+signoff-8,kaslo_rda,sign-off,66394,,14105,-422.9,,7.0,,0,,"SIGNOFF FAIL in make signoff at 7258fe7: placement (taps in the port buffer rows), clocks (port-register skew) and record failed, slack and electrical open, 25 passed"

@@ -353,6 +353,12 @@ The items below stand on the database of the release build (commit
   transfer, so ``core_rst_n`` must be asserted with it at power-up (see
   Resets).
 
+A later build of the flow (commit ``c13806a``, not released) narrows these
+misses: setup -405.6 ps at SS, 47 pins over the slew limit, every port
+buffered, insertion 716.8 ps and block skew 96.8 ps (closure record). Its
+lane port buffers stand in rows under the partitions, between each PHY pin
+and its partition pin, which leaves the pins where they are.
+
 ``make handoff`` wrote ``build/kaslo_rda/handoff/`` from this database in the
 release build. Both modes' SDC stand alone and match the database in all 38
 clock and check lines at SS.

@@ -116,3 +116,12 @@ The kit's extraction rules hold one RC corner, so the top's three SPEF files
 are one extraction. Figures on paths into or out of the SRAMs rest on the
 SRAM model's typical-only views and are estimates. ``doc/integration.rst``
 gives the pins, clocks, constraints, resets, supplies and scan chains.
+
+After release 1.0
+-----------------
+
+The flow has moved on since: the build of commit ``c13806a`` gives the top
+SIGNOFF OPEN with 27 checks passed (setup -405.6 ps at SS, 47 pins over the
+slew limit, every port buffered, core clock block skew met). It is recorded
+in the closure record and the README, and has not been released; no release
+run was made on it.

@@ -491,9 +491,66 @@ there then. T15's sign-off counted 47 pins over the
 slew limit at SS (199 for 7258fe7), the worst 0.536 ns on two logic pins,
 and none on the scan enable; the tap check passed.
 
+Build of c13806a
+----------------
+
+T14 and T15 went into the flow at c13806a, which was rebuilt from a clean
+checkout with ``make signoff SIGNOFF_ARGS=--record`` (8 cores, about 90
+minutes), so that each level's sign-off recorded its figures in
+``runs/signoff.csv``. The partition gave SIGNOFF PASS. The top gave
+SIGNOFF OPEN with 27 checks passed, slack and electrical open;
+``runs/kaslo_rda_signoff_excerpt.txt`` is its excerpt. The closing line
+counted two failed steps, the top's sign-off (OPEN) and the top's project
+reports; every other step passed, the sustained run with BENCH PASS. The
+project's
+reports ran in the same build, on a tree whose ``runs/signoff.csv`` the
+recording run had just rewritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T7, release 1.0 (14d7564)
+     - c13806a
+   * - setup at SS, func (sign-off)
+     - -598.3 ps, 5,411 endpoints, 693.5 ns in all
+     - -405.6 ps, 5,161 endpoints, 388.1 ns in all, worst from the strip's
+       read data into readout's cell registers
+   * - setup at TT
+     - -105.3 ps
+     - -45.0 ps, 21 endpoints
+   * - hold at FF
+     - +1.5 ps
+     - +10.9 ps
+   * - pins over the slew limit at SS
+     - 642, worst 0.913 ns
+     - 47, worst 0.536 ns, none on the scan enable
+   * - ports without a buffer
+     - 148
+     - 0
+   * - port-register skew
+     - passes
+     - passes, 29.8 ps
+   * - core clock insertion, block skew, SRAM lead (clock report)
+     - 824.6 ps, 191.5 ps, 2.2 to 88.2 ps
+     - 716.8 ps, 96.8 ps, 56.3 to 94.9 ps
+   * - flat timing
+     - setup -597.5 ps at SS, -103.4 ps at TT
+     - setup -427.6 ps at SS on 5,395 endpoints, -54.0 ps at TT
+   * - sign-off checks passed
+     - 26 (27 with ``--record``)
+     - 27, slack and electrical open
+
+Block skew now meets its 100 ps. Insertion, the SRAM window, setup and slew
+remain open, each after three or more trials that moved its figure without
+meeting it: setup over T1 to T5, T7 to T10, T14 and T15; the core clock
+over T6, T9 and T12; slew over T7, T8, T13 and T15.
+
 Not run
 -------
 
-The leaf-balance change above, tracks set aside for the trunk, a layer rule
-that holds the long buses on M6 and M7 in detailed routing, and a repeater
-plan for them were not tried.
+Tracks set aside for the trunk, a tap tree built by the flow in place of
+the tree builder's, a layer rule that holds the long buses on M6 and M7 in
+detailed routing, a repeater plan for them, and a reset distribution that
+copies the synchronizer's second stage at each end of the strip (an RTL
+change) were not tried.

@@ -152,6 +152,34 @@ trunk is too slow and too uneven: the latest register is in the banks
 of sitting in its 20 ps window. These are the top's clock tree work, not
 faults of the reports.
 
+Build of c13806a
+----------------
+
+The same reports in the build of c13806a (``make signoff
+SIGNOFF_ARGS=--record``, ``runs/kaslo_rda_closure.rst``), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - result
+   * - partition clocks, Gray buses, SLVT
+     - as above (the partition is unchanged): 146.3 ps, 4.3 ps; 180.2 ps,
+       29.0 ps; 3.4%
+   * - core clock at the top
+     - insertion 716.8 ps (fails, 595 ps), block skew 96.8 ps (passes),
+       SRAM clock pins 56.3 to 94.9 ps ahead (fails, 60 to 80 ps)
+   * - lane clocks at the top
+     - 138.4 ps at most, skew 3.6 ps at most (pass)
+   * - Gray buses read flat
+     - 96 delay and skew items pass, 180.2 ps at most
+   * - SLVT share and utilization, top
+     - 11.6% of 89,858 cells; 51.48% of the 145,900.7 um2 core (pass)
+   * - flat timing
+     - setup -427.6 ps at SS on 5,395 endpoints in 42 classes, -54.0 ps at
+       TT on 23 (fail); hold at every corner, shift mode and the raw core
+       reset pass
+
 Flat timing
 -----------
 

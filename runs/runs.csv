@@ -38,3 +38,9 @@ groute-T12,kaslo_rda,global route,,,,-712.6,,,7445,,,"trial T12 on 7258fe7: tap 
 signoff-T13,kaslo_rda,sign-off,,,,-474.9,,,,,,"trial T13 on 7258fe7: scan enable tree built at global placement; 1,817 slew pins; dropped"
 final-5,kaslo_rda,detailed route,,,14105,-428.2,-149508,8.7,10511,0,,"7258fe7 (T8 to T10) in make signoff; flow's reading, extracted, SS and FF"
 signoff-8,kaslo_rda,sign-off,66394,,14105,-422.9,,7.0,,0,,"SIGNOFF FAIL in make signoff at 7258fe7: placement (taps in the port buffer rows), clocks (port-register skew) and record failed, slack and electrical open, 25 passed"
+groute-T14,kaslo_rda,global route,,,,-825.3,,,9812,,,"trial T14 on 7258fe7: taps in the port buffer rows, early port registers delayed in the ECO stage"
+signoff-T14,kaslo_rda,sign-off,,,,-452.5,,,,,,"trial T14, signoff --only clocks,placement,slack: taps and port-register skew pass (41.1 ps)"
+groute-T15,kaslo_rda,global route,,,,-831.4,,,9177,,,"trial T15: as T14, scan enable tree built in the repair stage"
+signoff-T15,kaslo_rda,sign-off,,,,,,,,,,"trial T15, signoff --only electrical,placement: 47 slew pins, every port buffered, taps pass"
+final-6,kaslo_rda,detailed route,,,13863,-427.6,-407311,10.8,9177,0,,"c13806a (T8 to T10, T14, T15) in make signoff; global route -831.4 ps, 3 edges short; flow's reading, extracted, SS and FF"
+signoff-9,kaslo_rda,sign-off,66394,,13863,-405.6,,10.9,,0,,"SIGNOFF OPEN in make signoff SIGNOFF_ARGS=--record at c13806a: 27 passed, slack and electrical open; TT -45.0 ps; 47 slew pins"

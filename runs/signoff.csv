@@ -2,19 +2,19 @@ name,figure,value
 kaslo_rda,bench_cycles,85694
 kaslo_rda,bench_fft_cycles,27158
 kaslo_rda,bench_overflows,0
-kaslo_rda,cell_area_um2,14035.6
-kaslo_rda,core_area_um2,144397
+kaslo_rda,cell_area_um2,13863.2
+kaslo_rda,core_area_um2,145901
 kaslo_rda,die_area_um2,149098
 kaslo_rda,excepted_endpoints,416
 kaslo_rda,exceptions,14
-kaslo_rda,hold_slack_ns,0.001502
+kaslo_rda,hold_slack_ns,0.010884
 kaslo_rda,max_delays_ns,0.8
 kaslo_rda,period_ns,0.9412
-kaslo_rda,power_mw,167.747
-kaslo_rda,setup_slack_ns,-0.598267
+kaslo_rda,power_mw,167.554
+kaslo_rda,setup_slack_ns,-0.405621
 kaslo_rda,synth_cells,66394
 kaslo_rda,timed_endpoints,85468
-kaslo_rda,wire_length_um,2.50769e+06
+kaslo_rda,wire_length_um,2.4172e+06
 rda_port,cell_area_um2,2393.67
 rda_port,core_area_um2,3937.88
 rda_port,die_area_um2,4214.79

@@ -122,3 +122,12 @@ In the clean rebuild of ``make signoff`` at commit ``14d7564``,
 ``build/rda_port/final/final.v`` (``d80f9cc27ecc``, the same as before):
 BENCH PASS, ``FIGURE fft_cycles 27158``, ``FIGURE overflows 0``, exit 0 and
 no failure line, in 175 s, with other sign-off runs on the machine.
+
+Final netlists of the build of c13806a
+--------------------------------------
+
+In the build of ``make signoff SIGNOFF_ARGS=--record`` at commit
+``c13806a``, the same run on the top's final netlist (``7668c47b9d9a``) with the
+partition's unchanged one (``d80f9cc27ecc``) gave BENCH PASS,
+``FIGURE fft_cycles 27158``, ``FIGURE overflows 0``, exit 0 and no
+failure line, in 49 s.

@@ -541,8 +541,9 @@ recording run had just rewritten.
      - 26 (27 with ``--record``)
      - 27, slack and electrical open
 
-Block skew now meets its 100 ps. Insertion, the SRAM window, setup and slew
-remain open, each after three or more trials that moved its figure without
+The paths from the top's reset synchronizer still miss, by up to 271.3 ps
+at SS into FFT unit B, inside the setup figure above. Block skew now meets
+its 100 ps. Insertion, the SRAM window, setup and slew remain open, each after three or more trials that moved its figure without
 meeting it: setup over T1 to T5, T7 to T10, T14 and T15; the core clock
 over T6, T9 and T12; slew over T7, T8, T13 and T15.
 

@@ -124,6 +124,12 @@ check-floorplan-kaslo_rda: abstract-rda_port floorplan-kaslo_rda
 	$(CHECK_FLOORPLAN) --top $(TOP)/floorplan/floorplan.def --top-config flow/kaslo_rda/config.mk \
 	  --top-limits signoff/kaslo_rda.limits.toml
 
+# The nets across every vertical cut of the placed top, against 70% of the
+# horizontal tracks in each region.
+check-cuts-kaslo_rda: place-kaslo_rda
+	python3 scripts/check_cuts.py --def $(TOP)/place/placed.def --config flow/kaslo_rda/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(PORT)/abstract/rda_port.lef --out $(TOP)/place/cut_check.txt
+
 early: early-rda_port early-kaslo_rda
 
 # HAND-OFF
@@ -143,7 +149,7 @@ bench: function-rda_port function-kaslo_rda
 # the project's own reports and the hand-off views. Every step runs, and the
 # closing line counts the failures.
 SIGNOFF_STEPS = handoff-rda_port final-kaslo_rda signoff-rda_port signoff-kaslo_rda reports-rda_port reports-kaslo_rda \
-  scan-shift-rda_port scan-shift-kaslo_rda reset-x-rda_port reset-x-kaslo_rda equiv-final-rda_port equiv-final-kaslo_rda \
+  scan-shift-rda_port scan-shift-kaslo_rda reset-x-rda_port reset-x-kaslo_rda check-cuts-kaslo_rda equiv-final-rda_port equiv-final-kaslo_rda \
   sustained-final handoff-kaslo_rda check-handoff-sdc
 # A level passes only on the verdict SIGNOFF PASS, since an OPEN verdict also
 # exits with 0. SIGNOFF_ARGS=--record makes the runs record their figures in

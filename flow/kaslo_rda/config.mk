@@ -97,6 +97,12 @@ export PARTITION_POWER_MW = 10
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export LANE_PORTS = phy*_rx?_data* phy*_rx?_rst_n
 
+# LONG NETS
+# Repeaters planned on every net that runs farther than REPEATER_SPACING
+# from its driver along the strip, at that spacing.
+export REPEATER_SPACING = 150
+export REPEATER_CELL = BUFx6f_ASAP7_75t_R
+
 # CORE RESET
 # The raw core reset's repeaters along the band.
 export RESET_PORT = core_rst_n

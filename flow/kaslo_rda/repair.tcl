@@ -183,6 +183,9 @@ foreach inst [$block getInsts] {
 global_connect
 puts "Scan enable: [llength $enable_chain] repeaters, $groups group buffers, $leaves leaf buffers"
 
+source [file join [file dirname [info script]] repeaters.tcl]
+global_connect
+
 # WIRE ESTIMATE
 # The top's long wires run east-west on M6 and north-south on M5 and M7,
 # so signal wires are estimated with those layers' values, not with the

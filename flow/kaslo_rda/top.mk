@@ -25,7 +25,7 @@ synth-kaslo_rda: views-rda_port
 TOP_LAYOUT_ENV = $(shell sed -n 's/^export \([A-Z0-9_]*\) *= *\(.*\)$$/\1="\2"/p' flow/kaslo_rda/config.mk) \
   ADDITIONAL_LEFS="$(SRAM_LEF) $(PORT)/abstract/rda_port.lef" ADDITIONAL_LIBS="$(SRAM_LIB) $(PORT_VIEW_SLOW)" \
   SDC_DIR=constraints
-TOP_FLOW = flow/read_design.tcl flow/kaslo_rda/long_nets.tcl flow/scan_insert.tcl flow/reports.tcl flow/checks.tcl flow/kaslo_rda/config.mk \
+TOP_FLOW = flow/read_design.tcl flow/kaslo_rda/long_nets.tcl flow/kaslo_rda/repeaters.tcl flow/scan_insert.tcl flow/reports.tcl flow/checks.tcl flow/kaslo_rda/config.mk \
   flow/kaslo_rda/floorplan.py flow/kaslo_rda/floorplan.tcl flow/kaslo_rda/pdn.tcl constraints/kaslo_rda.*.sdc $(TOOL_HOOKS)
 TOP_NETLIST = $(TOP)/synth/netlist.v
 PLAN = python3 flow/kaslo_rda/floorplan.py --config flow/kaslo_rda/config.mk \

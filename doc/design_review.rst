@@ -12,6 +12,9 @@ fixed. Rows 20 to 25 are the findings of a review of the floorplan change
 that gave the lane ports their buffers in rows under the partitions (trial
 T10 of the closure record), by a reviewer who saw the requirements, the
 plan with the change and the floorplan and power grid scripts' diff.
+Rows 26 to 30 are the five findings of the review of the top's redesign
+(wire plan, repeaters, register stages, clock trunk and reset
+distribution), read before the redesign was built.
 Every row below gives the failing case as it was shown, its severity, what
 the design now does about it, and the bench run or layout run that covers
 it. Bench runs are named by their
@@ -274,6 +277,61 @@ the partition).
        rows under the partitions ended at each partition's halo; the new
        taps step past any tap that the rows kept.
      - Sign-off of T14 and T15: the tap check passes
+   * - 26
+     - The wire count at each cut takes only the planned buses. At
+       x = 702 um inside bank 3 it gave 1,810 wires where 2,587 placed nets
+       cross against 2,226 M6 tracks, since each bank's own wiring between
+       its two pin channels was left out.
+     - serious
+     - Every net across each cut of the placed top is counted per region
+       and layer against 70% of the usable tracks. The demand itself is not
+       lowered yet.
+     - ``make check-cuts-kaslo_rda``, seen to fail on the build of c13806a
+       (148% over the SRAM row at x = 712 um); no build of a changed top
+       has been counted
+   * - 27
+     - Moving the hubs cannot lower the east-end cut. FFT unit B already
+       stands beside bank 3, and readout has no room in the middle of the
+       strip.
+     - serious
+     - Lower what crosses: readout's slot selected at the bank with one
+       shared return bus, and each FFT unit's access to its far bank
+       narrowed. Neither is built.
+     - Not covered. Per-cut count before the change only
+       (runs/kaslo_rda_cuts.rst)
+   * - 28
+     - Transport registers at the branch midpoints run back over their
+       first hop and raised the band's congestion from 8,000 to 33,100 in
+       trial T1.
+     - serious
+     - Each port's transport registers stay in its own placement region
+       above its partition, so each branch runs one way, and planned
+       repeaters every 150 um carry the span.
+     - Trial T16 at global route: the port buses' worst path into bank 0
+       at -613.9 ps against -831.4 ps, overflow 8,104 against 9,177 tracks
+   * - 29
+     - Tracks set aside for the trunk do not bring it within 300 ps. Its
+       latest leaf came at 319 to 418 ps on placement wires, and each FFT
+       unit's 3,024 registers sit about 170 ps under one clock gate.
+     - serious
+     - A trunk derived level by level, and each FFT unit's gate split
+       near its leaves. Neither is built.
+     - Not covered. The clock report of c13806a gives 716.8 ps of
+       insertion
+   * - 30
+     - Copies of the synchronizer's last stage at each end of the strip can
+       release their regions in different cycles, and plain reset registers
+       in a scan chain would toggle resets in shift.
+     - serious
+     - One synchronizer, then an equal number of reset register stages to
+       every region, each asserted by the raw reset and held inactive by
+       ``scan_mode``. Tried with two stages and not taken in: the release
+       then comes two cycles later, and a frame start at the third core
+       edge after release, which the interface specification keeps pending,
+       is lost.
+     - ``kaslo_rda_tb +test=resets`` fails on the trial RTL (frame start
+       at core edges 3 and 4 after the reset not taken); the reset paths
+       of c13806a miss setup by up to 271.3 ps
 
 Checked and found sound by the first review, by arithmetic only: the 13.6-cycle
 range-bin rate and 12-cycle partial spacing at 300 ppm, bank load (59% at two

@@ -547,6 +547,67 @@ its 100 ps. Insertion, the SRAM window, setup and slew remain open, each after t
 meeting it: setup over T1 to T5, T7 to T10, T14 and T15; the core clock
 over T6, T9 and T12; slew over T7, T8, T13 and T15.
 
+Redesign: first attempts
+------------------------
+
+The trials above changed settings around a plan that left the long wires
+to repair. The redesign counts every wire, plans repeaters, adds register
+stages where latency is free and distributes the reset in stages. Three
+parts were tried so far.
+
+Wire count. ``make check-cuts-kaslo_rda`` counts every net across each
+vertical cut of the placed top (runs/kaslo_rda_cuts.rst). On the build of
+c13806a it fails at 148% of the usable M6 tracks over the SRAM row at
+x = 712 um, 127% over the partitions and 207% in the band, with the rule
+that a net spanning regions is charged to each. Nothing that lowers the
+demand (readout's return bus, narrower FFT accesses) is built yet.
+
+Reset stages (R1). One synchronizer followed by two reset register stages
+to each of three regions, each asserted by the raw reset and held inactive
+by ``scan_mode``, all regions released in the same cycle. The top bench
+fails it in ``+test=resets``::
+
+    FAIL at 6354.2 ns: frame start at core edge 3 after the reset: state 1, expected accumulate
+    frame start at core edge 3 after the core reset: not taken
+
+The interface specification keeps a frame start at the third core edge
+after release pending, and the frame controller now leaves reset two edges
+later. Any stage after the synchronizer moves that edge, so the change was
+not taken in. The reset paths keep their setup miss (up to 271.3 ps in the
+build of c13806a).
+
+Planned repeaters (T16). After global placement every net whose sinks lie
+more than 150 um along the strip from its driver gets a chain of BUFx6f,
+one every 150 um towards each side, each at the mean height of the sinks
+still ahead, and each sink hangs on the last repeater before it. The chain
+is held through repair. On the netlist of c13806a it put 2,134 repeaters
+on 1,964 nets. Repair after placement then ended at -95.7 ps (+1.5 ps
+before), since it may not resize the held repeaters, but the global routes
+gained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, SS
+     - c13806a
+     - T16
+   * - worst setup
+     - -831.4 ps
+     - -652.5 ps
+   * - total negative slack
+     - -835.8 ns
+     - -535.0 ns
+   * - worst port-bus path (into bank 0's holding registers)
+     - -831.4 ps
+     - -613.9 ps
+   * - overflow
+     - 9,177 tracks, 3 edges short
+     - 8,104 tracks, 5 edges short
+
+The worst path moved to FFT unit B's read word from the banks, which the
+redesign pipelines but which is not built. T16 went into the flow at
+68a2470.
+
 Not run
 -------
 

@@ -445,9 +445,45 @@ utilization that a netlist gives in it (run record on the outline).
   FFT and readout buses run east and west on M6 over the whole strip, each
   crossing a vertical cut once. The floorplan script counts the wires at every
   cut against the M6 tracks that the grid leaves, 2,226 over 154.4 um, and
-  stops when they do not fit; the worst cut takes 1,810.
+  stops when they do not fit; the worst cut takes 1,810. That count leaves
+  out each bank's own wiring between its two pin channels, so the placed
+  top is counted as well (below).
 * Layers: partitions route M1 to M5 with their pins on M5; the top routes to
   M7.
+
+Long wires
+~~~~~~~~~~
+
+Every signal net of the placed top that crosses a vertical cut is counted,
+whatever its length, in the region where it must cross: over the
+partitions (M6 only), in the band (M6, M4 and M2) and over the SRAMs (M6
+only). The ceiling is 70% of each region's usable tracks after the M6
+straps, which leaves about 10% for the M6 to M7 vias and the clock trunk and
+about 20% for detours. A net whose pins lie in more than one region is
+charged to each, so the check errs towards failing. On the placed top of
+c13806a the worst cut takes 148% over the SRAM row at x = 712 um, inside
+bank 3, where the port buses, the banks' read words to FFT unit B and
+readout, and bank 3's own wiring meet. The check fails there and stays
+open until the demand is lowered.
+
+The demand can only fall by what crosses, since the end regions have no
+other place. Two changes are planned and not built:
+
+* readout selects its 64-bit slot at the bank and takes one shared return
+  bus, so that NUM_BANKS x 256 read-data wires become about 64;
+* each FFT unit reaches its far bank at half width over two cycles, which
+  takes FFT_CYCLES from 27,158 to about 40,500, under the 52,000 limit.
+
+A well repeated M6 wire at SS takes about 336 ps/mm, so the longest
+port-bus run, about 604 um from port 0 to bank 3's east end, needs about
+203 ps and fits the transport cycle with margin. Repair after placement
+instead strings INVx1 to BUFx2 on those wires, at 3,000 to 5,300 ps/mm. So
+after global placement every net whose sinks lie more than 150 um from its
+driver along the strip gets a planned chain of BUFx6f, one every 150 um
+towards each side, and each sink hangs on the last repeater before it.
+Repair keeps the chains and may add to them. Each port's transport
+registers stay in its own region above its partition, so each branch runs
+one way past every bank's holding register.
 
 Power
 -----

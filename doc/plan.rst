@@ -477,7 +477,8 @@ other place. Two changes are planned and not built:
 A well repeated M6 wire at SS takes about 336 ps/mm, so the longest
 port-bus run, about 604 um from port 0 to bank 3's east end, needs about
 203 ps and fits the transport cycle with margin. Repair after placement
-instead strings INVx1 to BUFx2 on those wires, at 3,000 to 5,300 ps/mm. So
+instead strings INVx1 to BUFx2 on those wires, at 3,000 to 5,300 ps/mm
+(both figures from the top closure trials' failing-path tables). So
 after global placement every net whose sinks lie more than 150 um from its
 driver along the strip gets a planned chain of BUFx6f, one every 150 um
 towards each side, and each sink hangs on the last repeater before it.

@@ -606,13 +606,47 @@ gained.
 
 The worst path moved to FFT unit B's read word from the banks, which the
 redesign pipelines but which is not built. T16 went into the flow at
-68a2470.
+68a2470 and was carried through detailed routing, the ECO stage and
+extraction (``make final-kaslo_rda`` on 12 threads, over the synthesis,
+partition and floorplan of the build of c13806a, so not a clean build), then
+judged by ``signoff run --only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, routed top
+     - c13806a (make signoff)
+     - T16
+   * - setup, SS
+     - -405.6 ps, 5,161 endpoints, 388.1 ns
+     - -338.8 ps, 3,258 endpoints, 168.2 ns
+   * - setup, TT
+     - -45.0 ps
+     - -53.2 ps, 12 endpoints
+   * - hold (FF)
+     - +10.9 ps
+     - +10.6 ps
+   * - slew pins over the limit, SS
+     - 47, worst 0.536 ns
+     - 8, worst 0.322 ns (limit 0.32 ns)
+   * - detailed-route violations
+     - 0
+     - 0
+
+The worst SS path is now the register bus, ``u_cfg_west.wdata_out[18]``
+into ``u_port0/cfg_wdata[18]``, and at TT the reset synchronizer's second
+stage into FFT unit B. Both are paths that the redesign gives register
+stages (not built). Three of the eight slew pins are inputs of planned
+repeaters, 1.7 ps over the limit.
 
 Not run
 -------
 
-Tracks set aside for the trunk, a tap tree built by the flow in place of
-the tree builder's, a layer rule that holds the long buses on M6 and M7 in
-detailed routing, a repeater plan for them, and a reset distribution that
-copies the synchronizer's second stage at each end of the strip (an RTL
-change) were not tried.
+Tracks set aside for the trunk, a trunk derived level by level, each FFT
+unit's clock gate split near its leaves, a tap tree built by the flow in
+place of the tree builder's, a layer rule that holds only the planned
+repeaters' segments on M6 and M7, the register stages where latency is free
+(register bus, FFT read words, readout's return bus, per-bank and per-port
+copies of the strip settings) and the narrower FFT access to the far bank
+were not tried. The reset distribution was tried once (R1) and rejected by
+the top bench.

@@ -45,3 +45,4 @@ signoff-T15,kaslo_rda,sign-off,,,,,,,,,,"trial T15, signoff --only electrical,pl
 final-6,kaslo_rda,detailed route,,,13863,-427.6,-407311,10.8,9177,0,,"c13806a (T8 to T10, T14, T15) in make signoff; global route -831.4 ps, 3 edges short; flow's reading, extracted, SS and FF"
 signoff-9,kaslo_rda,sign-off,66394,,13863,-405.6,,10.9,,0,,"SIGNOFF OPEN in make signoff SIGNOFF_ARGS=--record at c13806a: 27 passed, slack and electrical open; TT -45.0 ps; 47 slew pins"
 groute-T16,kaslo_rda,global route,,,,-652.5,-535020,,8104,,,"trial T16: repeaters planned every 150 um on 1,964 nets (2,134 BUFx6f), netlist of c13806a; was -831.4 ps, 9,177"
+signoff-T16,kaslo_rda,sign-off,,,,-338.8,-168200,10.6,,0,,"trial T16 routed (68a2470 flow over the c13806a synthesis, 12 threads), signoff --only slack,electrical: 3,258 endpoints at SS; TT -53.2 ps; 8 slew pins, worst 0.322 ns"

@@ -99,10 +99,9 @@ export LANE_PORTS = phy*_rx?_data* phy*_rx?_rst_n
 
 # LONG NETS
 # Repeaters planned on every net that runs farther than REPEATER_SPACING
-# from its driver along the strip, at that spacing and beside the driver.
-# BUFx6f chains left segments that repair split again with small cells.
+# from its driver along the strip, at that spacing.
 export REPEATER_SPACING = 150
-export REPEATER_CELL = BUFx12f_ASAP7_75t_R
+export REPEATER_CELL = BUFx6f_ASAP7_75t_R
 
 # CORE RESET
 # The raw core reset's repeaters along the band.

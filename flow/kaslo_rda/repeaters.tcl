@@ -2,9 +2,9 @@
 # A net whose sinks lie more than REPEATER_SPACING um along the strip from
 # its driver gets a chain of REPEATER_CELL towards each side, one every
 # REPEATER_SPACING um, each at the mean height of the sinks still ahead of
-# it, and one beside the driver takes the whole net. Every sink hangs on
-# the last repeater before it. The repeaters are held, so that repair can
-# only add to them, and the legalizer finds their sites.
+# it. Every sink hangs on the last repeater before it. The repeaters are
+# held, so that repair can only add to them, and the legalizer finds their
+# sites.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spacing [expr {round($::env(REPEATER_SPACING) * $dbu)}]
@@ -54,16 +54,6 @@ foreach net [$block getNets] {
   set far [tcl::mathfunc::max {*}[lmap sink $sinks { expr {abs([lindex $sink 0] - $driver_x)} }]]
   if {$far <= $spacing} continue
   lappend planned_nets [$net getName]
-
-  # A register cannot drive a whole segment, so a repeater beside the driver
-  # takes every load of the net.
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-  set root [planned_repeater "planned_[$net getId]_root" $driver_x $driver_y $net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $root
-  }
-  set net $root
   foreach side {-1 1} {
     set ahead [lsort -integer -index 0 [lmap sink $sinks {
       set distance [expr {$side * ([lindex $sink 0] - $driver_x)}]

@@ -639,6 +639,24 @@ stage into FFT unit B. Both are paths that the redesign gives register
 stages (not built). Three of the eight slew pins are inputs of planned
 repeaters, 1.7 ps over the limit.
 
+T17 put a repeater beside every planned net's driver, to take the whole
+net, and used BUFx12f for the chains. It was meant to end the strings of
+INVx1 to BUFx2 that repair had put on the segments that a register or a
+BUFx6f drove: the T16 path above spent 0.86 ns in them. Repair after
+placement inserted 891 buffers against 1,250. At global route the worst
+slack was -657.2 ps (T16 -652.5) but the total fell to -710.9 ns (T16
+-535.0), with 7,881 tracks of overflow. It was routed all the same, and
+the sign-off run (``--only slack,electrical``) showed it worse::
+
+    fail setup/func/SS: -0.47017 ns (at least 0), u_core_reset.stage2$_DFF_P_/QN to u_fft_b.done$_DFF_P_/D; 3649 of 42613 endpoints miss, by 286.5 ns in all
+    fail hold/func/FF: -0.027106 ns (at least 0), scan_in[18] to g_bank[2].u_bank.g_hold[0].word_q[5]$_DFF_P_/SI; 2 of 42585 endpoints miss
+
+The repeater beside the driver also took whole high-fanout nets, among
+them the reset synchronizer's output, so one BUFx12f drove every load of
+such a net until repair rebuilt it. T17 was taken back (03e3d29). A
+driver-side repeater should be limited to nets of a few loads, which was
+not run.
+
 Not run
 -------
 

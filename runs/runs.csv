@@ -46,3 +46,5 @@ final-6,kaslo_rda,detailed route,,,13863,-427.6,-407311,10.8,9177,0,,"c13806a (T
 signoff-9,kaslo_rda,sign-off,66394,,13863,-405.6,,10.9,,0,,"SIGNOFF OPEN in make signoff SIGNOFF_ARGS=--record at c13806a: 27 passed, slack and electrical open; TT -45.0 ps; 47 slew pins"
 groute-T16,kaslo_rda,global route,,,,-652.5,-535020,,8104,,,"trial T16: repeaters planned every 150 um on 1,964 nets (2,134 BUFx6f), netlist of c13806a; was -831.4 ps, 9,177"
 signoff-T16,kaslo_rda,sign-off,,,,-338.8,-168200,10.6,,0,,"trial T16 routed (68a2470 flow over the c13806a synthesis, 12 threads), signoff --only slack,electrical: 3,258 endpoints at SS; TT -53.2 ps; 8 slew pins, worst 0.322 ns"
+groute-T17,kaslo_rda,global route,,,,-657.2,-710910,,7881,,,"trial T17: T16 with a BUFx12f beside each planned net's driver and BUFx12f chains (4,098 repeaters)"
+signoff-T17,kaslo_rda,sign-off,,,,-470.2,-286500,-27.1,,,,"trial T17 routed, signoff --only slack,electrical: 3,649 endpoints at SS, TT -178.3 ps, hold misses at FF and TT, 7 slew pins; taken back"

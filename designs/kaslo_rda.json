@@ -3,6 +3,7 @@
   "files": [
     "rtl/rda_sync.sv",
     "rtl/rda_reset_sync.sv",
+    "rtl/rda_reset_region.sv",
     "rtl/rda_clock_gate.sv",
     "rtl/rda_sram_256x256.sv",
     "rtl/rda_lane_framer.sv",

@@ -842,6 +842,17 @@ change at the first three edges of a reset. From the third edge on, the valid
 outputs and strobes are low and no input is taken; data outputs such as
 ``part_i`` reach their reset values one edge later.
 
+The top's core logic spans the whole strip, so its synchronized reset passes
+two more register stages on the way to each region (the west end, the middle
+and the east end), and every region leaves reset at the same edge: the fourth
+core edge after ``core_rst_n`` rises, two edges after the partitions' core
+sides, which take the raw reset through their own synchronizers. Assertion
+does not wait for the stages: each region also takes ``core_rst_n`` through a
+two-stage synchronizer of its own, so the top's core logic is still cleared at
+the second core edge after ``core_rst_n`` falls. The frame-start strobe is taken from the third edge on
+and held until the frame controller leaves reset. The added two cycles fall
+well inside the minimum reset length below, which is unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60

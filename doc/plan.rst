@@ -132,6 +132,11 @@ that name kit cells or macros.
      - any
      - reset synchronizer, asynchronous assertion, held inactive by
        ``scan_mode``
+   * - ``rda_reset_region``
+     - core
+     - one region's core reset: two release stages after the top's
+       synchronizer, assertion through a synchronizer of its own, held
+       inactive by ``scan_mode``
    * - ``rda_clock_gate``
      - any
      - clock gate on the kit's ICG, opened in test by ``scan_en``
@@ -191,9 +196,13 @@ FFT unit A and banks 0 and 1 lie at the west end of the SRAM row, about
 wire of that length closes in one cycle only on M6 and M7, so every signal
 between an end region and a unit or bank near the other end passes one
 register stage in the top. The stages are the ``strip_`` registers of
-``kaslo_rda``. They belong to no placement region, so that the placer can
-put them between the two ends. A stage that serves several banks or ports
-serves them all alike, so no latency depends on the bank or the port.
+``kaslo_rda``. Those that one bank or one port alone takes are copied into
+each bank's or port's own placement region (``g_select[B]`` beside bank B,
+``g_port_bus[N]`` over partition N), so that no one register drives the
+whole strip's gates; the others belong to no placement region, so that the
+placer can put them between the two ends. A stage that serves several banks
+or ports serves them all alike, so no latency depends on the bank or the
+port.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +215,13 @@ serves them all alike, so no latency depends on the bank or the port.
      - readout to every bank
      - readout, whose read data arrives four cycles after its request
        register and whose credit count is 8
-   * - ``ext_rdata`` (the bits that readout uses)
-     - every bank to readout
+   * - readout's ``ext_slot``, the cell of the word that a read wants
+     - readout to every bank, one copy a bank
      - readout, as above
+   * - each bank's cell of its read word, the 38 bits that readout uses
+     - every bank to readout
+     - readout, as above; the bank picks the cell out of its word in the
+       stage, so 38 wires a bank run to readout in place of 256
    * - ``tab_range``
      - readout to both FFT units
      - readout, whose table answer arrives three cycles after ``tab_range``,
@@ -217,7 +230,7 @@ serves them all alike, so no latency depends on the bank or the port.
      - both FFT units to readout
      - readout, as above
    * - ``clear_en``, ``clear_addr``, ``access_select``
-     - frame controller to every bank
+     - frame controller to every bank, one copy a bank
      - nothing, since the clearing pass, the select and readout's requests
        move by the same cycle
    * - ``fft_start``
@@ -231,8 +244,18 @@ serves them all alike, so no latency depends on the bank or the port.
      - banks to the frame controller
      - the frame controller's drain wait of 8 cycles
    * - ``accumulate``, ``frame_port_en``, ``frame_num``, ``frame_chirps``
-     - frame controller to every port stage
+     - frame controller to every port stage, one copy a port
      - the drain wait, as above
+   * - the ``cfg_`` bus
+     - the register bus's west and east stages to each partition, one stage
+       a partition (``g_port_cfg[N]``), both ways
+     - the registers, which wait for the partition's answer (two cycles
+       more per access)
+   * - the core reset
+     - the top's synchronizer to each region (west end, middle, east end),
+       two stages a region (``rda_reset_region``)
+     - release, two core cycles later than the synchronizer (interface note,
+       Resets)
    * - ``drop``, ``sat_count``
      - port stages and banks to the registers
      - nothing (counted a cycle later)

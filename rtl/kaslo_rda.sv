@@ -96,7 +96,9 @@ module kaslo_rda #(
   end
 
   // RESETS
-  // Partitions synchronize the raw core reset themselves.
+  // Partitions synchronize the raw core reset themselves. The top's one
+  // synchronizer also lets the frame controller take a frame start two edges
+  // before its regions leave reset.
   logic core_rst_sync_n;
   logic hclk_rst_sync_n;
 
@@ -105,6 +107,38 @@ module kaslo_rda #(
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_sync_n)
+  );
+
+  // The top's core logic spans the strip, so its reset reaches the three
+  // regions (west end, middle, east end) through two register stages each,
+  // so that no synchronized reset crosses the strip in one cycle and every
+  // region leaves reset at the same edge, two after the synchronizer.
+  logic core_rst_west_n;
+  logic core_rst_middle_n;
+  logic core_rst_east_n;
+
+  rda_reset_region u_reset_west (
+    .clk        (core_clk),
+    .rst_n_raw  (core_rst_n),
+    .rst_n_sync (core_rst_sync_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (core_rst_west_n)
+  );
+
+  rda_reset_region u_reset_middle (
+    .clk        (core_clk),
+    .rst_n_raw  (core_rst_n),
+    .rst_n_sync (core_rst_sync_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (core_rst_middle_n)
+  );
+
+  rda_reset_region u_reset_east (
+    .clk        (core_clk),
+    .rst_n_raw  (core_rst_n),
+    .rst_n_sync (core_rst_sync_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (core_rst_east_n)
   );
 
   rda_reset_sync u_hclk_reset (
@@ -424,7 +458,8 @@ module kaslo_rda #(
 
   rda_frame_ctrl #(.NUM_BANKS(NUM_BANKS)) u_frame_ctrl (
     .clk                  (core_clk),
-    .rst_n                (core_rst_sync_n),
+    .rst_n                (core_rst_east_n),
+    .start_rst_n          (core_rst_sync_n),
     .strobe_frame_start   (strobe_frame_start),
     .cmd_start            (cmd_start),
     .cmd_abort            (cmd_abort),
@@ -475,34 +510,43 @@ module kaslo_rda #(
   logic [31:0] east_i [8];
   logic [31:0] east_q [8];
 
-  // accept controls out, drops back
-  logic        strip_accumulate;
-  logic [7:0]  strip_port_en;
-  logic [6:0]  strip_chirps;
-  logic [3:0]  strip_frame_num;
+  // Accept controls out, drops back. Each port has its own copy of the
+  // controls, beside its input register, so that no one register drives
+  // all eight ports across the strip.
   logic [7:0]  strip_drop;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      strip_accumulate <= 1'b0;
+    if (!core_rst_middle_n)
       strip_drop <= '0;
-    end
-    else begin
-      strip_accumulate <= accumulate;
+    else
       strip_drop <= port_drop;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    strip_port_en <= frame_port_en;
-    strip_chirps <= frame_chirps;
-    strip_frame_num <= frame_num;
   end
 
   for (genvar n = 0; n < 8; n++) begin : g_port_bus
+    logic       port_rst_n;
+    logic       strip_accumulate;
+    logic       strip_port_en;
+    logic [6:0] strip_chirps;
+    logic [3:0] strip_frame_num;
+
+    assign port_rst_n = (n < 4) ? core_rst_west_n : core_rst_east_n;
+
+    always_ff @(posedge core_clk) begin
+      if (!port_rst_n)
+        strip_accumulate <= 1'b0;
+      else
+        strip_accumulate <= accumulate;
+    end
+
+    always_ff @(posedge core_clk) begin
+      strip_port_en <= frame_port_en[n];
+      strip_chirps <= frame_chirps;
+      strip_frame_num <= frame_num;
+    end
+
     rda_port_bus #(.PORT(n)) u_port_bus (
       .clk         (core_clk),
-      .rst_n       (core_rst_sync_n),
+      .rst_n       (port_rst_n),
       .part_valid  (part_valid[n]),
       .part_frame  (part_frame[n]),
       .part_range  (part_range[n]),
@@ -510,7 +554,7 @@ module kaslo_rda #(
       .part_i      (part_i[n]),
       .part_q      (part_q[n]),
       .accumulate  (strip_accumulate),
-      .port_enable (strip_port_en[n]),
+      .port_enable (strip_port_en),
       .frame_num   (strip_frame_num),
       .chirps      (strip_chirps),
       .drop        (port_drop[n]),
@@ -538,6 +582,7 @@ module kaslo_rda #(
   logic [NUM_BANKS*SAT_BITS-1:0] bank_saturations;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    logic         bank_rst_n;
     logic [7:0]   in_valid;
     logic [63:0]  in_range;
     logic [47:0]  in_chirp;
@@ -562,11 +607,13 @@ module kaslo_rda #(
       end
     end
 
+    assign bank_rst_n = (b < HALF) ? core_rst_west_n : core_rst_east_n;
+
     // The holding-register overflow flag serves the testbenches only; the
     // 12-cycle spacing of every port keeps it low.
     rda_bank #(.NUM_BANKS(NUM_BANKS), .BANK(b)) u_bank (
       .clk              (core_clk),
-      .rst_n            (core_rst_sync_n),
+      .rst_n            (bank_rst_n),
       .scan_en          (scan_en),
       .port_valid       (in_valid),
       .port_range       (in_range),
@@ -590,10 +637,9 @@ module kaslo_rda #(
 
   // busy flags, saturations and read data back
   logic [NUM_BANKS*SAT_BITS-1:0] strip_saturations;
-  logic [NUM_BANKS*256-1:0]      strip_rdata;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!core_rst_middle_n) begin
       strip_bank_busy <= '0;
       strip_saturations <= '0;
     end
@@ -601,10 +647,6 @@ module kaslo_rda #(
       strip_bank_busy <= bank_busy;
       strip_saturations <= bank_saturations;
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    strip_rdata <= bank_ext_rdata;
   end
 
   // ACCESS PORT SELECT
@@ -620,43 +662,77 @@ module kaslo_rda #(
   logic [NUM_BANKS*256-1:0]       readout_ext_wdata;
 
   // Clearing, select and readout requests come from the east end and take
-  // the same stage, so they keep their order at every bank. The FFT units'
-  // requests reach their own banks directly, which is safe because the
-  // units start one stage later as well. Readout writes only zeros, so its
-  // write data needs no stage.
-  logic                           strip_clear_en;
-  logic [WORD_BITS-1:0]           strip_clear_addr;
-  logic [2:1]                     strip_select;
-  logic [NUM_BANKS-1:0]           strip_readout_en;
-  logic [NUM_BANKS-1:0]           strip_readout_we;
-  logic [NUM_BANKS*WORD_BITS-1:0] strip_readout_addr;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      strip_clear_en <= 1'b0;
-      strip_select <= '0;
-      strip_readout_en <= '0;
-      strip_readout_we <= '0;
-    end
-    else begin
-      strip_clear_en <= clear_en;
-      strip_select <= access_select[2:1];
-      strip_readout_en <= readout_ext_en;
-      strip_readout_we <= readout_ext_we;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    strip_clear_addr <= clear_addr;
-    strip_readout_addr <= readout_ext_addr;
-  end
+  // the same stage, so they keep their order at every bank. Each bank has
+  // its own copy of the stage, beside its pin channels, so that no one
+  // register drives every bank's write-data gates. The FFT units' requests
+  // reach their own banks directly, which is safe because the units start
+  // one stage later as well. Readout writes only zeros, so its write data
+  // needs no stage.
+  //
+  // Readout takes one 64-bit cell of a read word. The slot goes with the
+  // request, and each bank picks the cell out of its own read word into a
+  // register of its own, so that 64 wires a bank, not 256, run to readout.
+  // The slot passes the bank's request register and the SRAM read as the
+  // request does, and the cell register stands where the whole word's
+  // register stood, so readout sees the cell in the same cycle as before.
+  logic [2*NUM_BANKS-1:0]         readout_ext_slot;
+  logic [NUM_BANKS*64-1:0]        strip_rcell;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_select
-    assign bank_ext_en[b] = strip_clear_en | (strip_select[1] & fft_ext_en[b]) | (strip_select[2] & strip_readout_en[b]);
-    assign bank_ext_we[b] = strip_clear_en | (strip_select[1] & fft_ext_we[b]) | (strip_select[2] & strip_readout_we[b]);
+    logic                 bank_rst_n;
+    logic                 strip_clear_en;
+    logic [WORD_BITS-1:0] strip_clear_addr;
+    logic [2:1]           strip_select;
+    logic                 strip_readout_en;
+    logic                 strip_readout_we;
+    logic [WORD_BITS-1:0] strip_readout_addr;
+    logic [1:0]           strip_readout_slot;
+    logic [1:0]           read_slot;
+    logic [1:0]           word_slot;
+    logic [63:0]          word_cell;
+    logic [18:0]          cell_i;
+    logic [18:0]          cell_q;
+
+    assign bank_rst_n = (b < HALF) ? core_rst_west_n : core_rst_east_n;
+
+    always_ff @(posedge core_clk) begin
+      if (!bank_rst_n) begin
+        strip_clear_en <= 1'b0;
+        strip_select <= '0;
+        strip_readout_en <= 1'b0;
+        strip_readout_we <= 1'b0;
+      end
+      else begin
+        strip_clear_en <= clear_en;
+        strip_select <= access_select[2:1];
+        strip_readout_en <= readout_ext_en[b];
+        strip_readout_we <= readout_ext_we[b];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      strip_clear_addr <= clear_addr;
+      strip_readout_addr <= readout_ext_addr[WORD_BITS*b +: WORD_BITS];
+      strip_readout_slot <= readout_ext_slot[2*b +: 2];
+      read_slot <= strip_readout_slot;
+      word_slot <= read_slot;
+    end
+
+    // Readout uses bits 18:0 and 50:32 of a cell, so only they are kept.
+    assign word_cell = bank_ext_rdata[256*b + 64*word_slot +: 64];
+
+    always_ff @(posedge core_clk) begin
+      cell_i <= word_cell[18:0];
+      cell_q <= word_cell[50:32];
+    end
+
+    assign strip_rcell[64*b +: 64] = {13'd0, cell_q, 13'd0, cell_i};
+
+    assign bank_ext_en[b] = strip_clear_en | (strip_select[1] & fft_ext_en[b]) | (strip_select[2] & strip_readout_en);
+    assign bank_ext_we[b] = strip_clear_en | (strip_select[1] & fft_ext_we[b]) | (strip_select[2] & strip_readout_we);
     assign bank_ext_addr[WORD_BITS*b +: WORD_BITS] = ({WORD_BITS{strip_clear_en}} & strip_clear_addr)
                                                    | ({WORD_BITS{strip_select[1]}} & fft_ext_addr[WORD_BITS*b +: WORD_BITS])
-                                                   | ({WORD_BITS{strip_select[2]}} & strip_readout_addr[WORD_BITS*b +: WORD_BITS]);
+                                                   | ({WORD_BITS{strip_select[2]}} & strip_readout_addr);
     assign bank_ext_wdata[256*b +: 256] = ({256{strip_select[1]}} & fft_ext_wdata[256*b +: 256])
                                         | ({256{strip_select[2]}} & readout_ext_wdata[256*b +: 256]);
   end
@@ -674,7 +750,7 @@ module kaslo_rda #(
   logic [1:0] strip_table_shift [2];
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!core_rst_middle_n) begin
       strip_fft_start <= 1'b0;
       strip_fft_abort <= 1'b0;
       strip_fft_busy <= '0;
@@ -696,7 +772,7 @@ module kaslo_rda #(
 
   rda_fft #(.NUM_BANKS(NUM_BANKS), .UNIT(0)) u_fft_a (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (core_rst_west_n),
     .scan_en   (scan_en),
     .start     (strip_fft_start),
     .abort     (strip_fft_abort),
@@ -714,7 +790,7 @@ module kaslo_rda #(
 
   rda_fft #(.NUM_BANKS(NUM_BANKS), .UNIT(1)) u_fft_b (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (core_rst_east_n),
     .scan_en   (scan_en),
     .start     (strip_fft_start),
     .abort     (strip_fft_abort),
@@ -733,7 +809,7 @@ module kaslo_rda #(
   // READOUT
   rda_axis_out #(.NUM_BANKS(NUM_BANKS)) u_axis_out (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_rst_east_n),
     .start         (readout_start),
     .abort         (readout_abort),
     .frame_num     (frame_num),
@@ -743,7 +819,8 @@ module kaslo_rda #(
     .ext_we        (readout_ext_we),
     .ext_addr      (readout_ext_addr),
     .ext_wdata     (readout_ext_wdata),
-    .ext_rdata     (strip_rdata),
+    .ext_slot      (readout_ext_slot),
+    .ext_rcell     (strip_rcell),
     .tab_range     (table_range),
     .tab_exp0      (strip_table_exp[0]),
     .tab_shift0    (strip_table_shift[0]),
@@ -772,7 +849,7 @@ module kaslo_rda #(
 
   rda_regs #(.NUM_BANKS(NUM_BANKS), .SAT_BITS(SAT_BITS)) u_regs (
     .clk                  (core_clk),
-    .rst_n                (core_rst_sync_n),
+    .rst_n                (core_rst_east_n),
     .req                  (core_req),
     .write                (core_write),
     .addr                 (core_addr),
@@ -825,10 +902,12 @@ module kaslo_rda #(
   logic [7:0]  west_select;
   logic        west_ack;
   logic [31:0] west_rdata;
+  logic [7:0]  stage_cfg_ack;
+  logic [31:0] stage_cfg_rdata [8];
 
   rda_cfg_pipe #(.ANSWERS(5)) u_cfg_east (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (core_rst_east_n),
     .req_in     (cfg_req),
     .write_in   (cfg_write),
     .addr_in    (cfg_addr),
@@ -839,15 +918,15 @@ module kaslo_rda #(
     .addr_out   (east_addr),
     .wdata_out  (east_wdata),
     .select_out (east_select),
-    .ack_in     ({middle_ack, port_cfg_ack[7:4]}),
-    .rdata_in   ({middle_rdata, port_cfg_rdata[7], port_cfg_rdata[6], port_cfg_rdata[5], port_cfg_rdata[4]}),
+    .ack_in     ({middle_ack, stage_cfg_ack[7:4]}),
+    .rdata_in   ({middle_rdata, stage_cfg_rdata[7], stage_cfg_rdata[6], stage_cfg_rdata[5], stage_cfg_rdata[4]}),
     .ack_out    (cfg_ack),
     .rdata_out  (cfg_rdata)
   );
 
   rda_cfg_pipe #(.ANSWERS(1)) u_cfg_middle (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (core_rst_middle_n),
     .req_in     (east_req),
     .write_in   (east_write),
     .addr_in    (east_addr),
@@ -866,7 +945,7 @@ module kaslo_rda #(
 
   rda_cfg_pipe #(.ANSWERS(4)) u_cfg_west (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (core_rst_west_n),
     .req_in     (middle_req),
     .write_in   (middle_write),
     .addr_in    (middle_addr),
@@ -877,31 +956,45 @@ module kaslo_rda #(
     .addr_out   (west_addr),
     .wdata_out  (west_wdata),
     .select_out (west_select),
-    .ack_in     (port_cfg_ack[3:0]),
-    .rdata_in   ({port_cfg_rdata[3], port_cfg_rdata[2], port_cfg_rdata[1], port_cfg_rdata[0]}),
+    .ack_in     (stage_cfg_ack[3:0]),
+    .rdata_in   ({stage_cfg_rdata[3], stage_cfg_rdata[2], stage_cfg_rdata[1], stage_cfg_rdata[0]}),
     .ack_out    (west_ack),
     .rdata_out  (west_rdata)
   );
 
-  for (genvar n = 0; n < 4; n++) begin : g_cfg_west
-    assign port_cfg_req[n] = west_req & west_select[n];
-    assign port_cfg_write[n] = west_write;
-    assign port_cfg_addr[n] = west_addr;
-    assign port_cfg_wdata[n] = west_wdata;
-  end
+  // Each partition has a stage of its own just north of it, so that the
+  // stage that serves four partitions drives one register a partition and
+  // no partition pin is reached across a quarter of the strip in one cycle.
+  for (genvar n = 0; n < 8; n++) begin : g_port_cfg
+    logic port_rst_n;
 
-  for (genvar n = 4; n < 8; n++) begin : g_cfg_east
-    assign port_cfg_req[n] = east_req & east_select[n];
-    assign port_cfg_write[n] = east_write;
-    assign port_cfg_addr[n] = east_addr;
-    assign port_cfg_wdata[n] = east_wdata;
+    assign port_rst_n = (n < 4) ? core_rst_west_n : core_rst_east_n;
+
+    rda_cfg_pipe #(.ANSWERS(1)) u_stage (
+      .clk        (core_clk),
+      .rst_n      (port_rst_n),
+      .req_in     ((n < 4) ? west_req & west_select[n] : east_req & east_select[n]),
+      .write_in   ((n < 4) ? west_write : east_write),
+      .addr_in    ((n < 4) ? west_addr : east_addr),
+      .wdata_in   ((n < 4) ? west_wdata : east_wdata),
+      .select_in  ('0),
+      .req_out    (port_cfg_req[n]),
+      .write_out  (port_cfg_write[n]),
+      .addr_out   (port_cfg_addr[n]),
+      .wdata_out  (port_cfg_wdata[n]),
+      .select_out (),
+      .ack_in     (port_cfg_ack[n]),
+      .rdata_in   (port_cfg_rdata[n]),
+      .ack_out    (stage_cfg_ack[n]),
+      .rdata_out  (stage_cfg_rdata[n])
+    );
   end
 
   // AHB BRIDGE
   logic strip_ready;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n)
+    if (!core_rst_east_n)
       strip_ready <= 1'b0;
     else
       strip_ready <= &stat_ready;
@@ -921,7 +1014,7 @@ module kaslo_rda #(
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (core_rst_east_n),
     .core_ready    (strip_ready),
     .req           (core_req),
     .write         (core_write),

@@ -15,7 +15,8 @@ module rda_axis_out #(
   output logic [NUM_BANKS-1:0]                          ext_we,
   output logic [NUM_BANKS*(12-$clog2(NUM_BANKS))-1:0]   ext_addr,
   output logic [NUM_BANKS*256-1:0]                      ext_wdata,
-  input  logic [NUM_BANKS*256-1:0]                      ext_rdata,
+  output logic [NUM_BANKS*2-1:0]                        ext_slot,    // cell of the word, with each read
+  input  logic [NUM_BANKS*64-1:0]                       ext_rcell,   // each bank's cell of its read word
 
   // EXPONENT TABLES
   output logic [7:0]                                    tab_range,
@@ -130,14 +131,19 @@ module rda_axis_out #(
   end
 
   // REQUEST REGISTERS
+  // A read names the cell of the word that it wants, so that each bank can
+  // pick it out of its read word; a zeroing write leaves the slot alone.
   logic [AW-1:0] request_addr [NUM_BANKS];
+  logic [1:0]    request_slot [NUM_BANKS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ext_en <= '0;
       ext_we <= '0;
-      for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
         request_addr[bank] <= '0;
+        request_slot[bank] <= '0;
+      end
     end
     else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -151,6 +157,7 @@ module rda_axis_out #(
         else if (issue && cursor_bank == BANK_LOG'(bank)) begin
           ext_en[bank] <= 1'b1;
           request_addr[bank] <= {cursor_row, cursor_word};
+          request_slot[bank] <= cursor_slot;
         end
       end
     end
@@ -158,6 +165,7 @@ module rda_axis_out #(
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     assign ext_addr[AW*bank +: AW] = request_addr[bank];
+    assign ext_slot[2*bank +: 2] = request_slot[bank];
   end
 
   assign ext_wdata = '0;
@@ -167,7 +175,6 @@ module rda_axis_out #(
     logic                valid;
     logic                last_beat;   // range bin 255, Doppler bin 63
     logic [BANK_LOG-1:0] bank;
-    logic [1:0]          slot;
     logic [5:0]          doppler;
     logic [7:0]          range_bin;
     logic [4:0]          exponent;
@@ -194,7 +201,6 @@ module rda_axis_out #(
       tag_request.valid <= issue;
       tag_request.last_beat <= (cursor_range == 8'd255) && (cursor_doppler == 6'd63);
       tag_request.bank <= cursor_bank;
-      tag_request.slot <= cursor_slot;
       tag_request.doppler <= cursor_doppler;
       tag_request.range_bin <= cursor_range;
       tag_request.exponent <= '0;
@@ -229,7 +235,7 @@ module rda_axis_out #(
   logic signed [18:0] cell_i;
   logic signed [18:0] cell_q;
 
-  assign read_cell = ext_rdata[256*tag_data.bank + 64*tag_data.slot +: 64];
+  assign read_cell = ext_rcell[64*tag_data.bank +: 64];
 
   always_ff @(posedge clk) begin
     cell_i <= read_cell[18:0];

@@ -4,6 +4,7 @@ module rda_frame_ctrl #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        start_rst_n,          // synchronizer output, two edges ahead of rst_n
 
   // FRAME REQUESTS
   input  logic                        strobe_frame_start,   // top pin
@@ -87,16 +88,25 @@ module rda_frame_ctrl #(
 
   // Range bin 255 always lies in the last bank, so only that bank's events
   // can complete a chirp.
+  // The frame-start strobe is taken from the synchronizer's release on, two
+  // edges before the rest of the controller leaves reset, and a strobe seen
+  // in those two cycles is held until the controller runs. So a start at the
+  // third core edge after release stays pending, as before the reset stages.
+  always_ff @(posedge clk) begin
+    if (!start_rst_n)
+      strobe_start_q <= 1'b0;
+    else
+      strobe_start_q <= strobe_frame_start | (strobe_start_q & !rst_n);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strobe_start_q <= 1'b0;
       bank_busy_q <= '0;
       fft_busy_q <= '0;
       fft_done_q <= '0;
       event_valid_q <= 1'b0;
     end
     else begin
-      strobe_start_q <= strobe_frame_start;
       bank_busy_q <= bank_busy;
       fft_busy_q <= fft_busy;
       fft_done_q <= fft_done;

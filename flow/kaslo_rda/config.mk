@@ -33,8 +33,8 @@ export WEST_REGION_SHARE = 0.4
 # bank).
 export WEST_REGION_UNITS = u_fft_a.
 export EAST_REGION_UNITS = u_fft_b. u_frame_ctrl. u_axis_out. u_ahb_bridge. u_regs. u_cfg_east.
-export PORT_REGION_UNITS = g_port_bus?N?.
-export BANK_REGION_UNITS = g_bank?B?.
+export PORT_REGION_UNITS = g_port_bus?N?. g_port_cfg?N?.
+export BANK_REGION_UNITS = g_bank?B?. g_select?B?.
 
 # Sites of the clock trunk's buffers in the band: a root and four levels
 # of taps, sixteen leaves.

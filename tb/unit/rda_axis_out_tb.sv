@@ -23,7 +23,9 @@ module rda_axis_out_tb #(
   logic [NUM_BANKS*AW-1:0]  out_addr;
   logic [NUM_BANKS*256-1:0] out_wdata;
   logic [NUM_BANKS*256-1:0] bank_rdata;
-  logic [NUM_BANKS*256-1:0] stage_rdata;
+  logic [NUM_BANKS*2-1:0]   out_slot;
+  logic [NUM_BANKS*2-1:0]   stage_slot;
+  logic [NUM_BANKS*64-1:0]  stage_rcell;
   logic [NUM_BANKS-1:0]     stage_en;
   logic [NUM_BANKS-1:0]     stage_we;
   logic [NUM_BANKS*AW-1:0]  stage_addr;
@@ -37,12 +39,14 @@ module rda_axis_out_tb #(
   int                       zero_writes = 0;
 
   // The top's register stages between readout and the banks, both ways.
+  // The slot follows the request through the bank's request register and
+  // the read, and the bank's cell register takes that cell of the word.
   always_ff @(posedge clk) begin
     stage_en <= out_en;
     stage_we <= out_we;
     stage_addr <= out_addr;
     stage_wdata <= out_wdata;
-    stage_rdata <= bank_rdata;
+    stage_slot <= out_slot;
   end
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
@@ -52,6 +56,9 @@ module rda_axis_out_tb #(
     logic [255:0]  wdata_q;
     logic [AW-9:0] select_q;
     logic [255:0]  sram_out [SRAMS];
+    logic [1:0]    slot_q;
+    logic [1:0]    slot_qq;
+    logic [63:0]   pick;
 
     always_ff @(posedge clk) begin
       en_q <= bench_owns ? bench_en[bank] : stage_en[bank];
@@ -59,6 +66,8 @@ module rda_axis_out_tb #(
       addr_q <= bench_owns ? bench_addr : stage_addr[AW*bank +: AW];
       wdata_q <= bench_owns ? bench_wdata : stage_wdata[256*bank +: 256];
       select_q <= addr_q[AW-1:8];
+      slot_q <= stage_slot[2*bank +: 2];
+      slot_qq <= slot_q;
     end
 
     for (genvar sram = 0; sram < SRAMS; sram++) begin : g_sram
@@ -73,6 +82,10 @@ module rda_axis_out_tb #(
     end
 
     assign bank_rdata[256*bank +: 256] = sram_out[select_q];
+    assign pick = bank_rdata[256*bank + 64*slot_qq +: 64];
+
+    always_ff @(posedge clk)
+      stage_rcell[64*bank +: 64] <= {13'd0, pick[50:32], 13'd0, pick[18:0]};
   end
 
   // EXPONENT TABLES
@@ -126,7 +139,8 @@ module rda_axis_out_tb #(
     .ext_we        (out_we),
     .ext_addr      (out_addr),
     .ext_wdata     (out_wdata),
-    .ext_rdata     (stage_rdata),
+    .ext_slot      (out_slot),
+    .ext_rcell     (stage_rcell),
     .tab_range     (tab_range),
     .tab_exp0      (tab_exp0),
     .tab_shift0    (tab_shift0),

@@ -16,6 +16,9 @@ module rda_frame_ctrl_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic start_rst_n;
+
+  assign start_rst_n = rst_n;
 
   always #0.5 clk = ~clk;
 

@@ -844,14 +844,20 @@ outputs and strobes are low and no input is taken; data outputs such as
 
 The top's core logic spans the whole strip, so its synchronized reset passes
 two more register stages on the way to each region (the west end, the middle
-and the east end), and every region leaves reset at the same edge: the fourth
-core edge after ``core_rst_n`` rises, two edges after the partitions' core
-sides, which take the raw reset through their own synchronizers. Assertion
-does not wait for the stages: each region also takes ``core_rst_n`` through a
-two-stage synchronizer of its own, so the top's core logic is still cleared at
-the second core edge after ``core_rst_n`` falls. The frame-start strobe is taken from the third edge on
-and held until the frame controller leaves reset. The added two cycles fall
-well inside the minimum reset length below, which is unchanged.
+and the east end), and every region leaves reset at the same edge: two core
+edges after the top's synchronizer releases, which is the fourth edge after
+``core_rst_n`` rises (the fifth if the release falls so near an edge that the
+synchronizer's first stage settles a cycle late). The partitions' core sides
+take the raw reset through synchronizers of their own and leave reset one to
+three edges before the top's regions. Assertion does not wait for the stages:
+each region also takes ``core_rst_n`` through a two-stage synchronizer of its
+own, so each region is cleared at the second (or third) core edge after
+``core_rst_n`` falls, as before. The frame-start strobe is taken from the
+top's synchronizer's release on, that is from the third edge, and held until
+the frame controller leaves reset; a start taken in those two cycles then acts
+two cycles later than one after release, and two strobes in them count as one.
+The added two cycles fall well inside the minimum reset length below, which
+is unchanged.
 
 .. list-table::
    :header-rows: 1

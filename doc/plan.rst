@@ -130,7 +130,8 @@ that name kit cells or macros.
      - two-stage synchronizer
    * - ``rda_reset_sync``
      - any
-     - reset synchronizer, asynchronous assertion, held inactive by
+     - reset synchronizer (two stages, no asynchronous clear, so assertion
+       and release both act at the second edge), held inactive by
        ``scan_mode``
    * - ``rda_reset_region``
      - core
@@ -196,11 +197,10 @@ FFT unit A and banks 0 and 1 lie at the west end of the SRAM row, about
 wire of that length closes in one cycle only on M6 and M7, so every signal
 between an end region and a unit or bank near the other end passes one
 register stage in the top. The stages are the ``strip_`` registers of
-``kaslo_rda``. Those that one bank or one port alone takes are copied into
-each bank's or port's own placement region (``g_select[B]`` beside bank B,
-``g_port_bus[N]`` over partition N), so that no one register drives the
-whole strip's gates; the others belong to no placement region, so that the
-placer can put them between the two ends. A stage that serves several banks
+``kaslo_rda``. Those that each bank or port takes are copied, one copy a
+bank (``g_select[B]``) or a port (``g_port_ctrl[N]``), so that no one
+register drives the whole strip's gates. The stages belong to no placement
+region, so that the placer can put each between its two ends. A stage that serves several banks
 or ports serves them all alike, so no latency depends on the bank or the
 port.
 
@@ -212,7 +212,7 @@ port.
      - path
      - latency taken up in
    * - readout's ``ext_en``, ``ext_we`` and ``ext_addr``
-     - readout to every bank
+     - readout to every bank, one copy a bank
      - readout, whose read data arrives four cycles after its request
        register and whose credit count is 8
    * - readout's ``ext_slot``, the cell of the word that a read wants

@@ -511,9 +511,14 @@ module kaslo_rda #(
   logic [31:0] east_q [8];
 
   // Accept controls out, drops back. Each port has its own copy of the
-  // controls, beside its input register, so that no one register drives
-  // all eight ports across the strip.
+  // controls, so that no one register drives all eight ports across the
+  // strip. The copies belong to no placement region, so that each stands
+  // between the frame controller and its own port.
   logic [7:0]  strip_drop;
+  logic [7:0]  strip_accumulate;
+  logic [7:0]  strip_port_en;
+  logic [6:0]  strip_chirps [8];
+  logic [3:0]  strip_frame_num [8];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_middle_n)
@@ -522,27 +527,25 @@ module kaslo_rda #(
       strip_drop <= port_drop;
   end
 
+  for (genvar n = 0; n < 8; n++) begin : g_port_ctrl
+    always_ff @(posedge core_clk) begin
+      if (!((n < 4) ? core_rst_west_n : core_rst_east_n))
+        strip_accumulate[n] <= 1'b0;
+      else
+        strip_accumulate[n] <= accumulate;
+    end
+
+    always_ff @(posedge core_clk) begin
+      strip_port_en[n] <= frame_port_en[n];
+      strip_chirps[n] <= frame_chirps;
+      strip_frame_num[n] <= frame_num;
+    end
+  end
+
   for (genvar n = 0; n < 8; n++) begin : g_port_bus
-    logic       port_rst_n;
-    logic       strip_accumulate;
-    logic       strip_port_en;
-    logic [6:0] strip_chirps;
-    logic [3:0] strip_frame_num;
+    logic port_rst_n;
 
     assign port_rst_n = (n < 4) ? core_rst_west_n : core_rst_east_n;
-
-    always_ff @(posedge core_clk) begin
-      if (!port_rst_n)
-        strip_accumulate <= 1'b0;
-      else
-        strip_accumulate <= accumulate;
-    end
-
-    always_ff @(posedge core_clk) begin
-      strip_port_en <= frame_port_en[n];
-      strip_chirps <= frame_chirps;
-      strip_frame_num <= frame_num;
-    end
 
     rda_port_bus #(.PORT(n)) u_port_bus (
       .clk         (core_clk),
@@ -553,10 +556,10 @@ module kaslo_rda #(
       .part_chirp  (part_chirp[n]),
       .part_i      (part_i[n]),
       .part_q      (part_q[n]),
-      .accumulate  (strip_accumulate),
-      .port_enable (strip_port_en),
-      .frame_num   (strip_frame_num),
-      .chirps      (strip_chirps),
+      .accumulate  (strip_accumulate[n]),
+      .port_enable (strip_port_en[n]),
+      .frame_num   (strip_frame_num[n]),
+      .chirps      (strip_chirps[n]),
       .drop        (port_drop[n]),
       .west_valid  (west_valid[n]),
       .west_range  (west_range[n]),
@@ -663,16 +666,17 @@ module kaslo_rda #(
 
   // Clearing, select and readout requests come from the east end and take
   // the same stage, so they keep their order at every bank. Each bank has
-  // its own copy of the stage, beside its pin channels, so that no one
-  // register drives every bank's write-data gates. The FFT units' requests
+  // its own copy of the stage, so that no one register drives every bank's
+  // write-data gates; the copies belong to no placement region, so that
+  // each stands between its source and its bank. The FFT units' requests
   // reach their own banks directly, which is safe because the units start
   // one stage later as well. Readout writes only zeros, so its write data
   // needs no stage.
   //
   // Readout takes one 64-bit cell of a read word. The slot goes with the
   // request, and each bank picks the cell out of its own read word into a
-  // register of its own, so that 64 wires a bank, not 256, run to readout.
-  // The slot passes the bank's request register and the SRAM read as the
+  // register of its own, so that 38 wires a bank (the bits that readout
+  // uses), not 256, run to readout. The slot passes the bank's request register and the SRAM read as the
   // request does, and the cell register stands where the whole word's
   // register stood, so readout sees the cell in the same cycle as before.
   logic [2*NUM_BANKS-1:0]         readout_ext_slot;

@@ -29,12 +29,13 @@ export MACRO_HALO = 1
 export WEST_REGION_SHARE = 0.4
 
 # Placement regions by the start of instance names: the end units, and in
-# the band each port's bus stage (N is the port) and each bank (B is the
-# bank).
+# the band each port's bus stage and register-bus stage (N is the port) and
+# each bank (B is the bank). The per-bank and per-port copies of the strip
+# stages belong to no region, so that each stands between its two ends.
 export WEST_REGION_UNITS = u_fft_a.
 export EAST_REGION_UNITS = u_fft_b. u_frame_ctrl. u_axis_out. u_ahb_bridge. u_regs. u_cfg_east.
 export PORT_REGION_UNITS = g_port_bus?N?. g_port_cfg?N?.
-export BANK_REGION_UNITS = g_bank?B?. g_select?B?.
+export BANK_REGION_UNITS = g_bank?B?.
 
 # Sites of the clock trunk's buffers in the band: a root and four levels
 # of taps, sixteen leaves.

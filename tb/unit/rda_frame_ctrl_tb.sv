@@ -15,10 +15,10 @@ module rda_frame_ctrl_tb;
   localparam logic [2:0] ST_READOUT = 3'd4;
 
   logic clk = 1'b0;
+  // The top's synchronizer (start_rst_n) releases two edges before the
+  // controller's region reset (rst_n).
   logic rst_n = 1'b0;
-  logic start_rst_n;
-
-  assign start_rst_n = rst_n;
+  logic start_rst_n = 1'b0;
 
   always #0.5 clk = ~clk;
 
@@ -264,8 +264,26 @@ module rda_frame_ctrl_tb;
   int fft_before;
   int passes_before;
 
+  task automatic core_reset(input bit strobe_in_hold, input bit strobe_in_reset);
+    rst_n = 1'b0;
+    start_rst_n = 1'b0;
+    tick(2);
+    if (strobe_in_reset)
+      pulse_strobe();
+    tick(2);
+    start_rst_n = 1'b1;
+    if (strobe_in_hold)
+      pulse_strobe();
+    else
+      tick();
+    tick();
+    rst_n = 1'b1;
+  endtask
+
   initial begin
-    tick(5);
+    tick(3);
+    start_rst_n = 1'b1;
+    tick(2);
     rst_n = 1'b1;
 
     // reset runs a clearing pass
@@ -488,6 +506,25 @@ module rda_frame_ctrl_tb;
     check(status_state == ST_FFT, "empty frame closed");
     run_to_idle("empty frame");
     check(chirp_pulses == 4, "empty frame chirp pulses");
+
+    // A strobe in the two cycles between the synchronizer's release and the
+    // controller's stays pending through the clearing pass; one while the
+    // synchronizer still holds reset is lost.
+    cfg_port_en = 8'hFF;
+    cfg_chirps = 7'd4;
+    core_reset(1'b1, 1'b0);
+    check(status_state == ST_CLEAR, "state after a reset with a strobe in its last cycles");
+    tick(2);
+    check(status_start_pending, "strobe in the reset's last two cycles kept pending");
+    wait_state(ST_ACCUM, WORDS + 100, "strobe in the reset's last two cycles: frame");
+    pulse_abort();
+    finish_clear("abort after the held strobe's frame");
+    core_reset(1'b0, 1'b1);
+    tick(2);
+    check(!status_start_pending, "strobe while the synchronizer holds reset taken");
+    finish_clear("clearing pass after a reset with a strobe inside it");
+    tick(3);
+    check(status_state == ST_IDLE && !status_start_pending, "idle after a reset with a strobe inside it");
 
     tick(5);
     if (errors == 0)

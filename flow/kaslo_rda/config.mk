@@ -177,7 +177,13 @@ export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 70
 export LEAF_BALANCE = 20
 export LEAF_DELAY_BUFFER = BUFx8_ASAP7_75t_L
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 50
+# Repair before the tree aims this far above the period: on placement wires
+# and ideal clocks the top met timing by 23 ps, and at global route the same
+# paths missed by up to 849 ps, about 70 ps of it (150 ps at worst) from the
+# tree's skew between regions and most of the rest from small repeaters that
+# were sized for the estimate's wires.
+export PLACE_SETUP_MARGIN = 200
 export HOLD_SLACK_MARGIN = 10
 export STAGE_REPORT_SCENES = func_slow shift_slow func_fast shift_fast
 

@@ -8,7 +8,7 @@ set_wire_rc -signal -layers $::env(ESTIMATE_LAYERS)
 # The first repair starts far from the target and takes few steps; a new
 # session from the legal placement closes what is then within reach.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -198,7 +198,7 @@ source [file join [file dirname [info script]] long_nets.tcl]
 # Wires that cross the strip need timing repair ahead of the clock tree.
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 
 write_db $::env(RESULTS_DIR)/repaired.odb

@@ -120,13 +120,20 @@ source [file join [file dirname [info script]] .. scan_stitch.tcl]
 # from the trees. Each lane port's buffer is fixed in the rows under the
 # partitions, straight above its pin and under the partition pin that it
 # feeds, the rows taken in turn so that neighbours never overlap.
+# Only the buffers that buffer_ports adds are held: a cell of the same kind
+# that synthesis put on a port's net stays free for repair.
+set unbuffered [dict create]
+foreach inst [$block getInsts] {
+  dict set unbuffered [$inst getName] 1
+}
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 set port_buffer [$db findMaster $::env(PORT_BUFFER_CELL)]
 foreach bterm [$block getBTerms] {
   if {[$bterm getNet] eq "NULL"} continue
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getInst] getMaster] eq $port_buffer} {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    set inst [$iterm getInst]
+    if {[$inst getMaster] eq $port_buffer && ![dict exists $unbuffered [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
     }
   }
 }

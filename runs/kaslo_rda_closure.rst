@@ -657,6 +657,126 @@ such a net until repair rebuilt it. T17 was taken back (03e3d29). A
 driver-side repeater should be limited to nets of a few loads, which was
 not run.
 
+Redesign: register stages (T18 to T20)
+--------------------------------------
+
+The register stages where latency is free went into the RTL at e45e3ea and
+d65216b, with the locked top bench, every unit bench and the eight
+random-start runs of the top passing, and mutants and coverage passing on
+the top (``signoff run --only mutants,coverage``):
+
+* a register-bus stage beside each partition (``g_port_cfg[N]``), both ways;
+* a copy of the access stage for each bank (``g_select[B]``), in which the
+  bank also picks readout's cell out of its read word, so that 38 wires a
+  bank run to readout in place of 256;
+* a copy of the accept controls for each port (``g_port_ctrl[N]``);
+* the core reset through two register stages to each of three regions
+  (``rda_reset_region``), each region asserted through a synchronizer of its
+  own, and the frame start taken from the top synchronizer's release and
+  held for the two cycles in between, which is what R1 lacked.
+
+FFT unit B's read word from the banks keeps no stage: the unit's schedule
+ties its writes to the read latency, and the change was not made.
+
+Each trial below was built from the floorplan (new synthesis, the
+partition of c13806a) on 4 to 8 threads and judged at global route; T18 was
+also routed and judged by ``signoff run --only slack,electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - placement, SS
+     - global route WNS, SS
+     - TNS
+     - overflow
+   * - T16
+     - planned repeaters, netlist of c13806a
+     -
+     - -652.5 ps
+     - -535.0 ns
+     - 8,104
+   * - T18
+     - register stages, copies held in the far bank's or port's region
+     - +23.4 ps
+     - -849.1 ps
+     - -315.5 ns
+     - 3,748
+   * - T19a
+     - T18, with repair before the tree aiming 200 ps and after it 50 ps
+       above the period
+     - +60.1 ps
+     - -590.0 ps
+     - -155.2 ns
+     - 3,307
+   * - T19b
+     - T18, with repair on the global routes
+     -
+     - -363.0 ps
+     - -82.8 ns
+     - 12,026, 112 edges short
+   * - T20b
+     - copies free of regions (d65216b), with repair on the global routes
+     - +33.2 ps
+     - -202.3 ps
+     - -7.2 ns
+     - 7,884, 32 edges short
+
+T18's worst path at global route was FFT unit B's read word from bank 2
+(-849.1 ps): 860 ps of its 1.1 ns went through four repeaters that repair
+had sized on placement wires, with the capture clock 159 ps ahead of the
+launch. Over the 200 worst endpoints the repeaters took 425 ps on average
+against 112 ps for a well repeated wire of the same length, and the clock
+skew 70 ps. The clock tree met timing at -26.2 ps on placement wires, so
+the loss came with the routes: small repeaters (INVx1, INVx2) that the
+placement estimate had found sufficient. Hence the two repair changes.
+Repair on the global routes gains most but raises the overflow; the
+setup margin before the tree gains less and lowers it.
+
+The copies held in the far bank's or port's region made the source's hop a
+whole strip long (``u_cfg_west`` to partition 0's stage, 435 um, -550.1 ps;
+bank 1's cell register to readout, -574.1 ps). Free of regions (T20b) each
+copy stands between its ends, and the worst path at global route is a port
+bus into bank 0's arbiter (-202.3 ps).
+
+T18 routed (``make final-kaslo_rda``, then ``signoff run --only
+slack,electrical``)::
+
+    fail setup/func/SS: -0.2611 ns (at least 0), g_port_bus[7].u_port_bus.west_q[23]$_DFFE_PP_/QN to g_bank[0].u_bank.g_hold[7].q_q[23]$_DFF_P_/D; 599 of 43151 endpoints miss, by 33.11 ns in all
+    fail slew/func/SS: 13 pins over; worst rebuffer40/A 0.6973 ns (at most 0.32), rebuffer41/A 0.6907 ns (at most 0.32)
+
+Setup at TT and hold at every corner passed (hold +7.8 ps). The slew pins
+are the loads of one INVx1 (``rebuffer32622``) that repair left driving six
+gates across a long net.
+
+Cut count (``scripts/check_cuts.py`` on the placed top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed top
+     - partition row
+     - band
+     - SRAM row
+   * - c13806a
+     - 127%
+     - 207%
+     - 148% at x = 712 um
+   * - T18
+     - 119% at x = 389 um
+     - 207% at x = 389 um
+     - 133% at x = 555 um
+   * - T20
+     - 125% at x = 389 um
+     - 205% at x = 389 um
+     - 140% at x = 555 um
+
+The cut inside bank 3 fell below the worst, which moved to bank 2 (x =
+555 um), where 968 of 1,720 crossing nets are bank 2's own wiring between
+its pin channels. The check still fails; the far pair's read word selected
+in its own channel and the narrower FFT access were not built.
+
 Not run
 -------
 

@@ -177,13 +177,15 @@ export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 70
 export LEAF_BALANCE = 20
 export LEAF_DELAY_BUFFER = BUFx8_ASAP7_75t_L
-export SETUP_SLACK_MARGIN = 50
-# Repair before the tree aims this far above the period: on placement wires
-# and ideal clocks the top met timing by 23 ps, and at global route the same
-# paths missed by up to 849 ps, about 70 ps of it (150 ps at worst) from the
-# tree's skew between regions and most of the rest from small repeaters that
-# were sized for the estimate's wires.
-export PLACE_SETUP_MARGIN = 200
+export SETUP_SLACK_MARGIN = 0
+# Setup slack that repair before the tree aims for above the period. In
+# trial T18 the placement estimate met timing by 23 ps while the global
+# routes missed by up to 849 ps, mostly in small repeaters sized for the
+# estimate's wires. 200 ps here (T19a) took the global-route miss to -590 ps,
+# but with repair on the global routes as well (T20c) it did worse than that
+# repair alone (TNS -29.4 ns against -7.2 ns, 10,271 tracks of overflow
+# against 7,884), so it is left at 0.
+export PLACE_SETUP_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export STAGE_REPORT_SCENES = func_slow shift_slow func_fast shift_fast
 
@@ -197,7 +199,11 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export LONG_NET_LENGTH = 100
 export BUS_LAYERS = M6-M7
 export BUS_LAYER_ADJUSTMENT = 0.15
-export GLOBAL_ROUTE_REPAIR = 0
+# Repair on the global routes sizes repeaters for the wires that the nets
+# get: in trial T20b it took the worst setup at global route from about
+# -850 ps to -202.3 ps, and the routed top to -40.7 ps on 8 endpoints, for
+# 7,884 tracks of overflow (3,748 without), which detailed routing cleared.
+export GLOBAL_ROUTE_REPAIR = 1
 export ROUTE_HOLD_MARGIN = 15
 
 # DETAILED ROUTE AND REPAIR

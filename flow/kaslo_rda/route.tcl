@@ -19,9 +19,10 @@ set_global_routing_layer_adjustment $::env(BUS_LAYERS) $::env(BUS_LAYER_ADJUSTME
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_first.rpt -verbose
 
 # REPAIR ON ROUTES
-# Repair here buffers the band's crowded rows beyond what the router can
-# carry, so it runs only where GLOBAL_ROUTE_REPAIR asks for it, and the
-# routed database is repaired instead.
+# Repair here sizes the repeaters for the wires that the nets got, where
+# repair on placement wires had left small ones. It raises the band's
+# overflow, so it runs only where GLOBAL_ROUTE_REPAIR asks for it; the routed
+# database is repaired again either way.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 if {$::env(GLOBAL_ROUTE_REPAIR)} {

@@ -14,7 +14,9 @@ T10 of the closure record), by a reviewer who saw the requirements, the
 plan with the change and the floorplan and power grid scripts' diff.
 Rows 26 to 30 are the five findings of the review of the top's redesign
 (wire plan, repeaters, register stages, clock trunk and reset
-distribution), read before the redesign was built.
+distribution), read before the redesign was built. Rows 31 to 38 are the
+findings of one fresh reviewer who read only the requirements, the plan and
+the change that added the register stages (e45e3ea), before it was laid out.
 Every row below gives the failing case as it was shown, its severity, what
 the design now does about it, and the bench run or layout run that covers
 it. Bench runs are named by their
@@ -287,18 +289,20 @@ the partition).
        and layer against 70% of the usable tracks. The demand itself is not
        lowered yet.
      - ``make check-cuts-kaslo_rda``, seen to fail on the build of c13806a
-       (148% over the SRAM row at x = 712 um); no build of a changed top
-       has been counted
+       (148% over the SRAM row at x = 712 um); trials T18 and T20 counted
+       (133% and 140% at x = 555 um, inside bank 2), and the release build
+       (runs/kaslo_rda_closure.rst)
    * - 27
      - Moving the hubs cannot lower the east-end cut. FFT unit B already
        stands beside bank 3, and readout has no room in the middle of the
        strip.
      - serious
-     - Lower what crosses: readout's slot selected at the bank with one
-       shared return bus, and each FFT unit's access to its far bank
-       narrowed. Neither is built.
-     - Not covered. Per-cut count before the change only
-       (runs/kaslo_rda_cuts.rst)
+     - Lower what crosses: readout's cell picked at each bank, so 38 wires
+       a bank run to readout in place of 256 (built, e45e3ea). Each FFT
+       unit's access to its far bank is not narrowed.
+     - Partly. The cut inside bank 3 is no longer the worst; the worst,
+       inside bank 2, is mostly that bank's own wiring (968 of 1,720 nets
+       in T20). FFT_CYCLES is unchanged at 27,158 in the top bench
    * - 28
      - Transport registers at the branch midpoints run back over their
        first hop and raised the band's congestion from 8,000 to 33,100 in
@@ -308,7 +312,9 @@ the partition).
        above its partition, so each branch runs one way, and planned
        repeaters every 150 um carry the span.
      - Trial T16 at global route: the port buses' worst path into bank 0
-       at -613.9 ps against -831.4 ps, overflow 8,104 against 9,177 tracks
+       at -613.9 ps against -831.4 ps, overflow 8,104 against 9,177 tracks;
+       T20b routed: the worst SS endpoints (-40.7 ps) are FFT unit A's
+       table registers, none of them a port bus's
    * - 29
      - Tracks set aside for the trunk do not bring it within 300 ps. Its
        latest leaf came at 319 to 418 ps on placement wires, and each FFT
@@ -323,15 +329,84 @@ the partition).
        release their regions in different cycles, and plain reset registers
        in a scan chain would toggle resets in shift.
      - serious
-     - One synchronizer, then an equal number of reset register stages to
-       every region, each asserted by the raw reset and held inactive by
-       ``scan_mode``. Tried with two stages and not taken in: the release
-       then comes two cycles later, and a frame start at the third core
-       edge after release, which the interface specification keeps pending,
-       is lost.
-     - ``kaslo_rda_tb +test=resets`` fails on the trial RTL (frame start
-       at core edges 3 and 4 after the reset not taken); the reset paths
-       of c13806a miss setup by up to 271.3 ps
+     - One synchronizer, then two reset register stages to each of three
+       regions (``rda_reset_region``), each region asserted through a
+       synchronizer of its own (a raw-reset gate would reach registers
+       past no synchronizer) and held inactive by ``scan_mode``. The first
+       try (R1) lost a frame start at the third core edge after release;
+       the frame controller now takes the strobe from the top
+       synchronizer's release and holds it for the two cycles between.
+     - ``kaslo_rda_tb +test=resets`` and ``+test=core_reset`` pass, the
+       eight random-start runs of the top pass, the frame controller's
+       unit bench strobes between the two releases (a mutant without the
+       hold fails it), and the scan-shift run; no reset path is among the
+       failing endpoints of T20b
+
+   * - 31
+     - The copies of the strip stages held in the far bank's or port's
+       placement region make the source's hop a whole strip long (readout
+       to bank 0, the frame controller to port 0), the same wire that the
+       stage was meant to split.
+     - serious
+     - The copies stand in no placement region, so each sits between its
+       two ends (d65216b).
+     - Trial T18 showed it (``u_cfg_west`` to partition 0's stage
+       -550.1 ps, bank 1's cell to readout -574.1 ps at global route); T20b
+       with the copies free: -202.3 ps at global route, -40.7 ps routed
+   * - 32
+     - The raw reset reaches three more synchronizers, whose outputs
+       reconverge with the staged release, and the regions may enter
+       reset an edge apart.
+     - serious
+     - None. Sign-off's crossing check takes raw resets into synchronizer
+       chains and does not judge reconvergence; an edge's difference on
+       entry does not matter, since every region is cleared within three
+       edges and all leave reset together. The interface note says second
+       or third edge.
+     - The crossing check of the release build; the top bench's reset
+       cases
+   * - 33
+     - The raw-reset bounds might not reach the new synchronizers.
+     - minor
+     - None needed: the bound is set from the raw reset ports to every
+       endpoint.
+     - The constraint checks and timing of the release build
+   * - 34
+     - The frame controller's unit bench tied both resets together, so
+       the strobe hold was never exercised there and a mutant could
+       survive.
+     - serious
+     - The unit bench releases the synchronizer two edges ahead and
+       strobes in between and inside the reset.
+     - ``rda_frame_ctrl_tb``; a hand mutant without the hold fails it
+       with two misses
+   * - 35
+     - The plan's long-wire section still described readout's return bus
+       as planned, at 64 wires, and gave the old cut figures.
+     - minor
+     - Plan text brought to the built change (38 wires a bank).
+     - Plan, Long wires
+   * - 36
+     - The register bus's added latency is stated only in the plan, and
+       an answer time-out could fire.
+     - minor
+     - None needed: the registers wait for the answer without a
+       time-out, and the interface note states no access latency.
+     - ``kaslo_rda_tb +test=registers`` and the port-register cases
+   * - 37
+     - Fixed edge numbers after release ignore the synchronizers' one-edge
+       uncertainty; the plan said the reset synchronizer asserts
+       asynchronously.
+     - minor
+     - Interface note gives the range and the relation to the
+       partitions; the plan's unit table says both act at the second edge.
+     - Interface note, Resets; plan, Units
+   * - 38
+     - Two strobes inside the two held cycles count as one, and such a
+       start acts two cycles later.
+     - note
+     - Stated in the interface note, Resets.
+     - Interface note, Resets
 
 Checked and found sound by the first review, by arithmetic only: the 13.6-cycle
 range-bin rate and 12-cycle partial spacing at 300 ppm, bank load (59% at two

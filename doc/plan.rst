@@ -484,16 +484,19 @@ only). The ceiling is 70% of each region's usable tracks after the M6
 straps, which leaves about 10% for the M6 to M7 vias and the clock trunk and
 about 20% for detours. A net whose pins lie in more than one region is
 charged to each, so the check errs towards failing. On the placed top of
-c13806a the worst cut takes 148% over the SRAM row at x = 712 um, inside
+c13806a the worst cut took 148% over the SRAM row at x = 712 um, inside
 bank 3, where the port buses, the banks' read words to FFT unit B and
-readout, and bank 3's own wiring meet. The check fails there and stays
-open until the demand is lowered.
+readout, and bank 3's own wiring meet.
 
 The demand can only fall by what crosses, since the end regions have no
-other place. Two changes are planned and not built:
+other place. Readout's cell is now picked at each bank, so 38 wires a bank
+(the bits that readout uses) run to readout in place of 256. The worst cut
+then moved into bank 2 (x = 555 um, 140% in trial T20), where more than half
+of the crossing nets are the bank's own wiring between its two pin
+channels. Two changes stay planned and not built, so the check still fails:
 
-* readout selects its 64-bit slot at the bank and takes one shared return
-  bus, so that NUM_BANKS x 256 read-data wires become about 64;
+* each bank's far pair selects its read word in its own pin channel, so
+  that one word, not two, crosses between the channels;
 * each FFT unit reaches its far bank at half width over two cycles, which
   takes FFT_CYCLES from 27,158 to about 40,500, under the 52,000 limit.
 
@@ -505,7 +508,9 @@ instead strings INVx1 to BUFx2 on those wires, at 3,000 to 5,300 ps/mm
 after global placement every net whose sinks lie more than 150 um from its
 driver along the strip gets a planned chain of BUFx6f, one every 150 um
 towards each side, and each sink hangs on the last repeater before it.
-Repair keeps the chains and may add to them. Each port's transport
+Repair keeps the chains and may add to them. Repair on placement wires
+still sizes the other repeaters too small for the routes that the nets get
+(trial T18), so repair runs again on the global routes. Each port's transport
 registers stay in its own region above its partition, so each branch runs
 one way past every bank's holding register.
 

@@ -716,12 +716,24 @@ also routed and judged by ``signoff run --only slack,electrical``.
      - -363.0 ps
      - -82.8 ns
      - 12,026, 112 edges short
+   * - T20a
+     - copies free of regions (d65216b), with the margins of T19a
+     - +86.4 ps
+     - -432.5 ps
+     - -118.3 ns
+     - 2,006, 1 edge short
    * - T20b
      - copies free of regions (d65216b), with repair on the global routes
      - +33.2 ps
      - -202.3 ps
      - -7.2 ns
      - 7,884, 32 edges short
+   * - T20c
+     - T20a's tree, with repair on the global routes
+     - +86.4 ps
+     - -194.6 ps
+     - -29.4 ns
+     - 10,271, 40 edges short
 
 T18's worst path at global route was FFT unit B's read word from bank 2
 (-849.1 ps): 860 ps of its 1.1 ns went through four repeaters that repair
@@ -749,6 +761,19 @@ slack,electrical``)::
 Setup at TT and hold at every corner passed (hold +7.8 ps). The slew pins
 are the loads of one INVx1 (``rebuffer32622``) that repair left driving six
 gates across a long net.
+
+T20b was routed, repaired by the ECO stage and extracted with the flow of
+its branch and repair on the global routes given on the command line (the
+setting went into the flow at 7c30969), on 4 threads to global route and 7
+after, and judged the same way. Detailed routing ended at 0 violations::
+
+    fail setup/func/SS: -0.040728 ns (at least 0), strip_table_range[5]$_DFF_P_/QN to u_fft_a.tab_shift[0]$_DFF_P_/D; 8 of 43151 endpoints miss, by 0.2292 ns in all
+    fail slew/func/SS: 1 pins over; worst scan_enable_u_port7/A 0.3319 ns (at most 0.32)
+
+Hold passed at every corner (+11.7 ps). The one slew pin is the input of
+the scan enable's repeater over partition 7. T20c, with the margin as well,
+did worse at global route than T20b, so the margin went back to 0; the
+release build takes T20b's flow.
 
 Cut count (``scripts/check_cuts.py`` on the placed top):
 

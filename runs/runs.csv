@@ -48,3 +48,11 @@ groute-T16,kaslo_rda,global route,,,,-652.5,-535020,,8104,,,"trial T16: repeater
 signoff-T16,kaslo_rda,sign-off,,,,-338.8,-168200,10.6,,0,,"trial T16 routed (68a2470 flow over the c13806a synthesis, 12 threads), signoff --only slack,electrical: 3,258 endpoints at SS; TT -53.2 ps; 8 slew pins, worst 0.322 ns"
 groute-T17,kaslo_rda,global route,,,,-657.2,-710910,,7881,,,"trial T17: T16 with a BUFx12f beside each planned net's driver and BUFx12f chains (4,098 repeaters)"
 signoff-T17,kaslo_rda,sign-off,,,,-470.2,-286500,-27.1,,,,"trial T17 routed, signoff --only slack,electrical: 3,649 endpoints at SS, TT -178.3 ps, hold misses at FF and TT, 7 slew pins; taken back"
+groute-T18,kaslo_rda,global route,,,,-849.1,-315500,,3748,,,"trial T18: register stages (e45e3ea), copies held in the far bank's or port's region, flow of T16"
+signoff-T18,kaslo_rda,sign-off,,,,-261.1,-33110,7.8,,,,"trial T18 routed (8 and 7 threads), signoff --only slack,electrical: 599 endpoints at SS, TT met; 13 slew pins, worst 0.697 ns"
+groute-T19a,kaslo_rda,global route,,,,-590.0,-155200,,3307,,,"trial T19a: T18 with repair before the tree aiming 200 ps and after it 50 ps above the period"
+groute-T19b,kaslo_rda,global route,,,,-363.0,-82792,,12026,,,"trial T19b: T18's tree with repair on the global routes; 112 edges short"
+groute-T20a,kaslo_rda,global route,,,,-432.5,-118294,,2006,,,"trial T20a: copies free of regions (d65216b) with the margins of T19a"
+groute-T20b,kaslo_rda,global route,,,,-202.3,-7176,,7884,,,"trial T20b: copies free of regions (d65216b) with repair on the global routes; 32 edges short"
+signoff-T20b,kaslo_rda,sign-off,,,,-40.7,-229,11.7,,0,,"trial T20b routed (4 threads to global route, 7 after), signoff --only slack,electrical: 8 endpoints at SS; 1 slew pin, 0.332 ns"
+groute-T20c,kaslo_rda,global route,,,,-194.6,-29399,,10271,,,"trial T20c: T20a's tree with repair on the global routes; 40 edges short"

@@ -47,11 +47,11 @@ reroute_marked $::env(REPORTS_DIR)/drc_route.rpt
 # every port register within 25 ps. Each port register more than
 # PORT_SKEW_BOUND ps early gets delay buffers in front of its clock pin,
 # about one for each PORT_DELAY_STEP ps, and the new nets are routed ahead of
-# the repair, which then mends hold behind them. A port register more than
-# PORT_SKEW_BOUND ps late moves its clock pin one buffer up the tree, to the
-# input of the buffer that drives it, and gets delay buffers from there in the
-# same way, so that it lands near the mean from either side. The resets and
-# the scan controls, which reach every flop, make no register a port register.
+# the repair, which then mends hold behind them. Late port registers are
+# left: moving one a buffer up its tree, tried in the build of 7c30969, put
+# its clock pin on the upper net and broke the clock slew limit at TT (63.0
+# ps against 60). The resets and the scan controls, which reach every flop,
+# make no register a port register.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/ports.spef
 read_spef $::env(RESULTS_DIR)/ports.spef
@@ -77,54 +77,11 @@ set port_mean [expr {[tcl::mathop::+ {*}[lmap entry $port_registers { lindex $en
 set early [lmap entry $port_registers {
   expr {[lindex $entry 1] < $port_mean - $::env(PORT_SKEW_BOUND) ? $entry : [continue]}
 }]
-# A late register's clock pin can move only past a buffer, never an inverter
-# or a clock gate; its arrival from there is that buffer's input arrival.
-set late {}
-foreach entry $port_registers {
-  lassign $entry name arrival
-  if {$arrival <= $port_mean + $::env(PORT_SKEW_BOUND)} continue
-  set clock_net [[[ord::get_db_block] findInst $name] findITerm CLK]
-  set clock_net [$clock_net getNet]
-  set driver {}
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-    puts [format "Port register %s: %.1f ps late, behind no buffer; left" $name $arrival]
-    continue
-  }
-  set upper [$driver findITerm A]
-  set upper_arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
-  if {$upper eq "NULL" || [$upper getNet] eq "NULL" || ![string is double -strict $upper_arrival]} {
-    puts [format "Port register %s: %.1f ps late, its buffer's input has no arrival; left" $name $arrival]
-    continue
-  }
-  lappend late [list $name $arrival [[$upper getNet] getName] $upper_arrival]
-}
-puts [format "Port registers: %d on core_clk, mean arrival %.1f ps, %d early, %d late" [llength $port_registers] \
-  $port_mean [llength $early] [llength $late]]
-if {[llength $early] || [llength $late]} {
+puts [format "Port registers: %d on core_clk, mean arrival %.1f ps, %d early" [llength $port_registers] $port_mean [llength $early]]
+if {[llength $early]} {
   set block [ord::get_db_block]
   remove_fillers
   global_route -start_incremental
-  foreach entry $late {
-    lassign $entry name arrival upper_net upper_arrival
-    set iterm [[$block findInst $name] findITerm CLK]
-    set old_net [$iterm getNet]
-    foreach net [list $old_net [$block findNet $upper_net]] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    $iterm disconnect
-    $iterm connect [$block findNet $upper_net]
-    puts [format "Port register %s: %.1f ps, moved up to %s at %.1f ps" $name $arrival $upper_net $upper_arrival]
-    if {$upper_arrival < $port_mean - $::env(PORT_SKEW_BOUND)} {
-      lappend early [list $name $upper_arrival]
-    }
-  }
   foreach entry $early {
     lassign $entry name arrival
     set count [expr {max(1, round(($port_mean - $arrival) / $::env(PORT_DELAY_STEP)))}]

@@ -101,3 +101,12 @@ flat-timing:
 reports-rda_port: clock-report-rda_port gray-report-rda_port vt-share-rda_port
 reports-kaslo_rda: clock-report-kaslo_rda gray-report-kaslo_rda vt-share-kaslo_rda utilization-kaslo_rda flat-timing
 reports: reports-rda_port reports-kaslo_rda
+
+# CONGESTION MAP
+# The global router's congestion report over the routed top's die, for the
+# documents (doc/images/kaslo_rda_congestion.png is written by this target).
+TOP_CONGESTION_IMAGE = doc/images/kaslo_rda_congestion.png
+.PHONY: congestion-kaslo_rda
+congestion-kaslo_rda: route-kaslo_rda
+	python3 scripts/congestion_map.py --report $(firstword $(wildcard $(TOP)/groute/congestion.rpt) $(TOP)/groute/congestion_first.rpt) \
+	  --def $(TOP)/route/routed.def --png $(TOP_CONGESTION_IMAGE)

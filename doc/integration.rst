@@ -10,10 +10,10 @@ specified in the interface note, and these notes add what the processor's
 top-level owner needs to place, connect and time the block.
 
 **The block is not signed off.** The open items are listed at the end.
-Figures here are from the top's final database of the release build
-(``final.def`` sha256 ``28987e3542ee``, commit ``14d7564``) with the
-partition's hand-off views beside it (``rda_port_slow.lib`` sha256
-``f214463c060b``). The top's views were written from it by ``make
+Figures here are from the top's final database of the release 1.1 build
+(``final.def`` sha256 ``136dc0197930``, commit ``54df8fc``,
+``doc/release.rst``) with the partition's hand-off views beside it
+(``rda_port_slow.lib`` sha256 ``f214463c060b``). The top's views were written from it by ``make
 handoff`` in the same build.
 
 Hand-off views
@@ -214,7 +214,11 @@ Each clock domain has its own active-low reset, asserted asynchronously and
 released inside the block through a synchronizer of its own domain. Every
 clock must run while its reset is low. The resets can be released in any
 order, and each partition may leave the core reset one or two cycles after
-another.
+another. Since release 1.1 the top's core logic leaves reset two core cycles
+after its synchronizer, through two register stages to each of three
+regions, all regions at the same edge; a frame start strobed from the third
+core edge after release is held meanwhile (interface note, Resets). The
+minimum reset lengths are unchanged.
 
 At power-up ``core_rst_n`` must be asserted together with ``hresetn``. The
 AHB bridge's core side is cleared only by the core reset, and from its
@@ -295,7 +299,7 @@ their test enable. The lengths below are traced from the final netlist.
      - the AHB bridge
 
 Every chain has an even number of inversions, so ``scan_out`` repeats
-``scan_in`` after as many shift cycles as the chain has flops. All 43,282
+``scan_in`` after as many shift cycles as the chain has flops. All 43,551
 flops are on chains.
 
 Partition abstract
@@ -331,34 +335,25 @@ path passes through an SRAM.
 Open items
 ----------
 
-The items below stand on the database of the release build (commit
-``14d7564``). The sign-off's own list is kept in
-``signoff/pending``.
+The items below stand on the database of the release 1.1 build (commit
+``54df8fc``). The sign-off's own list is kept in ``signoff/pending``.
 
-* Setup at SS misses by 597.5 ps on the core clock in ``func``, worst from
-  partition 5's port bus into bank 0's holding registers, with failing
-  endpoints in every bank, both FFT units and readout, and by about 105 ps
-  at TT. Every other clock meets setup, ``func`` meets it at FF (+74.3 ps),
-  and hold is met at both corners (+19.1 ps at SS, +1.3 ps at FF on the
-  core clock). These are the slacks of the hand-off's read-back, and flat
-  timing of both levels gives the same setup figure.
-* The core clock reaches the top's latest register 824.6 ps after its pin
-  at SS, against the 595 ps target for insertion, and spreads over 191.5 ps
+* Setup at SS misses by 40.7 ps on the core clock in ``func``, on 8
+  endpoints, all FFT unit A's exponent-table registers fed from one strip
+  register. Setup at TT and FF, every other clock, shift mode and hold at
+  every corner (+11.7 ps at worst) are met. Flat timing of both levels
+  gives -7.3 ps on 3 of the same endpoints.
+* The core clock reaches the top's latest register 752.3 ps after its pin
+  at SS, against the 595 ps target for insertion, and spreads over 115.0 ps
   across the block against 100 ps.
-* 642 pins break the slew limit at SS, and 148 lane ports reach their
-  partition pin without a buffer of the top.
+* One pin breaks the slew limit at SS (331.9 ps against 320 ps), the input
+  of the scan enable's repeater over partition 7. Every port has its buffer.
 * ``ahb_htrans[0]`` is read by nothing, since the bridge treats SEQ as
-  NONSEQ, and the timer reports it as the one unconstrained endpoint.
+  NONSEQ.
 * ``hresetn`` alone from a random start can hang the bridge's first
   transfer, so ``core_rst_n`` must be asserted with it at power-up (see
   Resets).
 
-A later build of the flow (commit ``c13806a``, not released) narrows these
-misses: setup -405.6 ps at SS, 47 pins over the slew limit, every port
-buffered, insertion 716.8 ps and block skew 96.8 ps (closure record). Its
-lane port buffers stand in rows under the partitions, between each PHY pin
-and its partition pin, which leaves the pins where they are.
-
 ``make handoff`` wrote ``build/kaslo_rda/handoff/`` from this database in the
-release build. Both modes' SDC stand alone and match the database in all 38
-clock and check lines at SS.
+release 1.1 build, and its ``check-handoff-sdc`` step found both modes' SDC
+standing alone.

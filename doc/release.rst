@@ -1,3 +1,145 @@
+Release 1.1
+===========
+
+Kaslo-RDA 1.1 follows the redesign of the top's wires, repeaters, register
+stages and reset (closure record, "Redesign" sections). The partition is
+signed off. The top is not: its sign-off ends SIGNOFF OPEN with 27 checks
+passed and two open, setup at SS on eight endpoints (-40.7 ps) and one pin
+over the slew limit, each in ``signoff/pending`` with its cause.
+
+Build
+-----
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+``7c30969`` with an empty build folder on 8 cores. Its top sign-off failed
+the clocks check: the ECO stage's new move of late port registers up their
+clock tree had left one clock pin at 63.0 ps of slew at TT against 60 ps.
+That move was taken back (commit ``54df8fc``, which changes only the ECO
+script), and ``make signoff SIGNOFF_ARGS=--record`` ran again from a
+checkout of ``54df8fc`` in the same build folder. Every stage hashes the
+content of its inputs, so the stages before the ECO were found unchanged
+and kept, and the ECO, the top's GDS and every later step ran again. The
+figures below come from that second run; the RTL, the synthesis and the
+layout up to detailed routing are those of the clean build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - step
+     - result
+     - note
+   * - ``handoff-rda_port``
+     - passed
+     - the partition routed, its abstract, one Liberty view a corner, GDS,
+       netlist and SPEF (built in the clean run)
+   * - ``final-kaslo_rda``
+     - passed
+     - the top routed to GDS, 0 detailed-routing violations after the ECO
+   * - ``signoff-rda_port``
+     - passed
+     - SIGNOFF PASS, 27 checks passed (record not compared under
+       ``--record``)
+   * - ``signoff-kaslo_rda``
+     - failed
+     - SIGNOFF OPEN, 27 checks passed, slack and electrical open
+   * - ``reports-rda_port``
+     - passed
+     - clock, Gray and SLVT reports
+   * - ``reports-kaslo_rda``
+     - failed
+     - core clock insertion, block skew and SRAM window, and flat setup at
+       SS (-7.3 ps on 3 endpoints); Gray, SLVT, utilization and flat
+       timing at TT and FF pass
+   * - ``scan-shift-*``, ``reset-x-*``
+     - passed
+     - every chain flushed, no control output unknown after reset, both
+       levels
+   * - ``check-cuts-kaslo_rda``
+     - failed
+     - 140% of the usable M6 tracks over the SRAM row at x = 555 um, 125%
+       over the partitions and 205% in the band, against 70%
+   * - ``equiv-final-*``
+     - passed
+     - final netlists against the RTL, both levels
+   * - ``sustained-final``
+     - passed
+     - BENCH PASS, ``fft_cycles`` 27,158, ``overflows`` 0
+   * - ``handoff-kaslo_rda``, ``check-handoff-sdc``
+     - passed
+     - the top's views, and both modes' constraints stand alone
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole run (``make signoff``)
+     - release run (``signoff run --release``)
+   * - ``rda_port``
+     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF PASS, 28 checks passed
+   * - ``kaslo_rda``
+     - SIGNOFF OPEN, 27 checks passed, slack and electrical open
+     - @@TOPRELEASE@@
+
+Figures
+-------
+
+* Setup at SS on the core clock: -40.7 ps on 8 of 43,151 endpoints,
+  229.2 ps in all (release 1.0: -598.3 ps on 5,411; c13806a: -405.6 ps on
+  5,161). Setup at TT and FF, hold at every corner (+11.7 ps) and shift
+  mode pass.
+* Slew: one pin over the 320 ps limit at SS, 331.9 ps (c13806a: 47 pins).
+* The top's clocks check passes (port-register skew, clock slew).
+* Core clock at SS (``make clock-report-kaslo_rda``): insertion 752.3 ps
+  against 595 ps, block skew 115.0 ps against 100 ps, each partition 4.3 ps,
+  SRAM clock pins 38.4 to 115.8 ps ahead against 60 to 80 ps; lane
+  clocks 139.3 ps of insertion at most and 3.4 ps of skew.
+* Flat timing of both final netlists: setup -7.3 ps at SS on 3 endpoints
+  (the same class as the top alone); TT, FF, shift mode and hold pass.
+* SLVT: 3.4% of the partition's cells, 17.8% of the top's.
+* Synthesis: 67,323 cells at the top, 14,527 a partition; cell area
+  14,978 um2 at the top; power 168.4 mW (typical corner, SRAMs at 3 mW).
+* The sustained run on both levels' final netlists, the scan shift, the
+  four-state reset runs and the final equivalence of both levels: see the
+  step table.
+
+Open items
+----------
+
+Each stands in ``signoff/pending``.
+
+* Setup at SS: the eight failing endpoints are FFT unit A's exponent-table
+  registers (``tab_exp``, ``tab_shift``), fed from ``strip_table_range``,
+  the one strip stage that still serves both ends of the strip (readout at
+  the east end to both FFT units). A copy of that stage for each unit, as
+  the banks and ports got, is the next fix; it was not built.
+* Slew at SS: the input of the scan enable's repeater over partition 7
+  (``scan_enable_u_port7/A``, 331.9 ps), at the end of the enable's spine
+  along the band.
+* The core clock: insertion 752.3 ps against 595 ps, block skew 115.0 ps
+  against 100 ps, and SRAM clock pins outside their 60 to 80 ps window.
+  The trunk derived level by level and the split FFT clock gates are not
+  built.
+* Flat timing: -7.3 ps at SS on the same FFT table registers.
+* The cut check fails: the worst cut takes 140% of the usable M6 tracks
+  over the SRAM row, inside bank 2, mostly that bank's own wiring between
+  its pin channels. The far pair's read-word select in its own channel and
+  the narrower FFT access are not built.
+* ``hresetn`` alone from a random start can hang the AHB bridge's first
+  transfer (design review row 19). Integration must assert ``core_rst_n``
+  with ``hresetn`` at power-up.
+
+Hand-off
+--------
+
+``make handoff`` writes the same views as for release 1.0 (below) from
+this build's final databases. Release 1.0 stays buildable from commit
+``14d7564``.
+
 Release 1.0
 ===========
 

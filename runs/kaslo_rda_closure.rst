@@ -802,14 +802,42 @@ The cut inside bank 3 fell below the worst, which moved to bank 2 (x =
 its pin channels. The check still fails; the far pair's read word selected
 in its own channel and the narrower FFT access were not built.
 
+Release 1.1 build (54df8fc)
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of 7c30969
+(T20b's flow, with the ECO's new move of late port registers up their
+clock tree) failed the top's clocks check: one moved holding register's
+clock pin had 63.0 ps of slew at TT against 60 ps. The move was taken back
+(54df8fc) and ``make signoff SIGNOFF_ARGS=--record`` ran again in the same
+build folder, which reran the ECO and every later step (``doc/release.rst``).
+The layout then equals T20b's, and so do its sign-off figures::
+
+    fail setup/func/SS: -0.040728 ns (at least 0), strip_table_range[5]$_DFF_P_/QN to u_fft_a.tab_shift[0]$_DFF_P_/D; 8 of 43151 endpoints miss, by 0.2292 ns in all
+    fail slew/func/SS: 1 pins over; worst scan_enable_u_port7/A 0.3319 ns (at most 0.32)
+    SIGNOFF OPEN kaslo_rda (not signed off): 27 passed; open: slack, electrical
+
+The project's reports on the same build:
+
+* core clock at SS: insertion 752.3 ps, block skew 115.0 ps (96.8 ps in
+  c13806a, now over the 100 ps bound), SRAM clock pins 38.4 to 115.8 ps
+  ahead of their registers' mean;
+* flat timing: setup -7.3 ps at SS on 3 endpoints, strip_table_range into
+  FFT unit A's table registers; every other corner and mode, and hold, pass;
+* SLVT 17.8% of the top's cells.
+
+The eight failing endpoints all hang on ``strip_table_range``, the one
+strip stage that still serves both ends (readout at the east end, FFT unit
+A at the west). A copy of it for each unit, as the banks and ports got, is
+the next step and was not built.
+
 Not run
 -------
 
 Tracks set aside for the trunk, a trunk derived level by level, each FFT
 unit's clock gate split near its leaves, a tap tree built by the flow in
 place of the tree builder's, a layer rule that holds only the planned
-repeaters' segments on M6 and M7, the register stages where latency is free
-(register bus, FFT read words, readout's return bus, per-bank and per-port
-copies of the strip settings) and the narrower FFT access to the far bank
-were not tried. The reset distribution was tried once (R1) and rejected by
-the top bench.
+repeaters' segments on M6 and M7, a register stage on the FFT units' read
+words, a copy of ``strip_table_range`` for each FFT unit, the far pair's
+read-word select in its own pin channel and the narrower FFT access to the
+far bank were not tried.

@@ -69,3 +69,32 @@ left off its command line.
 
 The after table waits for a build of the redesigned top, which has not been
 run.
+
+After the register stages
+-------------------------
+
+The same check on the placed top of the release 1.1 build (54df8fc, the
+placement of trial T20), in the step ``check-cuts-kaslo_rda`` of ``make
+signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - c13806a
+     - release 1.1
+   * - partition row
+     - 127%
+     - 125% at x = 389 um (1,102 nets on 883 tracks)
+   * - band
+     - 207%
+     - 205% at x = 389 um (1,447 nets on 707 tracks)
+   * - SRAM row
+     - 148% at x = 712 um
+     - 140% at x = 555 um (1,720 nets on 1,226 tracks)
+
+The worst SRAM-row cut moved from bank 3 to bank 2, where 968 of the 1,720
+crossing nets are bank 2's own wiring between its two pin channels, and 597
+are top cells' nets such as the port buses. Readout's return now takes 38
+wires a bank. The check still fails.
+

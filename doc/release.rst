@@ -83,7 +83,8 @@ Verdicts
      - SIGNOFF PASS, 28 checks passed
    * - ``kaslo_rda``
      - SIGNOFF OPEN, 27 checks passed, slack and electrical open
-     - @@TOPRELEASE@@
+     - SIGNOFF FAIL, 28 checks passed, slack and electrical failed, since
+       the release bars allow no open item
 
 Figures
 -------

@@ -743,13 +743,15 @@ module kaslo_rda #(
 
   // FFT
   // Both units take the start and answer the table through the stages, so
-  // that they stay in step and readout sees one latency for both.
+  // that they stay in step and readout sees one latency for both. Each unit
+  // has its own copy of the table's range stage, so that the copy for the
+  // west unit can stand between readout and that unit.
   logic [7:0] table_range;
   logic [4:0] table_exp [2];
   logic [1:0] table_shift [2];
   logic       strip_fft_start;
   logic       strip_fft_abort;
-  logic [7:0] strip_table_range;
+  logic [7:0] strip_table_range [2];
   logic [4:0] strip_table_exp [2];
   logic [1:0] strip_table_shift [2];
 
@@ -769,7 +771,8 @@ module kaslo_rda #(
   end
 
   always_ff @(posedge core_clk) begin
-    strip_table_range <= table_range;
+    strip_table_range[0] <= table_range;
+    strip_table_range[1] <= table_range;
     strip_table_exp <= table_exp;
     strip_table_shift <= table_shift;
   end
@@ -787,7 +790,7 @@ module kaslo_rda #(
     .ext_addr  (fft_ext_addr[0 +: HALF*WORD_BITS]),
     .ext_wdata (fft_ext_wdata[0 +: HALF*256]),
     .ext_rdata (bank_ext_rdata[0 +: HALF*256]),
-    .tab_range (strip_table_range),
+    .tab_range (strip_table_range[0]),
     .tab_exp   (table_exp[0]),
     .tab_shift (table_shift[0])
   );
@@ -805,7 +808,7 @@ module kaslo_rda #(
     .ext_addr  (fft_ext_addr[HALF*WORD_BITS +: HALF*WORD_BITS]),
     .ext_wdata (fft_ext_wdata[HALF*256 +: HALF*256]),
     .ext_rdata (bank_ext_rdata[HALF*256 +: HALF*256]),
-    .tab_range (strip_table_range),
+    .tab_range (strip_table_range[1]),
     .tab_exp   (table_exp[1]),
     .tab_shift (table_shift[1])
   );

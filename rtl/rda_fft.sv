@@ -62,19 +62,45 @@ module rda_fft #(
     endcase
   endfunction
 
-  // CLOCK GATE
+  // CLOCK GATES
   // The datapath runs only while the unit works. Control registers stay on
-  // the free clock.
-  logic gclk;
+  // the free clock. The datapath's registers are split over four gates of
+  // one enable, so that each gate can stand near its own registers and
+  // drives a shallow tree.
+  logic gclk_read;
+  logic gclk_pair;
+  logic gclk_fly;
+  logic gclk_table;
   logic gate_en;
 
   assign gate_en = busy | start;
 
-  rda_clock_gate u_gate (
+  rda_clock_gate u_gate_read (
     .clk     (clk),
     .en      (gate_en),
     .scan_en (scan_en),
-    .gclk    (gclk)
+    .gclk    (gclk_read)
+  );
+
+  rda_clock_gate u_gate_pair (
+    .clk     (clk),
+    .en      (gate_en),
+    .scan_en (scan_en),
+    .gclk    (gclk_pair)
+  );
+
+  rda_clock_gate u_gate_fly (
+    .clk     (clk),
+    .en      (gate_en),
+    .scan_en (scan_en),
+    .gclk    (gclk_fly)
+  );
+
+  rda_clock_gate u_gate_table (
+    .clk     (clk),
+    .en      (gate_en),
+    .scan_en (scan_en),
+    .gclk    (gclk_table)
   );
 
   // SEQUENCER
@@ -183,7 +209,7 @@ module rda_fft #(
   // READ DATA
   logic [255:0] read_word;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_read) begin
     read_word <= ext_rdata[256*lane_of(tag_data.local_bin) +: 256];
   end
 
@@ -202,7 +228,7 @@ module rda_fft #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_read) begin
     for (int slot = 0; slot < 4; slot++) begin
       word_i[slot] <= 17'($signed(read_word[64*slot +: 32]) >>> bin_shift[tag_capture.local_bin[0]]);
       word_q[slot] <= 17'($signed(read_word[64*slot+32 +: 32]) >>> bin_shift[tag_capture.local_bin[0]]);
@@ -215,7 +241,7 @@ module rda_fft #(
   logic signed [16:0] second_i [4];
   logic signed [16:0] second_q [4];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_pair) begin
     if (tag_word.valid && !tag_word.item[0]) begin
       first_i <= word_i;
       first_q <= word_q;
@@ -334,7 +360,7 @@ module rda_fft #(
       fly_select <= fly_now;
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_pair) begin
     operand_a_i <= top_second ? second_i[top_slot] : first_i[top_slot];
     operand_a_q <= top_second ? second_q[top_slot] : first_q[top_slot];
     if (fly_from_word && bottom_second) begin
@@ -358,7 +384,7 @@ module rda_fft #(
   fly_tag_t           fly_out;
 
   rda_fft_butterfly u_butterfly (
-    .clk      (gclk),
+    .clk      (gclk_fly),
     .a_i      (operand_a_i),
     .a_q      (operand_a_q),
     .d_i      (operand_d_i),
@@ -427,7 +453,7 @@ module rda_fft #(
     next_q[out_bottom_second][out_bottom_slot] = bottom_q;
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_fly) begin
     if (fly_out.valid) begin
       out_i <= next_i;
       out_q <= next_q;
@@ -505,7 +531,7 @@ module rda_fft #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_table) begin
     if (write_a) begin
       request_i <= next_i[0];
       request_q <= next_q[0];
@@ -598,7 +624,7 @@ module rda_fft #(
     final_shift = (|finish_bits[14:2]) ? 2'd2 : {1'b0, finish_bits[1]};
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_table) begin
     if (finish) begin
       if (finish_normalize) begin
         bin_shift[finish_local[0]] <= exponent_start;
@@ -622,7 +648,7 @@ module rda_fft #(
   logic [6:0] table_entry [128];
   logic [6:0] table_local;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_table) begin
     if (finish && !finish_normalize && finish_stage == 3'd5)
       table_entry[finish_local] <= {bin_exponent[finish_local[0]] + 5'(final_shift), final_shift};
   end

@@ -3,6 +3,7 @@
 # flow sources each script by the variable that names it.
 export BUS_LAYERS_TCL = tools/hooks/bus_layers.tcl
 export FREE_LAYERS_TCL = tools/hooks/free_layers.tcl
+export TRUNK_LAYERS_TCL = tools/hooks/trunk_layers.tcl
 export TIMING_AIM_TCL = tools/hooks/timing_aim.tcl
 export FAILING_PATHS_TCL = tools/hooks/failing_paths.tcl
 export ROUTED_REPAIR_TCL = tools/hooks/routed_repair.tcl

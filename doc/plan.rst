@@ -389,13 +389,76 @@ for the partition's port buffer and pin wire. Skew is held to 80 ps inside a
 partition and 100 ps across the block. The top's trunk is built as placed
 buffers with equal-length taps at every partition's ``core_clk`` pin, the
 banks and the two logic regions; 31 buffer sites are kept free for it along
-the middle of the band. Every branch above the leaves is cut by repeaters at
-most 60 um apart, since the branches zigzag round the buses on the routed
-band and a branch's delay grows with the square of its length. SRAM clock pins are to be clocked 60 to 80 ps ahead of
+the middle of the band. SRAM clock pins are to be clocked 60 to 80 ps ahead of
 the registers that drive them, which covers their 50 ps hold on 4,256 input
 pins without hold buffers and gives the read path the same time back. Lane
 clocks reach only the framer and buffer write side near the south edge, with
 350 ps of insertion and 80 ps of skew at most.
+
+Clock trunk
+~~~~~~~~~~~
+
+The trunk is a binary tree of four levels below its root, with the leaves
+about 58 um apart along the band. Its nets are held to M6 and M7, which have
+about 12 ohm/um where M5 has 19, and every branch longer than 120 um gets a
+repeater at its midpoint. A 60 um stage on M5 took 40 ps, of which about
+30 ps was the buffer, so the 120 um stage on M6 (about 25 ps of wire) halves
+the stages for the same wire. The table gives each level at SS as the tree
+step estimates it on placement wires (trial T22b) and as the global routes
+give it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - buffer
+     - branch length
+     - repeaters
+     - arrival on placement wires
+     - arrival on global routes
+   * - pin
+     - BUFx24
+     - 90 um to the root
+     - none
+     - 43 ps
+     - 43 ps
+   * - root
+     - BUFx24
+     - 233 um to each level 1 site
+     - 1
+     - 99 ps
+     - 99 ps
+   * - 1
+     - BUFx24
+     - 116 um
+     - none
+     - 239 to 241 ps
+     - 276 to 289 ps
+   * - 2
+     - BUFx16f
+     - 58 um
+     - none
+     - 305 to 309 ps
+     - 362 to 401 ps
+   * - 3
+     - BUFx16f
+     - 29 um
+     - none
+     - 346 to 350 ps
+     - 401 to 446 ps
+   * - 4 (leaves)
+     - BUFx16f
+     - tap trees
+     - none
+     - 372 to 379 ps
+     - 426 to 478 ps
+
+The leaves come about 75 ps over the 300 ps that the budget gives the trunk,
+and the global routes add 50 to 100 ps more, unevenly, because the branches
+still bend round the buses in the band. The same trunk with its old 60 um
+stages on M5 gave 418 ps on placement wires, and at twice the width and
+spacing on M6 and M7 (trial T21) 318 ps, but the band's overflow then
+doubled. Tracks set aside for the trunk alone are not built.
 
 Floorplan
 ---------

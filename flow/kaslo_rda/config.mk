@@ -36,6 +36,15 @@ export WEST_REGION_UNITS = u_fft_a.
 export EAST_REGION_UNITS = u_fft_b. u_frame_ctrl. u_axis_out. u_ahb_bridge. u_regs. u_cfg_east.
 export PORT_REGION_UNITS = g_port_bus?N?. g_port_cfg?N?.
 export BANK_REGION_UNITS = g_bank?B?.
+# FFT unit A's copy of the table's range stage joins the band over
+# partition TABLE_STAGE_PORT. Every place between readout (east) and the unit
+# (west) gives that stage the same wire length, and in trial T22 placement
+# left it beside readout, so the unit's table lookup (about 220 ps of gates)
+# came after 900 um of wire. Over partition 1 the stage stands about 200 um
+# from the unit and 570 um from readout, which leaves the lookup's hop the
+# shorter wire.
+export TABLE_STAGE_UNITS = strip_table_range?0?
+export TABLE_STAGE_PORT = 1
 
 # Sites of the clock trunk's buffers in the band: a root and four levels
 # of taps, sixteen leaves.
@@ -167,7 +176,13 @@ export CORNERS = slow fast
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export TRUNK_ROOT_LEVELS = 2
-export TRUNK_REPEATER_SPACING = 60
+# The trunk runs on TRUNK_LAYERS, with a repeater every
+# TRUNK_REPEATER_SPACING um on the branches above the leaves. On M5 a 60 um
+# stage took 40 ps in the build of 54df8fc, about 30 ps of it the buffer.
+# At about 12 ohm/um, 120 um of wire adds about 25 ps, so the longer stage
+# halves the repeaters and saves about 15 ps on every 120 um.
+export TRUNK_LAYERS = M6-M7
+export TRUNK_REPEATER_SPACING = 120
 export SRAM_MASTER = fakeram7_256x256
 export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_R
 export LANE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
@@ -208,6 +223,7 @@ export ROUTE_HOLD_MARGIN = 15
 
 # DETAILED ROUTE AND REPAIR
 export DETAILED_ROUTE_ITERATIONS = 64
+export REROUTE_ROUNDS = 3
 export ECO_ROUNDS = 16
 export PORT_SKEW_BOUND = 25
 export PORT_DELAY_STEP = 18

@@ -132,6 +132,15 @@ foreach repeater $repeaters {
 set tap_nets [lmap leaf $leaves { [lindex $leaf 3] getName }]
 global_connect
 
+# TRUNK WIRES
+# The trunk is held to TRUNK_LAYERS, where a wire has about 12 ohm/um
+# against the 19 of M5 that the clock estimate assumes. At twice the width
+# and spacing as well (trial T21) the band's overflow doubled. The route step
+# holds them again.
+set trunk_nets [lmap net [$block getNets] { expr {[string match clock_trunk_* [$net getName]] ? [$net getName] : [continue]} }]
+source $::env(TRUNK_LAYERS_TCL)
+puts "Trunk: [llength $trunk_nets] nets on $::env(TRUNK_LAYERS)"
+
 # TREES
 # The clock gates' outputs and hclk get their trees first, so that the tap
 # trees then see the delay behind each gate and balance their branches

@@ -34,11 +34,17 @@ proc reroute_marked {report} {
     global_route -end_incremental
     detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
   }
+  return [llength $marked]
 }
 
 # The repair undoes every round that ends with more markers than the layout
 # had, so a layout that detailed routing left with markers is cleared first.
-reroute_marked $::env(REPORTS_DIR)/drc_route.rpt
+# One round left 37 shorts in the band in trial T22b, where the same round
+# had cleared 38 in the release 1.1 build, so it runs again while markers
+# are left, up to REROUTE_ROUNDS times.
+for {set round 1} {$round <= $::env(REROUTE_ROUNDS)} {incr round} {
+  if {![reroute_marked $::env(REPORTS_DIR)/drc_route_$round.rpt]} break
+}
 
 # PORT REGISTERS
 # The sign-off holds the core clock's registers at ports within 5% of the

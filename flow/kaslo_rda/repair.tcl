@@ -180,6 +180,12 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+# The chain's hops are sized by its repeaters. Repair split the last hop
+# with a BUFx2 of its own, whose wire then broke the slew limit at the far
+# repeater, so the chain's nets are held as they are.
+foreach repeater $enable_chain {
+  set_dont_touch [get_nets [[lindex $repeater 1] getName]]
+}
 global_connect
 puts "Scan enable: [llength $enable_chain] repeaters, $groups group buffers, $leaves leaf buffers"
 

@@ -9,9 +9,11 @@ set_thread_count $::env(NUM_CORES)
 # tracks than the lower layers. The bus layers that placement gave the long
 # nets have passed to every repeater on them, and held to M6 and M7 those
 # nets left 277,527 violations in detailed routing, so every net may now use
-# every layer.
+# every layer. The clock trunk alone stays on its layers.
 set signal_nets [lmap net [[ord::get_db_block] getNets] { expr {[$net isSpecial] ? [continue] : [$net getName]} }]
 source $::env(FREE_LAYERS_TCL)
+set trunk_nets [lsearch -all -inline -glob $signal_nets clock_trunk_*]
+source $::env(TRUNK_LAYERS_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)

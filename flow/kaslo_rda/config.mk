@@ -36,15 +36,6 @@ export WEST_REGION_UNITS = u_fft_a.
 export EAST_REGION_UNITS = u_fft_b. u_frame_ctrl. u_axis_out. u_ahb_bridge. u_regs. u_cfg_east.
 export PORT_REGION_UNITS = g_port_bus?N?. g_port_cfg?N?.
 export BANK_REGION_UNITS = g_bank?B?.
-# FFT unit A's copy of the table's range stage joins the band over
-# partition TABLE_STAGE_PORT. Every place between readout (east) and the unit
-# (west) gives that stage the same wire length, and in trial T22 placement
-# left it beside readout, so the unit's table lookup (about 220 ps of gates)
-# came after 900 um of wire. Over partition 1 the stage stands about 200 um
-# from the unit and 570 um from readout, which leaves the lookup's hop the
-# shorter wire.
-export TABLE_STAGE_UNITS = strip_table_range?0?
-export TABLE_STAGE_PORT = 1
 
 # Sites of the clock trunk's buffers in the band: a root and four levels
 # of taps, sixteen leaves.

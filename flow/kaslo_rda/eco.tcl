@@ -5,8 +5,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
 # ROUTING MARKERS
-# Every net that a marker names is ripped up and routed again.
-proc reroute_marked {report} {
+# Every net that a marker names is ripped up and routed again, unless
+# there are at least limit of them.
+proc reroute_marked {report {limit -1}} {
   set block [ord::get_db_block]
   drt::check_drc -output_file $report
   set channel [open $report]
@@ -22,6 +23,10 @@ proc reroute_marked {report} {
   }
   close $channel
   set marked [lsort -unique $marked]
+  if {$limit >= 0 && [llength $marked] >= $limit} {
+    puts "Routing markers: [llength $marked] nets, no fewer than before, left as they are"
+    return [llength $marked]
+  }
   puts "Routing markers: [llength $marked] nets routed again"
   if {[llength $marked]} {
     global_route -start_incremental
@@ -41,9 +46,13 @@ proc reroute_marked {report} {
 # had, so a layout that detailed routing left with markers is cleared first.
 # One round left 37 shorts in the band in trial T22b, where the same round
 # had cleared 38 in the release 1.1 build, so it runs again while markers
-# are left, up to REROUTE_ROUNDS times.
+# are left and fall, up to REROUTE_ROUNDS times. In trial T23 the third
+# round would have started from 2,635 marked nets, after 627 and 563.
+set left -1
 for {set round 1} {$round <= $::env(REROUTE_ROUNDS)} {incr round} {
-  if {![reroute_marked $::env(REPORTS_DIR)/drc_route_$round.rpt]} break
+  set marked [reroute_marked $::env(REPORTS_DIR)/drc_route_$round.rpt $left]
+  if {!$marked || ($left >= 0 && $marked >= $left)} break
+  set left $marked
 }
 
 # PORT REGISTERS

@@ -203,10 +203,8 @@ def main():
         "east": (settings["EAST_REGION_UNITS"], [(sram_x1, band_middle, core[2], core[3])]),
     }
     for index, (x, _) in enumerate(partitions):
-        units = settings["PORT_REGION_UNITS"].replace("N", str(index))
-        if index == int(settings["TABLE_STAGE_PORT"]):
-            units += " " + settings["TABLE_STAGE_UNITS"]
-        regions[f"port{index}"] = (units, [(x, band_y, x + part_width, band_middle)])
+        regions[f"port{index}"] = (settings["PORT_REGION_UNITS"].replace("N", str(index)),
+                                   [(x, band_y, x + part_width, band_middle)])
     for bank in range(banks):
         left = sram_x0 + bank * per_bank // 2 * pair
         boxes = [(left, band_middle, left + per_bank // 2 * pair, sram_y)]

@@ -37,8 +37,9 @@ module rda_axis_out #(
   localparam int ROW_BITS = 8 - BANK_LOG;
 
   // The top passes the bank requests, the read data, tab_range and the table
-  // answers through one register stage each, which puts read data four
-  // cycles and the table answer three cycles after their request registers.
+  // answers through one register stage each, and each FFT unit registers
+  // the range, which puts read data and the table answer four cycles after
+  // their request registers.
   // A beat is counted from its read request until it is accepted. Eight cover
   // the seven cycles from request to the output register, so the stream
   // keeps one beat a cycle while m_axis_tready is high.
@@ -209,20 +210,20 @@ module rda_axis_out #(
       tag_read <= tag_sent;
       tag_table <= tag_read;
       tag_data <= tag_table;
-      if (tag_table.range_bin[BANK_LOG-1]) begin
-        tag_data.exponent <= tab_exp1;
-        tag_data.shift <= tab_shift1;
+      tag_beat <= tag_data;
+      if (tag_data.range_bin[BANK_LOG-1]) begin
+        tag_beat.exponent <= tab_exp1;
+        tag_beat.shift <= tab_shift1;
       end
       else begin
-        tag_data.exponent <= tab_exp0;
-        tag_data.shift <= tab_shift0;
+        tag_beat.exponent <= tab_exp0;
+        tag_beat.shift <= tab_shift0;
       end
-      tag_beat <= tag_data;
     end
   end
 
   // tab_range follows the read requests, so the table answer for a beat
-  // arrives in the cycle before its read data.
+  // arrives with its read data.
   always_ff @(posedge clk) begin
     if (!rst_n)
       tab_range <= '0;

@@ -653,7 +653,15 @@ module rda_fft #(
       table_entry[finish_local] <= {bin_exponent[finish_local[0]] + 5'(final_shift), final_shift};
   end
 
-  assign table_local = 7'((tab_range >> BANK_LOG) << LANE_LOG) | 7'(tab_range & 8'(NB2 - 1));
+  // The range is registered at the unit, so that its run along the strip
+  // and the table's select take a cycle each.
+  logic [7:0] range_q;
+
+  always_ff @(posedge clk) begin
+    range_q <= tab_range;
+  end
+
+  assign table_local = 7'((range_q >> BANK_LOG) << LANE_LOG) | 7'(range_q & 8'(NB2 - 1));
 
   always_ff @(posedge clk) begin
     {tab_exp, tab_shift} <= table_entry[table_local];

@@ -90,11 +90,13 @@ module rda_axis_out_tb #(
 
   // EXPONENT TABLES
   // Each unit answers for its own banks; the other unit's answer is noise, so
-  // a wrong choice shows. The range and the answers pass the top's stages.
+  // a wrong choice shows. The range and the answers pass the top's stages,
+  // and the range the unit's own register.
   int         bin_exp [256];
   int         bin_shift [256];
   logic [7:0] tab_range;
   logic [7:0] range_stage;
+  logic [7:0] range_unit;
   logic [4:0] answer_exp [2];
   logic [1:0] answer_shift [2];
   logic [4:0] tab_exp0;
@@ -104,10 +106,11 @@ module rda_axis_out_tb #(
 
   always_ff @(posedge clk) begin
     range_stage <= tab_range;
+    range_unit <= range_stage;
     for (int unit = 0; unit < 2; unit++) begin
-      if (range_stage[BANK_LOG-1] == unit[0]) begin
-        answer_exp[unit] <= 5'(bin_exp[range_stage]);
-        answer_shift[unit] <= 2'(bin_shift[range_stage]);
+      if (range_unit[BANK_LOG-1] == unit[0]) begin
+        answer_exp[unit] <= 5'(bin_exp[range_unit]);
+        answer_shift[unit] <= 2'(bin_shift[range_unit]);
       end
       else begin
         answer_exp[unit] <= 5'($urandom);

@@ -309,6 +309,7 @@ module rda_fft_tb #(
       @(negedge clk);
       tab_range = 8'(range_of(local_bin));
       @(negedge clk);
+      @(negedge clk);
       got_exp[local_bin] = int'(tab_exp);
       got_shift[local_bin] = int'(tab_shift);
       if (got_exp[local_bin] != expect_exp[local_bin] || got_shift[local_bin] != expect_shift[local_bin]) begin

@@ -223,9 +223,10 @@ port.
      - readout, as above; the bank picks the cell out of its word in the
        stage, so 38 wires a bank run to readout in place of 256
    * - ``tab_range``
-     - readout to both FFT units
-     - readout, whose table answer arrives three cycles after ``tab_range``,
-       one cycle ahead of the read data
+     - readout to both FFT units, one copy a unit, and a register at each
+       unit's table
+     - readout, whose table answer arrives four cycles after ``tab_range``,
+       with the read data
    * - ``tab_exp``, ``tab_shift``
      - both FFT units to readout
      - readout, as above

@@ -12,7 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # of at most ENABLE_CLUSTER_LOADS on a grid of ENABLE_CLUSTER um, each driven
 # by an ENABLE_LEAF_BUFFER at its centre, and the clusters into groups of at
 # most ENABLE_GROUP_LOADS on a grid of ENABLE_GROUP um, each driven by an
-# ENABLE_GROUP_BUFFER.
+# ENABLE_GROUP_BUFFER. The groups of a repeater hang on one branch buffer.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -142,7 +142,10 @@ set cluster_step [expr {round($::env(ENABLE_CLUSTER) * $dbu)}]
 set group_step [expr {round($::env(ENABLE_GROUP) * $dbu)}]
 set leaves 0
 set groups 0
+set branch_y [expr {$chain_y + [$repeater_master getHeight]}]
 dict for {net_name loads} $by_repeater {
+  set repeater_x [lindex [lsearch -inline -index 1 [lmap repeater $enable_chain { list [lindex $repeater 2] [[lindex $repeater 1] getName] }] $net_name] 0]
+  set branch_net [enable_buffer $group_master scan_enable_branch_$net_name $repeater_x $branch_y [$block findNet $net_name]]
   set cells [dict create]
   foreach load $loads {
     lassign $load x y
@@ -162,7 +165,7 @@ dict for {net_name loads} $by_repeater {
   dict for {key members} $areas {
     foreach part [chunks $members $::env(ENABLE_GROUP_LOADS)] {
       lassign [centre $part] x y
-      set group_net [enable_buffer $group_master scan_enable_group$groups $x $y [$block findNet $net_name]]
+      set group_net [enable_buffer $group_master scan_enable_group$groups $x $y $branch_net]
       incr groups
       foreach cluster $part {
         lassign $cluster x y members
@@ -182,7 +185,10 @@ foreach inst [$block getInsts] {
 }
 # The chain's hops are sized by its repeaters. Repair split the last hop
 # with a BUFx2 of its own, whose wire then broke the slew limit at the far
-# repeater, so the chain's nets are held as they are.
+# repeater, so the chain's nets are held as they are. Each carries only the
+# next repeater, its partition's pin and one branch buffer, behind which
+# repair may buffer the groups as it needs (held with the groups on them, in
+# trial T22b, the chain's nets reached 0.52 ns of slew).
 foreach repeater $enable_chain {
   set_dont_touch [get_nets [[lindex $repeater 1] getName]]
 }

@@ -459,7 +459,11 @@ and the global routes add 50 to 100 ps more, unevenly, because the branches
 still bend round the buses in the band. The same trunk with its old 60 um
 stages on M5 gave 418 ps on placement wires, and at twice the width and
 spacing on M6 and M7 (trial T21) 318 ps, but the band's overflow then
-doubled. Tracks set aside for the trunk alone are not built.
+doubled. Tracks set aside for the trunk alone are not built. Behind the
+latest leaf on global routes, the partition's 250 ps tree and 45 ps of port
+buffer and pin wire give about 770 ps of insertion against the 595 ps
+target, so the target is missed; it stands in ``signoff/pending`` with the
+release build's figure.
 
 Floorplan
 ---------

@@ -185,8 +185,8 @@ module rda_axis_out #(
   read_tag_t tag_request;
   read_tag_t tag_sent;      // request in the top's stage
   read_tag_t tag_read;      // SRAM read
-  read_tag_t tag_table;     // table answer in the top's stage
-  read_tag_t tag_data;
+  read_tag_t tag_table;     // table answer in the unit
+  read_tag_t tag_data;      // read data and table answer in the top's stage
   read_tag_t tag_beat;
 
   always_ff @(posedge clk) begin

@@ -170,8 +170,8 @@ export TRUNK_ROOT_LEVELS = 2
 # The trunk runs on TRUNK_LAYERS, with a repeater every
 # TRUNK_REPEATER_SPACING um on the branches above the leaves. On M5 a 60 um
 # stage took 40 ps in the build of 54df8fc, about 30 ps of it the buffer.
-# At about 12 ohm/um, 120 um of wire adds about 25 ps, so the longer stage
-# halves the repeaters and saves about 15 ps on every 120 um.
+# At about 12 ohm/um, 120 um of wire adds about 25 ps, so one 120 um stage
+# takes about 55 ps where two 60 um stages took 80 ps.
 export TRUNK_LAYERS = M6-M7
 export TRUNK_REPEATER_SPACING = 120
 export SRAM_MASTER = fakeram7_256x256

@@ -17,6 +17,10 @@ Rows 26 to 30 are the five findings of the review of the top's redesign
 distribution), read before the redesign was built. Rows 31 to 38 are the
 findings of one fresh reviewer who read only the requirements, the plan and
 the change that added the register stages (e45e3ea), before it was laid out.
+Rows 39 to 42 are the findings of another fresh reviewer who read only the
+requirements, the plan and the change that added the FFT units' range
+register, split their clock gates and moved the clock trunk to M6 and M7
+(352c011 to ac1cbec), while that change was being laid out.
 Every row below gives the failing case as it was shown, its severity, what
 the design now does about it, and the bench run or layout run that covers
 it. Bench runs are named by their
@@ -407,6 +411,34 @@ the partition).
      - note
      - Stated in the interface note, Resets.
      - Interface note, Resets
+   * - 39
+     - The plan's trunk leaves the 595 ps insertion target unmet: its
+       leaves come at 426 to 478 ps on global routes, and 478 + 45 + 250 ps
+       behind the latest leaf is 773 ps, yet the plan did not say so.
+     - serious
+     - The plan now states the miss, and the insertion target stands in
+       ``signoff/pending`` with the release build's figure.
+     - The project's clock report on the release build
+   * - 40
+     - The ECO's reroute rounds keep a round that ends with more marked
+       nets than it started from (T23: 627, 563, then 2,635 kept), since
+       nothing undoes a round.
+     - moderate
+     - Not fixed. A further round no longer starts when the count has not
+       fallen, but a round that made it worse is kept.
+     - Trial T23's ECO log; T22b's rounds fell from 101 to 67 to 0
+   * - 41
+     - Readout's tag comment placed the table answer in the top's stage
+       one cycle early.
+     - minor
+     - Comment corrected (76eaf4f).
+     - Reading ``rda_axis_out.sv``
+   * - 42
+     - The trunk setting's comment gave a saving of 15 ps a 120 um stage;
+       its own figures give 25 ps.
+     - minor
+     - Comment corrected (76eaf4f).
+     - Reading ``flow/kaslo_rda/config.mk``
 
 Checked and found sound by the first review, by arithmetic only: the 13.6-cycle
 range-bin rate and 12-cycle partial spacing at 300 ppm, bank load (59% at two

@@ -47,7 +47,7 @@ proc reroute_marked {report {limit -1}} {
 # One round left 37 shorts in the band in trial T22b, where the same round
 # had cleared 38 in the release 1.1 build, so it runs again while markers
 # are left and fall, up to REROUTE_ROUNDS times. In trial T23 the third
-# round would have started from 2,635 marked nets, after 627 and 563.
+# round started from 2,635 marked nets, after 627 and 563, and went on.
 set left -1
 for {set round 1} {$round <= $::env(REROUTE_ROUNDS)} {incr round} {
   set marked [reroute_marked $::env(REPORTS_DIR)/drc_route_$round.rpt $left]

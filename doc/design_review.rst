@@ -318,16 +318,22 @@ the partition).
      - Trial T16 at global route: the port buses' worst path into bank 0
        at -613.9 ps against -831.4 ps, overflow 8,104 against 9,177 tracks;
        T20b routed: the worst SS endpoints (-40.7 ps) are FFT unit A's
-       table registers, none of them a port bus's
+       table registers, none of them a port bus's; the build of ac1cbec:
+       port 6's west valid into banks 0 and 1 misses by 5.4 to 18.3 ps
    * - 29
      - Tracks set aside for the trunk do not bring it within 300 ps. Its
        latest leaf came at 319 to 418 ps on placement wires, and each FFT
        unit's 3,024 registers sit about 170 ps under one clock gate.
      - serious
-     - A trunk derived level by level, and each FFT unit's gate split
-       near its leaves. Neither is built.
-     - Not covered. The clock report of c13806a gives 716.8 ps of
-       insertion
+     - The trunk is derived level by level in the plan and held to M6
+       and M7 with a repeater every 120 um, and each FFT unit's gate is
+       split in four (61312ca, 02a84d7). Tracks set aside for the trunk
+       alone are not built.
+     - Not met. Trials T21 and T22b and the build of ac1cbec (T24): the
+       leaves come at 372 to 379 ps on placement wires (418 ps before) but
+       426 to 478 ps on global routes, and the clock report gives 763.3 ps
+       of insertion and 146.6 ps of block skew (752.3 and 115.0 ps in
+       release 1.1)
    * - 30
      - Copies of the synchronizer's last stage at each end of the strip can
        release their regions in different cycles, and plain reset registers

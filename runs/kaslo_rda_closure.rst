@@ -831,13 +831,163 @@ strip stage that still serves both ends (readout at the east end, FFT unit
 A at the west). A copy of it for each unit, as the banks and ports got, is
 the next step and was not built.
 
+Table stage, split gates and the trunk's layers (T21 to T23)
+------------------------------------------------------------
+
+We then built the next steps of the release 1.1 record. The RTL of 61312ca
+gives each FFT unit its own copy of the table's range stage and splits each
+unit's datapath over four clock gates of one enable (read, pair, butterfly,
+table). The flow holds the scan enable chain's nets, so that repair cannot
+split a hop with a weak buffer, and holds the core clock trunk's nets to M6
+and M7 (a layout hook), with a repeater every 120 um in place of every
+60 um. The unit benches, the locked top bench, mutants and coverage pass.
+Each trial was built from synthesis on 7 or 8 threads, with the partition
+of the release 1.1 build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - trunk leaves, placement wires
+     - global route WNS, SS
+     - TNS
+     - overflow
+   * - T20b
+     - release 1.1 flow
+     - 417 ps
+     - -202.3 ps
+     - -7.2 ns
+     - 7,884
+   * - T21
+     - new RTL, trunk on M6 and M7 at twice the width and spacing
+     - 318 ps
+     - -414.1 ps
+     - -46.7 ns
+     - 13,695
+   * - T22a
+     - new RTL, trunk as in release 1.1
+     - 418 ps
+     - -499.5 ps
+     - -120.3 ns
+     - 6,484
+   * - T22b
+     - new RTL, trunk on M6 and M7 at the stock width
+     - 379 ps
+     - -374.8 ps
+     - -12.6 ns
+     - 6,021
+   * - T23
+     - T22b, with FFT unit A's range copy held over partition 1
+     - 379 ps
+     - -391.1 ps
+     - -15.2 ns
+     - 13,534
+
+On placement wires the trunk on M6 and M7 came 40 ps earlier, and at twice
+the width another 60 ps, but the wider trunk doubled the band's overflow
+after the first global route (4,242 against 2,210). On the global routes
+T22b's leaves spread from 426 to 478 ps (473 to 510 ps in T20b), because the
+branches bend round the buses unevenly. The worst path of T22a is FFT unit
+A's table read: the copy of the range stage for unit A stood beside
+readout, so the unit's table select (about 220 ps of gates) came after
+900 um of wire (-499.5 ps). Every place between readout and the unit gives
+that register the same wire length, so placement does not choose one.
+Held over partition 1 (T23) the copy left that class, but the repair on the
+global routes then left twice the overflow, detailed routing ended with 656
+markers, and three reroute rounds in the ECO went from 627 to 563 to 2,635
+marked nets, so T23 was stopped and the region taken back (4b8bf74).
+
+T22b routed with 58 markers, which one reroute round in the ECO left at 37
+shorts (extraction stopped); with rounds repeated while the markers fall
+(02a84d7, 4b8bf74) the second round cleared them. ``signoff run --only
+slack,electrical`` on the routed T22b::
+
+    fail setup/func/SS: -0.21425 ns (at least 0), g_port_bus[7].u_port_bus.west_range[3]$_DFFE_PP_/QN to g_bank[0].u_bank.g_hold[7].word_q[5]$_DFF_P_/D; 22 of 43171 endpoints miss, by 1.813 ns in all
+    fail slew/shift/SS: 67 pins over; worst scan_enable_u_port2/A 0.5181 ns (at most 0.32), scan_enable_group76/A 0.4841 ns (at most 0.32)
+
+Hold passed (+12.4 ps). The failing endpoints are port 7's west branch into
+bank 0 (a route 2.7 times the distance at global route), ``strip_chirps``
+from the frame controller, and the table read. The slew pins are the scan
+enable's chain: held, each chain net still carried every group buffer of
+its repeater, where repair had split it before. The clock report of T22b at
+SS gave 735.4 ps of insertion (752.3 ps in release 1.1) and 141.9 ps of
+block skew (115.0 ps).
+
+Two fixes followed. The FFT units now register the range at their table
+(1e73924), so that the strip's wire and the table select take a cycle each
+and no placement decides the class; readout takes the answer with the read
+data, one cycle later than before, with its latency at the stream
+unchanged. The scan enable's groups hang on one branch buffer for each
+chain repeater (ac1cbec), so that the held chain nets carry three loads.
+
+Build of ac1cbec (T24)
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ac1cbec
+(range register at each FFT unit, branch buffers on the scan enable, the
+trunk of T22b) rebuilt the top from its repair stage; the partition and the
+top's synthesis, floorplan and global placement were those of a run of
+1e73924 (the same RTL and the same settings up to that stage) started in
+the same folder and stopped there. At global route::
+
+    func_slow max core_clk -186.94
+    Total  14184542  4043393  28.51%  9 / 9 / 11045
+
+The worst paths were now bank 2's and bank 3's own read-cell picks
+(-186.9 ps, a route twice the distance) and FFT unit B's read word; the
+table read was gone from the list. Detailed routing left markers, and the
+ECO's three reroute rounds took the marked nets from 352 to 117 to 79,
+after which extraction stopped on 59 shorts, so ``make signoff`` stopped at
+the ECO. The ECO was then run by hand on the same routed database with
+``REROUTE_ROUNDS=8`` given on the command line (the setting went into the
+flow at 6c2be5e): the fifth round found no marker, the routed repair ran,
+and the finish step and GDS merge followed. The whole sign-off of the top
+was then run on that layout (``signoff run signoff/kaslo_rda.toml``, not
+recorded in ``runs/signoff.csv``, since this is not a release build)::
+
+    fail setup/func/SS: -0.051796 ns (at least 0), scan_in[16] to u_port0/scan_in[2]; 5 of 43185 endpoints miss, by 0.102 ns in all
+    fail hold/func/FF: -0.012531 ns (at least 0), scan_in[18] to g_bank[2].u_bank.g_hold[1].word_q[5]$_DFF_P_/SI; 2 of 43154 endpoints miss, by 0.01713 ns in all
+    fail slew/func/SS: 24 pins over; worst u_port5/cfg_wdata[30] 0.4954 ns (at most 0.3199), _078124_/A2 0.4502 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.048258 ns (at most 0.04706), g_bank[2].u_bank.g_hold[0].word_q[6]$_DFF_P_/CLK at 0.6848, mean 0.6366; 1 of 489 port registers over
+    fail listed: 12 figures are not in runs/signoff.csv (--record writes them)
+    SIGNOFF FAIL kaslo_rda (not signed off): 26 passed; failed: clocks, record; open: slack, electrical
+
+The record check fails only because the run was not recorded. The clocks
+check fails on one port register, the first flop of scan chain 18 in
+bank 2, 48.3 ps late against the mean of the port registers (47.1 ps
+allowed); the ECO pads early port registers only. DRC, LVS, IR drop, the
+gate-level runs, equivalence, the crossings, mutants and coverage pass.
+
+Five endpoints miss setup at SS: ``scan_in[16]`` into partition 0's scan
+input in the functional mode (-51.8 ps), the east region's reset
+synchronizer into ``strip_ready`` (-18.8 ps), and port 6's west valid into
+the clock-gate enables and arbiter of banks 0 and 1 (-18.3 to -5.4 ps). The
+table read and ``strip_chirps``, which missed in T22b, pass. ``scan_in[18]``
+into a holding register of bank 2 misses hold at FF by 12.5 ps in both
+modes. 24 pins are over the slew limit at SS, none of them on the scan
+enable: register-bus and port-bus nets (``u_port5/cfg_wdata[30]``,
+0.495 ns) that the repair on the routed layout left behind weak drivers.
+The scan enable's chain, with its branch buffers, has no pin over the
+limit.
+
+The project's clock report at SS gives 763.3 ps of insertion (752.3 ps in
+release 1.1) and 146.6 ps of block skew (115.0 ps). The trunk on M6 and M7
+came out no faster on the routed layout and spread its leaves further, so
+that attempt missed too.
+
+.. image:: ../doc/images/kaslo_rda_routed_ac1cbec.png
+   :width: 100%
+
+.. image:: ../doc/images/kaslo_rda_congestion_ac1cbec.png
+   :width: 100%
+
 Not run
 -------
 
-Tracks set aside for the trunk, a trunk derived level by level, each FFT
-unit's clock gate split near its leaves, a tap tree built by the flow in
+Tracks set aside for the trunk alone, a tap tree built by the flow in
 place of the tree builder's, a layer rule that holds only the planned
-repeaters' segments on M6 and M7, a register stage on the FFT units' read
-words, a copy of ``strip_table_range`` for each FFT unit, the far pair's
-read-word select in its own pin channel and the narrower FFT access to the
-far bank were not tried.
+repeaters' segments on M6 and M7 (only 35 of 1,558 planned nets in T22b run
+from one repeater to the next with no sink between), a register stage on
+the FFT units' read words, the far pair's read-word select in its own pin
+channel and the narrower FFT access to the far bank were not tried.

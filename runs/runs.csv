@@ -56,3 +56,12 @@ groute-T20a,kaslo_rda,global route,,,,-432.5,-118294,,2006,,,"trial T20a: copies
 groute-T20b,kaslo_rda,global route,,,,-202.3,-7176,,7884,,,"trial T20b: copies free of regions (d65216b) with repair on the global routes; 32 edges short"
 signoff-T20b,kaslo_rda,sign-off,,,,-40.7,-229,11.7,,0,,"trial T20b routed (4 threads to global route, 7 after), signoff --only slack,electrical: 8 endpoints at SS; 1 slew pin, 0.332 ns"
 groute-T20c,kaslo_rda,global route,,,,-194.6,-29399,,10271,,,"trial T20c: T20a's tree with repair on the global routes; 40 edges short"
+groute-T21,kaslo_rda,global route,,,,-414.1,-46669,-26.4,13695,,,"trial T21: a range-stage copy for each FFT unit and four FFT clock gates (61312ca); trunk on M6-M7 at twice the width and spacing with repeaters every 120 um; scan-enable chain nets held; trunk leaves 318 ps on placement wires, 362 to 455 ps on global routes; first overflow 4,242 (2,210 in T20b)"
+groute-T22a,kaslo_rda,global route,,,,-499.5,-120323,-59.0,6484,,,"trial T22a: T21 with the old trunk (M5 estimate, repeaters every 60 um); FFT unit A's range copy placed beside readout, 900 um from the unit; stopped after global route"
+groute-T22b,kaslo_rda,global route,,,,-374.8,-12645,4.9,6021,,,"trial T22b: T21 with the trunk on M6-M7 at the stock width; trunk leaves 372 to 379 ps on placement wires, 426 to 478 ps on global routes; worst paths port 7 to bank 0 (detour 2.7) and strip_chirps"
+route-T22b,kaslo_rda,detailed route,,,,,,,,58,,"trial T22b: detailed routing left 58 markers (37 shorts after the ECO's one reroute round), so extraction stopped the ECO (RCX-0577)"
+signoff-T22b,kaslo_rda,sign-off,,,,-214.3,-1813,12.4,,0,,"trial T22b routed (ECO with reroute rounds), signoff --only slack,electrical: 22 endpoints at SS (port 7 into bank 0, strip_chirps, the table read); 67 slew pins on the held scan-enable chain; clock report insertion 735.4 ps, block skew 141.9 ps"
+groute-T23,kaslo_rda,global route,,,,-391.1,-15203,-21.4,13534,,,"trial T23: T22b with FFT unit A's range copy held over partition 1; table class gone; detailed routing left 656 markers and reroute rounds diverged (627, 563, 2,635 nets); stopped"
+groute-T24,kaslo_rda,global route,,,,-186.9,-11696,5.8,11045,,,"build of ac1cbec (make signoff --record from a clean checkout): range register at each FFT unit, scan-enable branch buffers, trunk of T22b; worst paths banks 2 and 3's read-cell picks; table read gone"
+eco-T24,kaslo_rda,ECO,,,,,,,,0,,"build of ac1cbec: three reroute rounds (352, 117, 79 nets) left 59 shorts and make signoff stopped at extraction; the ECO run by hand with REROUTE_ROUNDS=8 found no marker in round 5"
+signoff-T24,kaslo_rda,sign-off,,,,-51.8,-102,-12.5,,0,,"build of ac1cbec with the ECO of eight rounds, whole sign-off: SIGNOFF OPEN; 5 setup endpoints at SS (scan_in[16], strip_ready, port 6 into banks 0 and 1), hold -12.5 ps at FF on scan_in[18], 24 slew pins on bus nets; clock report insertion 763.3 ps, block skew 146.6 ps; flat timing -41.2 ps setup, -10.6 ps hold"

@@ -962,12 +962,14 @@ gate-level runs, equivalence, the crossings, mutants and coverage pass.
 Five endpoints miss setup at SS: ``scan_in[16]`` into partition 0's scan
 input in the functional mode (-51.8 ps), the east region's reset
 synchronizer into ``strip_ready`` (-18.8 ps), and port 6's west valid into
-the clock-gate enables and arbiter of banks 0 and 1 (-18.3 to -5.4 ps). The
+the clock-gate enables of banks 0 and 1 and bank 1's arbiter (-18.3 to
+-5.4 ps). The
 table read and ``strip_chirps``, which missed in T22b, pass. ``scan_in[18]``
 into a holding register of bank 2 misses hold at FF by 12.5 ps in both
 modes. 24 pins are over the slew limit at SS, none of them on the scan
-enable: register-bus and port-bus nets (``u_port5/cfg_wdata[30]``,
-0.495 ns) that the repair on the routed layout left behind weak drivers.
+enable: register-bus, port-bus and scan-chain data nets
+(``u_port5/cfg_wdata[30]``, 0.495 ns) that the repair on the routed layout
+left behind weak drivers.
 The scan enable's chain, with its branch buffers, has no pin over the
 limit.
 

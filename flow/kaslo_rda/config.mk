@@ -218,5 +218,16 @@ export DETAILED_ROUTE_ITERATIONS = 64
 # reroute rounds took them to 117, 79, 61 and then none, in five rounds.
 export REROUTE_ROUNDS = 8
 export ECO_ROUNDS = 16
+# The router's extraction prices most nets quickly, and in the build of
+# ac1cbec it put port 6's west valid into bank 0's gate at +1.9 ps, where the
+# sign-off's found -18.3 ps, so the repair on the routed layout aims 20 ps
+# above the period.
+export ROUTE_SETUP_MARGIN = 20
 export PORT_SKEW_BOUND = 25
 export PORT_DELAY_STEP = 18
+# Drivers of pins over DRIVER_SLEW ps at the slow corner are sized up, 30 ps
+# under the library's 320 ps, where the two extractions differed by up to
+# 27 ps in the build of ac1cbec.
+export DRIVER_SLEW = 290
+export DRIVER_BUFFER = BUFx6f_ASAP7_75t_R
+export DRIVER_BUFFER_BELOW = 4

@@ -42,6 +42,111 @@ proc reroute_marked {report {limit -1}} {
   return [llength $marked]
 }
 
+# WEAK DRIVERS
+# Drive strength from a cell name: INVxp67 is 0.67, BUFx12f is 12.
+proc cell_family {name} {
+  if {![regexp {^(.+?)x(p?)([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $name -> base point size vt]} {
+    return {}
+  }
+  list $base $vt [expr {$point eq "p" ? double("0.$size") : double($size)}]
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every driver of a pin over DRIVER_SLEW at the slow corner is sized up in
+# its own family, scan flops included, until the pin is under it. A driver
+# weaker than DRIVER_BUFFER_BELOW that is already the largest of its family
+# (an AO32x2) gets a DRIVER_BUFFER beside it for all its loads. The cells
+# are then legalized and their nets routed again. Returns the number of
+# cells changed.
+proc size_weak_drivers {spef} {
+  set block [ord::get_db_block]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set_mode func
+  set_max_transition $::env(DRIVER_SLEW) [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators -scene func_slow }
+  set_max_transition 1e6 [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  set drivers {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    if {![dict exists $drivers [$inst getName]]} {
+      dict set drivers [$inst getName] [list $name [$net getName]]
+    }
+  }
+
+  set changed 0
+  set buffered {}
+  remove_fillers
+  global_route -start_incremental
+  dict for {name entry} $drivers {
+    lassign $entry load_pin net_name
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set family [cell_family $master]
+    set before [get_property [get_pins $load_pin] slew_max]
+    set chosen $master
+    if {$family ne {}} {
+      lassign $family base vt drive
+      set candidates {}
+      foreach cell [lsort -unique [lmap cell [get_lib_cells */${base}x*_$vt] { get_name $cell }]] {
+        set other [cell_family $cell]
+        if {[lindex $other 0] ne $base || [lindex $other 2] <= $drive} continue
+        if {[dont_use $cell] && ![dont_use $master]} continue
+        lappend candidates [list $cell [lindex $other 2]]
+      }
+      foreach candidate [lsort -real -index 1 $candidates] {
+        set chosen [lindex $candidate 0]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$chosen] 0]
+        if {[get_property [get_pins $load_pin] slew_max] <= $::env(DRIVER_SLEW)} break
+      }
+    }
+    if {$chosen ne $master} {
+      incr changed
+    }
+    set after [get_property [get_pins $load_pin] slew_max]
+    if {$after > $::env(DRIVER_SLEW) && $family ne {} && [lindex $family 2] < $::env(DRIVER_BUFFER_BELOW)} {
+      set box [$inst getBBox]
+      set location [lmap value [list [$box xMin] [$box yMin]] { expr {double($value) / [$block getDbUnitsPerMicron]} }]
+      insert_buffer -net [get_nets $net_name] -buffer_cell $::env(DRIVER_BUFFER) -location $location \
+        -buffer_name weak_driver -net_name weak_driver
+      lappend buffered $name
+      incr changed
+    }
+    puts [format "Weak driver %s: %s to %s, %.1f to %.1f ps at %s%s" $name $master $chosen $before $after $load_pin \
+      [expr {$name in $buffered ? ", buffered" : ""}]]
+  }
+  detailed_placement
+  global_route -end_incremental
+  if {$changed} {
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  }
+  filler_placement [concat {*}[lmap cell $::env(FILL_CELLS) { lmap flavour {L R SL} { regsub {_R$} $cell _$flavour } }]]
+  puts "Weak drivers: [dict size $drivers] over $::env(DRIVER_SLEW) ps, $changed cells changed, [llength $buffered] buffered"
+  return $changed
+}
+
 # The repair undoes every round that ends with more markers than the layout
 # had, so a layout that detailed routing left with markers is cleared first.
 # One round left 37 shorts in the band in trial T22b, where the same round
@@ -61,15 +166,28 @@ for {set round 1} {$round <= $::env(REROUTE_ROUNDS)} {incr round} {
 # flop behind a clock gate came 58.8 ps early, where the tree's estimate had
 # every port register within 25 ps. Each port register more than
 # PORT_SKEW_BOUND ps early gets delay buffers in front of its clock pin,
-# about one for each PORT_DELAY_STEP ps, and the new nets are routed ahead of
-# the repair, which then mends hold behind them. Late port registers are
-# left: moving one a buffer up its tree, tried in the build of 7c30969, put
-# its clock pin on the upper net and broke the clock slew limit at TT (63.0
-# ps against 60). The resets and the scan controls, which reach every flop,
-# make no register a port register.
+# about one for each PORT_DELAY_STEP ps. A late one moves its clock pin to
+# the net above its leaf buffer, where that net's driver is a buffer at least
+# as strong: in the build of ac1cbec chain 18's last flop hung on a BUFx12f
+# leaf that took 56 ps at FF, and came 48.3 ps late at SS and 55.1 ps at FF.
+# In the build of 7c30969 such a move put a register on a weaker net and
+# broke the clock slew limit at TT (63.0 ps against 60). The new and changed
+# nets are routed ahead of the repair, which then mends hold behind them.
+# The resets and the scan controls, which reach every flop, make no register
+# a port register.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/ports.spef
 read_spef $::env(RESULTS_DIR)/ports.spef
+
+# The port budgets count from a register near the mean clock arrival, which
+# the constraints chose when they were read, before the routed wires. In the
+# build of ac1cbec that register was 30 ps off the sign-off's choice at FF,
+# and a hold miss of 12.5 ps at scan_in[18] looked like 18 ps to spare.
+foreach mode $::env(MODES) {
+  read_sdc -mode $mode [file join $::env(SDC_DIR) $::env(DESIGN_NAME).$mode.sdc]
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 set_mode func
 set quiet_inputs [concat $::env(SCAN_ENABLE) scan_mode core_rst_n hresetn]
 set data_inputs [lmap port [all_inputs -no_clocks] { expr {[get_full_name $port] in $quiet_inputs ? [continue] : $port} }]
@@ -79,27 +197,49 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -
     lappend port_cells [get_full_name $cell]
   }
 }
+# Each register's clock arrival is taken midway between early and late, at
+# every corner, as the sign-off takes it.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return {}
+}
+
+set port_scenes [lmap corner $::env(CORNERS) { string cat func_ $corner }]
 set port_registers {}
 foreach name [lsort -unique $port_cells] {
   set clock_pin [get_pins -quiet $name/CLK]
   if {$clock_pin eq {}} continue
-  set arrival [get_property $clock_pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
   if {"core_clk" ni [lmap clock [get_property $clock_pin clocks] { get_full_name $clock }]} continue
-  lappend port_registers [list $name $arrival]
+  set arrivals [lmap scene $port_scenes { clock_arrival $clock_pin $scene }]
+  if {{} in $arrivals} continue
+  lappend port_registers [list $name $arrivals]
 }
-set port_mean [expr {[tcl::mathop::+ {*}[lmap entry $port_registers { lindex $entry 1 }]] / [llength $port_registers]}]
-set early [lmap entry $port_registers {
-  expr {[lindex $entry 1] < $port_mean - $::env(PORT_SKEW_BOUND) ? $entry : [continue]}
+set port_means [lmap scene $port_scenes {
+  set index [lsearch $port_scenes $scene]
+  expr {[tcl::mathop::+ {*}[lmap entry $port_registers { lindex $entry 1 $index }]] / [llength $port_registers]}
 }]
-puts [format "Port registers: %d on core_clk, mean arrival %.1f ps, %d early" [llength $port_registers] $port_mean [llength $early]]
-if {[llength $early]} {
+set early {}
+set late {}
+foreach entry $port_registers {
+  set offsets [lmap arrival [lindex $entry 1] mean $port_means { expr {$arrival - $mean} }]
+  if {[tcl::mathfunc::max {*}$offsets] > $::env(PORT_SKEW_BOUND)} {
+    lappend late [list [lindex $entry 0] $offsets]
+  } elseif {[tcl::mathfunc::min {*}$offsets] < -$::env(PORT_SKEW_BOUND)} {
+    lappend early [list [lindex $entry 0] $offsets]
+  }
+}
+puts [format "Port registers: %d on core_clk, mean arrival %s ps, %d early, %d late" [llength $port_registers] \
+  [join [lmap scene $port_scenes mean $port_means { format "%.1f at %s" $mean $scene }] ", "] [llength $early] [llength $late]]
+if {[llength $early] || [llength $late]} {
   set block [ord::get_db_block]
   remove_fillers
   global_route -start_incremental
   foreach entry $early {
-    lassign $entry name arrival
-    set count [expr {max(1, round(($port_mean - $arrival) / $::env(PORT_DELAY_STEP)))}]
+    lassign $entry name offsets
+    set count [expr {max(1, round(-[tcl::mathfunc::min {*}$offsets] / $::env(PORT_DELAY_STEP)))}]
     set load [get_pins $name/CLK]
     set box [[$block findInst $name] getBBox]
     set location [lmap value [list [$box xMin] [$box yMin]] { expr {double($value) / [$block getDbUnitsPerMicron]} }]
@@ -113,7 +253,27 @@ if {[llength $early]} {
     foreach buffer $delays {
       set_dont_touch $buffer
     }
-    puts [format "Port register %s: %.1f ps, %d delay buffers" $name $arrival $count]
+    puts [format "Port register %s: %s ps off the mean, %d delay buffers" $name \
+      [join [lmap offset $offsets { format %.1f $offset }] " and "] $count]
+  }
+  foreach entry $late {
+    lassign $entry name offsets
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    set upper [[$leaf findITerm A] getNet]
+    set driver [$upper getFirstOutput]
+    set action "left"
+    if {$driver ne "NULL" && $driver ne ""} {
+      set leaf_family [cell_family [[$leaf getMaster] getName]]
+      set upper_family [cell_family [[[$driver getInst] getMaster] getName]]
+      if {[lindex $leaf_family 0] eq "BUF" && [lindex $upper_family 0] eq "BUF" &&
+          [lindex $upper_family 2] >= [lindex $leaf_family 2]} {
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        set action "moved from [[$leaf getMaster] getName] [$leaf getName] to [[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"
+      }
+    }
+    puts [format "Port register %s: %s ps off the mean, %s" $name [join [lmap offset $offsets { format %.1f $offset }] " and "] $action]
   }
   detailed_placement
   global_route -end_incremental
@@ -121,12 +281,18 @@ if {[llength $early]} {
   filler_placement [concat {*}[lmap cell $::env(FILL_CELLS) { lmap flavour {L R SL} { regsub {_R$} $cell _$flavour } }]]
 }
 
+# Weak drivers before the repair, so that it times the sized cells.
+size_weak_drivers $::env(RESULTS_DIR)/drivers_1.spef
+
 # REPAIR ON THE ROUTED LAYOUT
 # Setup and hold at both corners on extracted wires, in rounds.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $::env(ROUTED_REPAIR_TCL)
 
-# The repair's last routes can leave a few shorts on M6 and M7, which stop
+# The repair leaves drivers that its rounds could not keep.
+size_weak_drivers $::env(RESULTS_DIR)/drivers_2.spef
+
+# The last routes can leave a few shorts on M6 and M7, which stop
 # extraction.
 reroute_marked $::env(REPORTS_DIR)/drc_repair.rpt
 global_connect

@@ -9,6 +9,14 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
 
+# Port budgets from the routed clock arrivals.
+foreach mode $::env(MODES) {
+  read_sdc -mode $mode [file join $::env(SDC_DIR) $::env(DESIGN_NAME).$mode.sdc]
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $::env(MODES) 0]
+
 # TIMING
 report_clock_latency -digits 1 > $::env(REPORTS_DIR)/clock_latency.rpt
 foreach scene $::env(STAGE_REPORT_SCENES) {

@@ -223,6 +223,8 @@ export ECO_ROUNDS = 16
 # sign-off's found -18.3 ps, so the repair on the routed layout aims 20 ps
 # above the period.
 export ROUTE_SETUP_MARGIN = 20
+# The ECO sizes the cells of up to CRITICAL_PATHS paths that miss it.
+export CRITICAL_PATHS = 50
 export PORT_SKEW_BOUND = 25
 export PORT_DELAY_STEP = 18
 # Drivers of pins over DRIVER_SLEW ps at the slow corner are sized up, 30 ps

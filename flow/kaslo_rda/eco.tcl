@@ -60,17 +60,90 @@ proc dont_use {name} {
   return 0
 }
 
-# Every driver of a pin over DRIVER_SLEW at the slow corner is sized up in
-# its own family, scan flops included, until the pin is under it. A driver
-# weaker than DRIVER_BUFFER_BELOW that is already the largest of its family
-# (an AO32x2) gets a DRIVER_BUFFER beside it for all its loads. The cells
-# are then legalized and their nets routed again. Returns the number of
-# cells changed.
+# Cells on the paths that miss ROUTE_SETUP_MARGIN at the slow corner are
+# sized up in their own family, the planned repeaters too, one at a time. A
+# size is kept where the path's endpoint gains and neither the worst setup
+# slack nor hold falls below where it was (hold only under 5 ps). In the
+# build of 083a092 strip_chirps[0] missed by 45.7 ps behind planned BUFx6f
+# repeaters of 83 to 119 ps a stage, which the repair may not touch.
+proc worst_slack {kind} {
+  expr {[sta::worst_slack_cmd $kind] * 1e12}
+}
+
+proc size_critical_paths {} {
+  set_mode func
+  set paths [find_timing_paths -path_delay max -scene func_slow -group_path_count $::env(CRITICAL_PATHS) \
+    -endpoint_path_count 1 -slack_max $::env(ROUTE_SETUP_MARGIN)]
+  set sized 0
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set before [get_property $endpoint slack_max]
+    set cells {}
+    foreach point [get_property $path points] {
+      set inst [get_property [get_property $point pin] instance]
+      if {$inst ne {} && [get_full_name $inst] ni $cells} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    foreach name $cells {
+      set cell [get_cells $name]
+      set db [sta::sta_to_db_inst $cell]
+      if {[[$db getMaster] isBlock]} continue
+      set master [get_property $cell ref_name]
+      set family [cell_family $master]
+      if {$family eq {}} continue
+      lassign $family base vt drive
+      set candidates {}
+      foreach lib_cell [lsort -unique [lmap lib_cell [get_lib_cells */${base}x*_$vt] { get_name $lib_cell }]] {
+        set other [cell_family $lib_cell]
+        if {[lindex $other 0] ne $base || [lindex $other 2] <= $drive} continue
+        if {[dont_use $lib_cell] && ![dont_use $master]} continue
+        lappend candidates $lib_cell
+      }
+      if {![llength $candidates]} continue
+      set held [$db isDoNotTouch]
+      if {$held} {
+        unset_dont_touch $cell
+      }
+      set best $master
+      set best_slack [get_property $endpoint slack_max]
+      set setup [worst_slack max]
+      set hold [worst_slack min]
+      foreach candidate $candidates {
+        replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+        set slack [get_property $endpoint slack_max]
+        if {$slack > $best_slack + 0.5 && [worst_slack max] >= min($setup, $slack) - 0.1 &&
+            [worst_slack min] >= min($hold, 5.0)} {
+          set best $candidate
+          set best_slack $slack
+        }
+      }
+      replace_cell $cell [lindex [get_lib_cells */$best] 0]
+      if {$held} {
+        set_dont_touch $cell
+      }
+      if {$best ne $master} {
+        incr sized
+      }
+    }
+    puts [format "Critical path to %s: %.1f to %.1f ps" [get_full_name $endpoint] $before [get_property $endpoint slack_max]]
+  }
+  return $sized
+}
+
+# On freshly extracted wires the critical paths are sized first. Then every
+# driver of a pin over DRIVER_SLEW at the slow corner is sized up in its own
+# family, scan flops included, until the pin is under it. A driver weaker
+# than DRIVER_BUFFER_BELOW that is already the largest of its family (an
+# AO32x2) gets a DRIVER_BUFFER beside it for all its loads. The cells are
+# then legalized and their nets routed again. Returns the number of cells
+# changed.
 proc size_weak_drivers {spef} {
   set block [ord::get_db_block]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+  set critical [size_critical_paths]
   set_mode func
   set_max_transition $::env(DRIVER_SLEW) [current_design]
   with_output_to_variable text { report_check_types -max_slew -violators -scene func_slow }
@@ -139,12 +212,12 @@ proc size_weak_drivers {spef} {
   }
   detailed_placement
   global_route -end_incremental
-  if {$changed} {
+  if {$changed || $critical} {
     detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
   }
   filler_placement [concat {*}[lmap cell $::env(FILL_CELLS) { lmap flavour {L R SL} { regsub {_R$} $cell _$flavour } }]]
-  puts "Weak drivers: [dict size $drivers] over $::env(DRIVER_SLEW) ps, $changed cells changed, [llength $buffered] buffered"
-  return $changed
+  puts "Weak drivers: [dict size $drivers] over $::env(DRIVER_SLEW) ps, $changed cells changed, [llength $buffered] buffered; $critical cells sized on critical paths"
+  return [expr {$changed + $critical}]
 }
 
 # The repair undoes every round that ends with more markers than the layout

@@ -120,21 +120,20 @@ source [file join [file dirname [info script]] .. scan_stitch.tcl]
 # from the trees. Each lane port's buffer is fixed in the rows under the
 # partitions, straight above its pin and under the partition pin that it
 # feeds, the rows taken in turn so that neighbours never overlap.
-# Only the buffers that buffer_ports adds are held: a cell of the same kind
-# that synthesis put on a port's net stays free for repair.
-set unbuffered [dict create]
-foreach inst [$block getInsts] {
-  dict set unbuffered [$inst getName] 1
-}
+# A port whose net already ran to one buffer gets none from buffer_ports,
+# so the buffer that stands alone on each port's net is held, whoever put it
+# there: in the build of 083a092 repair removed m_axis_tready's, which an
+# earlier repair had placed.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 set port_buffer [$db findMaster $::env(PORT_BUFFER_CELL)]
 foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getMaster] eq $port_buffer && ![dict exists $unbuffered [$inst getName]]} {
-      set_dont_touch [get_cells [$inst getName]]
-    }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set cell [get_cells [[[lindex $iterms 0] getInst] getName]]
+  if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+    set_dont_touch $cell
   }
 }
 set partition_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "rda_port" ? [$inst getBBox] : [continue]} }]

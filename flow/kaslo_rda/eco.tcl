@@ -145,6 +145,12 @@ proc size_weak_drivers {spef} {
   read_spef $spef
   set critical [size_critical_paths]
   set_mode func
+
+  # The test controls are constant in both modes, so the timer gives their
+  # nets no slew, but the sign-off times them all the same: in the build of
+  # 083a092 u_port7/scan_mode came to 0.60 ns behind an INVx1.
+  set controls [get_ports [list scan_mode $::env(SCAN_ENABLE)]]
+  unset_case_analysis $controls
   set_max_transition $::env(DRIVER_SLEW) [current_design]
   with_output_to_variable text { report_check_types -max_slew -violators -scene func_slow }
   set_max_transition 1e6 [current_design]
@@ -210,6 +216,7 @@ proc size_weak_drivers {spef} {
     puts [format "Weak driver %s: %s to %s, %.1f to %.1f ps at %s%s" $name $master $chosen $before $after $load_pin \
       [expr {$name in $buffered ? ", buffered" : ""}]]
   }
+  set_case_analysis 0 $controls
   detailed_placement
   global_route -end_incremental
   if {$changed || $critical} {

@@ -50,8 +50,8 @@ set_output_delay {*}$bus -min 0 $bus_outputs
 
 # SCAN PORTS
 # Chains 2N and 2N+1 run on lane clocks of partition N, 16 to 18 on the core
-# clock and 19 on hclk. Each is timed on its own clock in both modes, with
-# 60% of the period outside, except the core chain inputs below.
+# clock and 19 on hclk; each is timed on its own clock in both modes, with
+# 60% of the period outside.
 for {set port 0} {$port < 8} {incr port} {
   foreach lane {a b} chain [list [expr {2 * $port}] [expr {2 * $port + 1}]] {
     set clock [at_mean_arrival phy${port}_rx${lane}_clk]
@@ -61,13 +61,9 @@ for {set port 0} {$port < 8} {incr port} {
     set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
-# Chains 16 and 17 enter partitions 0 and 4, whose core ports take 565 ps
-# outside them, after about 100 um of the top's wire across the SRAM row. The
-# top's core chain inputs therefore take the stream's 376 ps (40%), which
-# leaves the top's wire 189 ps inside the partition's budget.
 set core_chains [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
 set core_chain_outputs [get_ports {scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$core -max 376 $core_chains
+set_input_delay {*}$core -max 565 $core_chains
 set_input_delay {*}$core -min 0 $core_chains
 set_output_delay {*}$core -max 565 $core_chain_outputs
 set_output_delay {*}$core -min 0 $core_chain_outputs

@@ -188,7 +188,7 @@ pin, since the PHY abuts the block.
      - mean
    * - ``scan_in``, ``scan_out`` 16 to 18
      - ``core_clk``
-     - 376 ps
+     - 565 ps
      - 565 ps
      - mean
    * - ``scan_in[19]``, ``scan_out[19]``

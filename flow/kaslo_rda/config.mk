@@ -48,14 +48,19 @@ export TRUNK_SITE_WIDTH = 2.16
 # and AHB-Lite above the east region. Each scan port stands on the north
 # edge near the flops at its end of the chain: the lane chains above their
 # partition, chains 16 and 17 from partitions 0 and 4 to the west and east
-# regions, chain 18 in the middle and the hclk chain 19 in the east.
+# regions, chain 18 in the middle and the hclk chain 19 in the east. The
+# FIRST pins of a partition lead its span. scan_in[16] stands at the west
+# end of partition 1's span, beside bank 0's second pin channel, whose rows
+# can carry its buffers down to partition 0's pin: above partition 0 it
+# stood over an SRAM, and its wire ran 165 um and missed setup at SS by
+# 51.8 ps in the build of ac1cbec.
 export IO_PLACER_V = M5
 export PIN_LENGTH = 0.384
 export NORTH_MIDDLE_PINS = scan_mode scan_en scan_in[18] core_rst_n core_clk scan_out[18]
 export NORTH_WEST_PINS = scan_out[16]
 export NORTH_EAST_PINS = strobe_frame_start strobe_chirp_done strobe_frame_done m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdata[63:0] hclk hresetn ahb_hsel ahb_haddr[11:0] ahb_htrans[1:0] ahb_hwrite ahb_hsize[2:0] ahb_hready ahb_hwdata[31:0] ahb_hreadyout ahb_hresp ahb_hrdata[31:0] scan_in[19] scan_out[19] scan_out[17]
 export NORTH_PARTITION_PINS = scan_in[2N] scan_out[2N] scan_in[2N+1] scan_out[2N+1]
-export NORTH_PARTITION_0_PINS = scan_in[16]
+export NORTH_PARTITION_1_FIRST_PINS = scan_in[16]
 export NORTH_PARTITION_4_PINS = scan_in[17]
 
 # WIRING

@@ -269,6 +269,7 @@ def main():
     ]
     for index, (x, _) in enumerate(partitions):
         names = settings["NORTH_PARTITION_PINS"].replace("2N+1", str(2 * index + 1)).replace("2N", str(2 * index))
+        names = settings.get(f"NORTH_PARTITION_{index}_FIRST_PINS", "") + " " + names
         names += " " + settings.get(f"NORTH_PARTITION_{index}_PINS", "")
         spans.append((names, x, x + part_width))
     for names, begin, end in spans:

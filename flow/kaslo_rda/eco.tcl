@@ -24,7 +24,7 @@ proc reroute_marked {report {limit -1}} {
   close $channel
   set marked [lsort -unique $marked]
   if {$limit >= 0 && [llength $marked] >= $limit} {
-    puts "Routing markers: [llength $marked] nets, no fewer than before, left as they are"
+    puts "Routing markers: [llength $marked] nets, over the limit of $limit, left as they are"
     return [llength $marked]
   }
   puts "Routing markers: [llength $marked] nets routed again"
@@ -231,13 +231,16 @@ proc size_weak_drivers {spef} {
 # had, so a layout that detailed routing left with markers is cleared first.
 # One round left 37 shorts in the band in trial T22b, where the same round
 # had cleared 38 in the release 1.1 build, so it runs again while markers
-# are left and fall, up to REROUTE_ROUNDS times. In trial T23 the third
-# round started from 2,635 marked nets, after 627 and 563, and went on.
-set left -1
+# are left, up to REROUTE_ROUNDS times. The count need not fall every round:
+# in the build of 9c92b54 it went from 403 to 256, 104 and then 126. The
+# rounds stop where it passes twice the lowest so far, as in trial T23,
+# whose third round started from 2,635 marked nets after 627 and 563.
+set lowest -1
 for {set round 1} {$round <= $::env(REROUTE_ROUNDS)} {incr round} {
-  set marked [reroute_marked $::env(REPORTS_DIR)/drc_route_$round.rpt $left]
-  if {!$marked || ($left >= 0 && $marked >= $left)} break
-  set left $marked
+  set limit [expr {$lowest < 0 ? -1 : 2 * $lowest + 1}]
+  set marked [reroute_marked $::env(REPORTS_DIR)/drc_route_$round.rpt $limit]
+  if {!$marked || ($limit >= 0 && $marked >= $limit)} break
+  set lowest [expr {$lowest < 0 ? $marked : min($lowest, $marked)}]
 }
 
 # PORT REGISTERS

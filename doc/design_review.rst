@@ -430,9 +430,13 @@ the partition).
        nets than it started from (T23: 627, 563, then 2,635 kept), since
        nothing undoes a round.
      - moderate
-     - Not fixed. A further round no longer starts when the count has not
-       fallen, but a round that made it worse is kept.
-     - Trial T23's ECO log; T22b's rounds fell from 101 to 67 to 0
+     - Not fixed. Rounds now go on while markers are left, up to
+       ``REROUTE_ROUNDS``, and stop where the count passes twice the lowest
+       (c5b0ae6), but a round that made it worse is kept. In T27 eight
+       rounds went 403, 256, 104, 126, 84, 53, 75 and 95 and never cleared
+       the layout.
+     - Trial T23's ECO log; T22b's rounds fell from 101 to 67 to 0; T27's
+       ECO log
    * - 41
      - Readout's tag comment placed the table answer in the top's stage
        one cycle early.

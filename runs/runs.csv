@@ -65,3 +65,10 @@ groute-T23,kaslo_rda,global route,,,,-391.1,-15203,-21.4,13534,,,"trial T23: T22
 groute-T24,kaslo_rda,global route,,,,-186.9,-11696,5.8,11045,,,"build of ac1cbec (make signoff --record from a clean checkout): range register at each FFT unit, scan-enable branch buffers, trunk of T22b; worst paths banks 2 and 3's read-cell picks; table read gone"
 eco-T24,kaslo_rda,ECO,,,,,,,,0,,"build of ac1cbec: three reroute rounds (352, 117, 79 nets) left 59 shorts and make signoff stopped at extraction; the ECO run by hand with REROUTE_ROUNDS=8 found no marker in round 5"
 signoff-T24,kaslo_rda,sign-off,,,,-51.8,-102,-12.5,,0,,"build of ac1cbec with the ECO of eight rounds, whole sign-off: SIGNOFF OPEN; 5 setup endpoints at SS (scan_in[16], strip_ready, port 6 into banks 0 and 1), hold -12.5 ps at FF on scan_in[18], 24 slew pins on bus nets; clock report insertion 763.3 ps, block skew 146.6 ps; flat timing -41.2 ps setup, -10.6 ps hold"
+eco-T25,kaslo_rda,ECO,,,,-21.9,-21.9,15.0,,0,,"ECO of 083a092 on T24's routed database: constraints read again on the extracted wires, two late port registers moved up their trees, weak drivers sized up (166 cells, 40 of them buffered); the flow's final timing leaves scan_out[18] at -21.9 ps; sign-off not run"
+groute-T26,kaslo_rda,global route,,,,-221.9,-7591,-57.2,10301,,,"build of 083a092 (make signoff --record, partition stages from release 1.1's folder): the ECO of T25 and the core scan inputs at 376 ps in func mode"
+eco-T26,kaslo_rda,ECO,,,,-45.7,-93.2,14.9,,0,,"build of 083a092: three reroute rounds (124, 61, 0 nets); 105 weak drivers sized before the routed repair and 10 after; the flow's final timing leaves 3 endpoints, frame_chirps to strip_chirps[0] and [1] and u_cfg_west to port 0's register stage"
+signoff-T26,kaslo_rda,sign-off,,,,-47.1,-86.8,12.6,,0,,"build of 083a092: SIGNOFF FAIL, 25 passed; hold and port-register skew pass; 3 setup endpoints at SS; 6 slew pins on the scan_mode net to partitions 6 and 7 (0.607 ns); m_axis_tready without a buffer; sdc fails the 376 ps scan budget (60% required); partition SIGNOFF PASS"
+groute-T27,kaslo_rda,global route,,,,-289.2,-3750,-18.3,8623,,,"build of 9c92b54 (make signoff --record): ECO sizing of critical paths, slew pass on the constant test-control nets, the one buffer on every port held, scan_in[16] at the west end of partition 1's span"
+route-T27,kaslo_rda,detailed route,,,,,,,,334,,"build of 9c92b54: 188 shorts on M7 among 334 violations"
+eco-T27,kaslo_rda,ECO,,,,,,,,95,,"builds of 9c92b54 and c5b0ae6: reroute rounds 403, 256, 104, 126 (stopped at the rise), then with the rounds going on 84, 53, 75, 95 nets; extraction stopped on the shorts left in the band between x = 400 and 600 um; no sign-off"

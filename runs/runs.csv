@@ -71,4 +71,4 @@ eco-T26,kaslo_rda,ECO,,,,-45.7,-93.2,14.9,,0,,"build of 083a092: three reroute r
 signoff-T26,kaslo_rda,sign-off,,,,-47.1,-86.8,12.6,,0,,"build of 083a092: SIGNOFF FAIL, 25 passed; hold and port-register skew pass; 3 setup endpoints at SS; 6 slew pins on the scan_mode net to partitions 6 and 7 (0.607 ns); m_axis_tready without a buffer; sdc fails the 376 ps scan budget (60% required); partition SIGNOFF PASS"
 groute-T27,kaslo_rda,global route,,,,-289.2,-3750,-18.3,8623,,,"build of 9c92b54 (make signoff --record): ECO sizing of critical paths, slew pass on the constant test-control nets, the one buffer on every port held, scan_in[16] at the west end of partition 1's span"
 route-T27,kaslo_rda,detailed route,,,,,,,,334,,"build of 9c92b54: 188 shorts on M7 among 334 violations"
-eco-T27,kaslo_rda,ECO,,,,,,,,95,,"builds of 9c92b54 and c5b0ae6: reroute rounds 403, 256, 104, 126 (stopped at the rise), then with the rounds going on 84, 53, 75, 95 nets; extraction stopped on the shorts left in the band between x = 400 and 600 um; no sign-off"
+eco-T27,kaslo_rda,ECO,,,,,,,,95,,"builds of 9c92b54 and c5b0ae6: reroute rounds 403, 256, 104, 126 (stopped at the rise), then with the rounds going on 84, 53, 75, 95 nets; extraction stopped on the shorts left in the band between x = 400 and 600 um; with REROUTE_ROUNDS=14 on a copy the ninth round found 1,015; no sign-off"

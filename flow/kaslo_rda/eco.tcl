@@ -5,19 +5,47 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
 # ROUTING MARKERS
+# Whether a box overlaps a marker's box, from the bins that it spans.
+proc near_marker {bins bin_width box} {
+  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+    if {![dict exists $bins $bin]} {
+      continue
+    }
+    foreach marker [dict get $bins $bin] {
+      if {[$box xMin] <= [lindex $marker 2] && [$box xMax] >= [lindex $marker 0] &&
+          [$box yMin] <= [lindex $marker 3] && [$box yMax] >= [lindex $marker 1]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Every net that a marker names is ripped up and routed again, unless
-# there are at least limit of them.
-proc reroute_marked {report {limit -1}} {
+# there are at least limit of them, and with a margin so is every net with
+# a wire within margin um of a marker.
+proc reroute_marked {report {limit -1} {margin 0}} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   drt::check_drc -output_file $report
   set channel [open $report]
   set marked {}
+  set bins [dict create]
+  set bin_width [expr {10 * $dbu}]
+  set grow [expr {round($margin * $dbu)}]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {srcs:(.*)$} $line -> sources]} {
       foreach source $sources {
         if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} {
           lappend marked $name
         }
+      }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set box [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+        [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+      for {set bin [expr {[lindex $box 0] / $bin_width}]} {$bin <= [lindex $box 2] / $bin_width} {incr bin} {
+        dict lappend bins $bin $box
       }
     }
   }
@@ -27,10 +55,33 @@ proc reroute_marked {report {limit -1}} {
     puts "Routing markers: [llength $marked] nets, over the limit of $limit, left as they are"
     return [llength $marked]
   }
-  puts "Routing markers: [llength $marked] nets routed again"
+
+  # Nets near the markers
+  set near {}
+  if {$margin > 0} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {![near_marker $bins $bin_width [[$net getWire] getBBox]]} {
+        continue
+      }
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin [$net getWire]
+      set shape [odb::dbShape]
+      while {[$shapes next $shape]} {
+        if {[near_marker $bins $bin_width [$shape getBox]]} {
+          lappend near [$net getName]
+          break
+        }
+      }
+    }
+  }
+  set rerouted [lsort -unique [concat $marked $near]]
+  puts "Routing markers: [llength $marked] nets marked, [llength $rerouted] routed again with those within $margin um"
   if {[llength $marked]} {
     global_route -start_incremental
-    foreach name $marked {
+    foreach name $rerouted {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -235,10 +286,18 @@ proc size_weak_drivers {spef} {
 # in the build of 9c92b54 it went from 403 to 256, 104 and then 126. The
 # rounds stop where it passes twice the lowest so far, as in trial T23,
 # whose third round started from 2,635 marked nets after 627 and 563.
+#
+# In that build the markers stood where partition pin nets step between M6
+# tracks on M7, beside nets that cross the partitions' north edge on M7, and
+# rounds of the marked nets alone never went below 53. Each round therefore
+# also rips up every net with a wire within 1 um of a marker. On that layout
+# such a round took the markers from 334 to 50, where the next two rounds
+# of the marked nets alone went to 52 and 65 markers.
+set near_margin 1.0
 set lowest -1
 for {set round 1} {$round <= $::env(REROUTE_ROUNDS)} {incr round} {
   set limit [expr {$lowest < 0 ? -1 : 2 * $lowest + 1}]
-  set marked [reroute_marked $::env(REPORTS_DIR)/drc_route_$round.rpt $limit]
+  set marked [reroute_marked $::env(REPORTS_DIR)/drc_route_$round.rpt $limit $near_margin]
   if {!$marked || ($limit >= 0 && $marked >= $limit)} break
   set lowest [expr {$lowest < 0 ? $marked : min($lowest, $marked)}]
 }

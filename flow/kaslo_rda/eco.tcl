@@ -129,17 +129,18 @@ proc size_critical_paths {} {
   foreach path $paths {
     set endpoint [get_property $path endpoint]
     set before [get_property $endpoint slack_max]
+    set names {}
     set cells {}
     foreach point [get_property $path points] {
       set inst [get_property [get_property $point pin] instance]
-      if {$inst ne {} && [get_full_name $inst] ni $cells} {
-        lappend cells [get_full_name $inst]
+      if {$inst ne {} && [get_full_name $inst] ne {} && [get_full_name $inst] ni $names} {
+        lappend names [get_full_name $inst]
+        lappend cells $inst
       }
     }
-    foreach name $cells {
-      set cell [get_cells $name]
+    foreach cell $cells {
       set db [sta::sta_to_db_inst $cell]
-      if {[[$db getMaster] isBlock]} continue
+      if {$db eq "NULL" || $db eq {} || [[$db getMaster] isBlock]} continue
       set master [get_property $cell ref_name]
       set family [cell_family $master]
       if {$family eq {}} continue

@@ -434,9 +434,13 @@ the partition).
        ``REROUTE_ROUNDS``, and stop where the count passes twice the lowest
        (c5b0ae6), but a round that made it worse is kept. In T27 eight
        rounds went 403, 256, 104, 126, 84, 53, 75 and 95 and never cleared
-       the layout.
+       the layout. Each round now also routes again every net with a wire
+       within 1 um of a marker (e409d8b). On T27's layout that went 50, 47,
+       54 and then none (T28), but the rounds also cost about 40 ps of
+       setup and hold against one such round followed by one of the marked
+       nets alone (T27d, T27f), and nothing compares timing between rounds.
      - Trial T23's ECO log; T22b's rounds fell from 101 to 67 to 0; T27's
-       ECO log
+       and T28's ECO logs
    * - 41
      - Readout's tag comment placed the table answer in the top's stage
        one cycle early.

@@ -72,3 +72,13 @@ signoff-T26,kaslo_rda,sign-off,,,,-47.1,-86.8,12.6,,0,,"build of 083a092: SIGNOF
 groute-T27,kaslo_rda,global route,,,,-289.2,-3750,-18.3,8623,,,"build of 9c92b54 (make signoff --record): ECO sizing of critical paths, slew pass on the constant test-control nets, the one buffer on every port held, scan_in[16] at the west end of partition 1's span"
 route-T27,kaslo_rda,detailed route,,,,,,,,334,,"build of 9c92b54: 188 shorts on M7 among 334 violations"
 eco-T27,kaslo_rda,ECO,,,,,,,,95,,"builds of 9c92b54 and c5b0ae6: reroute rounds 403, 256, 104, 126 (stopped at the rise), then with the rounds going on 84, 53, 75, 95 nets; extraction stopped on the shorts left in the band between x = 400 and 600 um; with REROUTE_ROUNDS=14 on a copy the ninth round found 1,015; no sign-off"
+groute-T27a,kaslo_rda,global route,,,,-240.3,-20979,-12.6,14316,,,"trial on T27's clock-tree database: M7 capacity halved within 1 um of each partition's north edge; overflow 7,135 before the repair on global routes (T27: 4,755)"
+route-T27a,kaslo_rda,detailed route,,,,,,,,395,,"trial T27a routed in detail: 395 violations (T27: 334)"
+groute-T27b,kaslo_rda,global route,,,,,,,27056,,,"trial on T27's clock-tree database: M6 and M7 at a fifth of their capacity within 1.2 um of the partitions' north edge; global routing failed (GRT-0116)"
+groute-T27c,kaslo_rda,global route,,,,,,,33559,,,"trial on T27's clock-tree database: M7 blocked within 0.6 um of the partitions' north edge; global routing failed (GRT-0116)"
+route-T27d,kaslo_rda,detailed route,,,,,,,,79,,"trial on T27's routed database: the 403 marked nets and 4,712 nets with a wire within 1 um of a marker ripped up and routed again; 334 violations to 79"
+route-T27e,kaslo_rda,detailed route,,,,,,,,118,,"trial on T27d's layout: the 119 marked nets and 7,154 whose wiring's bounding box lies within 1 um of a marker routed again; 79 violations to 118"
+route-T27f,kaslo_rda,detailed route,,,,,,,,0,,"trial on T27d's layout: the 119 marked nets alone routed again; 79 violations to none"
+eco-T28,kaslo_rda,ECO,,,,-28.1,,-26.1,,0,,"build of af7a697 (make signoff --record, T27's stages to the clock tree): reroute rounds with every net within 1 um of a marker, 403, 71, 79, 79 marked nets and 4,780, 2,314, 2,691, 2,695 routed again, 334 violations to 50, 47, 54, none; routed repair from -64.9 ps setup and -55.3 ps hold to -44.8 and -26.8; the flow's final timing"
+signoff-T28,kaslo_rda,sign-off,,,15254.4,-13.5,-17.4,-22.7,,0,,"build of af7a697: SIGNOFF FAIL, 26 passed; setup at SS on 2 endpoints (port 6's west register into bank 0), hold at FF on 25 endpoints in bank 2, 3 slew pins (worst 0.432 ns), port-register skew at FF 50.6 ps against 47.06; sdc and port buffers pass; partition SIGNOFF PASS"
+eco-T27f,kaslo_rda,ECO,,,,10.5,0,15.0,,0,,"the ECO of af7a697 (its reroute rounds finding no marker) and the final stage on T27f's layout, outside the make flow: routed repair from +10.6 ps to +10.4 ps setup with hold +15.0 ps and no pin over a limit; the flow's final timing; sign-off not run"

@@ -106,8 +106,13 @@ module rda_frame_ctrl_tb;
   end
 
   // READOUT MODEL
+  // With readout_hold set, the last beat waits on the bus. An abort lets the
+  // beat on the bus finish, and when that beat is the last one its acceptance
+  // still gives done, as the stream does. An abort that was taken in the
+  // cycle that accepted the last beat arrives with done, after busy fell.
   int  readout_left = 0;
   int  readout_stop = 0;
+  bit  readout_hold = 1'b0;
 
   initial begin
     readout_busy = 1'b0;
@@ -116,13 +121,14 @@ module rda_frame_ctrl_tb;
 
   always @(posedge clk) begin
     readout_done <= 1'b0;
+    if (readout_abort)
+      check(readout_busy || readout_done, "readout abort while not busy");
     if (readout_start) begin
       readout_busy <= 1'b1;
       readout_left = READOUT_LENGTH;
       readout_stop = 0;
     end
-    else if (readout_abort) begin
-      check(readout_busy, "readout abort while not busy");
+    else if (readout_abort && readout_left > 1) begin
       readout_stop = 3;
     end
     else if (readout_busy && readout_stop > 0) begin
@@ -130,7 +136,7 @@ module rda_frame_ctrl_tb;
       if (readout_stop == 0)
         readout_busy <= 1'b0;
     end
-    else if (readout_busy) begin
+    else if (readout_busy && !(readout_hold && readout_left == 1)) begin
       readout_left = readout_left - 1;
       if (readout_left == 0) begin
         readout_busy <= 1'b0;
@@ -251,6 +257,15 @@ module rda_frame_ctrl_tb;
     wait_state(ST_READOUT, 600, {what, ": readout"});
     wait_state(ST_IDLE, 600, {what, ": idle"});
     tick(1);
+  endtask
+
+  task automatic wait_last_beat(input string what);
+    int waited = 0;
+    while (!(readout_busy && readout_left == 1) && waited < READOUT_LENGTH + 10) begin
+      tick();
+      waited++;
+    end
+    check(readout_busy && readout_left == 1, {what, ": last beat on the bus"});
   endtask
 
   task automatic finish_clear(input string what);
@@ -471,6 +486,49 @@ module rda_frame_ctrl_tb;
     wait_state(ST_CLEAR, 20, "abort in readout");
     finish_clear("abort in readout: clear");
     check(frame_done_pulses == frames_before, "no frame-done pulse after an abort");
+
+    // abort while the last beat waits: its acceptance ends readout, and the
+    // pending frame starts without a clearing pass
+    readout_hold = 1'b1;
+    pulse_start();
+    tick(1);
+    send_last(0, 3);
+    wait_state(ST_READOUT, 600, "abort on the last beat: readout");
+    wait_last_beat("abort on the last beat");
+    frames_before = frame_done_pulses;
+    passes_before = clear_passes;
+    pulse_start();
+    pulse_abort();
+    tick(10);
+    check(status_state == ST_READOUT && readout_busy, "abort on the last beat: readout waits for the beat");
+    readout_hold = 1'b0;
+    tick(1);
+    check(strobe_frame_done, "abort on the last beat: frame done after the acceptance");
+    tick(1);
+    check(status_state == ST_ACCUM, $sformatf("abort on the last beat: state %0d, expected the pending frame", status_state));
+    check(!status_start_pending, "abort on the last beat: pending start taken");
+    check(frame_done_pulses == frames_before + 1, "abort on the last beat: one frame-done pulse");
+    tick(20);
+    check(clear_passes == passes_before, "abort on the last beat: no clearing pass");
+    wait_state(ST_ACCUM, WORDS + 100, "abort on the last beat: next frame");
+
+    // abort in the cycle that accepts the last beat, no start pending: the
+    // end wins and the block goes to idle
+    readout_hold = 1'b1;
+    send_last(0, 3);
+    wait_state(ST_READOUT, 600, "abort with the last beat: readout");
+    wait_last_beat("abort with the last beat");
+    frames_before = frame_done_pulses;
+    passes_before = clear_passes;
+    readout_hold = 1'b0;
+    pulse_abort();
+    check(strobe_frame_done, "abort with the last beat: frame done after the acceptance");
+    tick(1);
+    check(status_state == ST_IDLE, $sformatf("abort with the last beat: state %0d, expected idle", status_state));
+    check(frame_done_pulses == frames_before + 1, "abort with the last beat: one frame-done pulse");
+    tick(20);
+    check(clear_passes == passes_before, "abort with the last beat: no clearing pass");
+    wait_state(ST_IDLE, WORDS + 100, "abort with the last beat: idle");
 
     // abort in clear is ignored, a start in clear is kept
     pulse_start();

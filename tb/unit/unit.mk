@@ -22,6 +22,7 @@ UNIT_RUNS = \
   rda_axis_out_tb.banks4:NUM_BANKS=4 \
   rda_axis_out_tb.banks8:NUM_BANKS=8 \
   rda_frame_ctrl_tb.banks4:NUM_BANKS=4 \
+  rda_frame_ctrl_tb.banks8:NUM_BANKS=8 \
   rda_regs_tb \
   rda_ahb_bridge_tb
 

@@ -357,10 +357,12 @@ The phasor is ``e^(-j*theta)`` for the chirp's phase ``theta``, formed by a
 Tone phase
 ~~~~~~~~~~
 
-At the calibration bin (``CAL_BIN``) of each chirp the tracker measures the
-phase of the raw channel 0 sample ``(xi_0, xq_0)``, before rotation, by a
-14-step CORDIC in vectoring mode. It measures whether tracking is on or off,
-and ``TONE_PHASE`` shows the last result:
+Once a chirp at most, the tracker measures the phase of the raw channel 0
+sample ``(xi_0, xq_0)``, before rotation, by a 14-step CORDIC in vectoring
+mode. It takes the first of the chirp's bins that matches the calibration
+bin (``CAL_BIN``) as the bin enters the rotator, also when ``CAL_BIN`` is
+written during the chirp. It measures whether tracking is on or off, and
+``TONE_PHASE`` shows the last result:
 
 1. Extend ``x = xi_0`` and ``y = xq_0`` to 18 bits. If ``x < 0``, set
    ``x = -x``, ``y = -y`` and ``z = 2^15``; otherwise ``z = 0``.
@@ -479,20 +481,23 @@ A frame starts on ``strobe_frame_start`` or a write of 1 to ``FRAME_CMD[0]``.
 ``PORT_EN``, ``CHIRPS`` and ``FRAME_NUM`` are latched then, so a later write
 changes only the next frame. ``TIMEOUT`` is not latched: a write during the
 frame moves its end, and a value at or below the cycles already passed closes
-the frame at once. With ``PORT_EN`` of 0 the frame closes at once. A start in accumulate closes the running frame as
-a time-out does and is kept pending, as is a start during clear, fft or
-readout. One start is kept; further ones are ignored. A pending start begins
-the next frame as soon as the state machine would enter idle.
+the frame at once. With ``PORT_EN`` of 0 the frame closes at once, and every
+chirp below ``CHIRPS`` counts as written. A start in accumulate closes the
+running frame as a time-out does and is kept pending, as is a start during
+clear, fft or readout. One start is kept; further ones are ignored. A pending
+start begins the next frame as soon as the state machine would enter idle.
 
 A port has written chirp ``c`` when the SRAM write of its partial for range bin
 255 of chirp ``c`` or a later chirp has happened. ``strobe_chirp_done`` pulses
 once for each chirp ``c`` below ``CHIRPS``, in order, when every enabled port has
 written it; pulses for chirps that complete in one cycle follow in consecutive
 cycles. The frame closes when every enabled port has written chirp
-``CHIRPS - 1``, or when ``TIMEOUT`` core cycles have passed since the start
-(``TIMEOUT`` of 0 means none), or on a frame start. On a time-out or a start,
-``STATUS.MISSING`` shows the enabled ports that had not written the last chirp,
-and ``STATUS.TIMED_OUT`` is set; both are cleared at the next start. A close
+``CHIRPS - 1``, or when ``TIMEOUT`` core cycles have passed (``TIMEOUT`` of 0
+means none), or on a frame start. The time-out counts from the frame's first
+cycle in accumulate, so the frame of a pending start counts from its
+beginning, not from the start. On a time-out or a start, ``STATUS.MISSING``
+shows the enabled ports that had not written the last chirp, and
+``STATUS.TIMED_OUT`` is set; both are cleared at the next start. A close
 by completion in the same cycle as a time-out or a start counts as a
 completion. Chirp strobes that are still owed may follow into the fft state.
 Partials still in the banks' pipelines are written before the FFT begins, and
@@ -591,6 +596,8 @@ The registers are reached over AHB-Lite. Only 32-bit accesses (``HSIZE`` = 2)
 to word-aligned addresses are taken; any other size or an unaligned address
 gets an ERROR response and has no effect. Reads of unmapped addresses return 0
 and writes to them or to read-only registers are ignored, both with OKAY.
+Bits that no table lists read as 0 and ignore writes, and ``FRAME_CMD`` reads
+as 0.
 Counters saturate at their maximum and are cleared by a write of any value.
 
 Global registers
@@ -615,12 +622,13 @@ Global registers
      - RW
      - ``0x000040FF``
      - ``[7:0] PORT_EN``, ``[14:8] CHIRPS`` (4 to 64, a multiple of 4;
-       other values are taken as 64), ``[19:16] FRAME_NUM``
+       other values are taken as 64 and read back as written),
+       ``[19:16] FRAME_NUM``
    * - ``0x008``
      - ``TIMEOUT``
      - RW
      - 0
-     - frame time-out in core cycles, 0 for none
+     - ``[31:0]`` frame time-out in core cycles, 0 for none
    * - ``0x00C``
      - ``STATUS``
      - RO
@@ -642,12 +650,12 @@ Global registers
      - RO
      - 0
      - ``[15:0]`` core cycles of the last FFT, from leaving accumulate to
-       entering readout
+       entering readout. An aborted FFT leaves it unchanged.
    * - ``0x01C``
      - ``CHIRPS_DONE``
      - RO
      - 0
-     - ``[6:0]`` chirps of the frame written by every enabled port
+     - ``[6:0]`` count of the frame's ``strobe_chirp_done`` pulses
    * - ``0x020``
      - ``FRAME_CMD``
      - WO
@@ -715,7 +723,8 @@ cfg_addr`` at the partition.
      - ``NCO_PHASE``
      - RO
      - 0
-     - ``[15:0] theta`` of the chirp now being rotated
+     - ``[15:0] theta`` of the chirp now being rotated or, between chirps,
+       of the last chirp rotated
    * - ``0x34``
      - ``TONE_PHASE``
      - RO
@@ -798,15 +807,21 @@ not change any result.
        at the end of each chirp. A write answered OKAY before a chirp's first
        bin enters the rotator applies to the whole chirp.
    * - ``TRACK_EN`` cleared during a chirp
-     - ``theta``, ``f`` and ``I`` become 0 at once. The chirp being rotated
-       keeps its coefficients, and the next chirp is rotated at phase 0.
+     - ``theta``, ``f`` and ``I`` become 0 at once, while ``NCO_PHASE``
+       keeps that chirp's ``theta`` until the next chirp. The chirp being
+       rotated keeps its coefficients, and the next chirp is rotated at
+       phase 0.
+   * - ``TRACK_EN`` set during a chirp
+     - it acts at that chirp's loop update, with that chirp's measurement
    * - a write to a port register during fft or readout
      - no effect on the map, which holds the frame's partials already
    * - a frame start by ``strobe_frame_start`` and by ``FRAME_CMD[0]`` in one
        cycle
      - one start
    * - a frame start and an abort in one cycle
-     - the abort acts and the start is kept pending
+     - in accumulate, fft or readout the abort acts and the start is kept
+       pending. In clear or idle the abort is ignored and the start acts as
+       it would alone.
    * - a frame start during clear, fft or readout
      - kept pending. It begins the next frame when the clearing pass or
        readout ends.
@@ -824,11 +839,11 @@ not change any result.
      - an access that the core side has begun completes there, and its
        response is lost
    * - a core reset during an AXI4-Stream transfer
-     - a beat accepted by the second core edge of the reset counts. From
-       the third edge ``m_axis_tvalid`` is low and the beat on the bus is
-       withdrawn. The rest of the frame is lost, ``strobe_frame_done`` does
-       not pulse and ``m_axis_tdata`` is 0. A receiver must take
-       ``core_rst_n`` as the stream's reset.
+     - a beat accepted by the second core edge of the reset counts.
+       ``m_axis_tvalid`` and ``m_axis_tlast`` fall at the third edge, and a
+       beat that the receiver takes at that edge is lost with the rest of
+       the frame. ``strobe_frame_done`` does not pulse and ``m_axis_tdata``
+       is 0. A receiver must take ``core_rst_n`` as the stream's reset.
 
 Resets
 ------
@@ -838,9 +853,10 @@ through a synchronizer in its domain. Every clock must run while its reset is
 low. A reset acts once it has passed its two-stage synchronizer, so the logic
 behind it is cleared at the second edge of its clock after assertion, and a
 registered output (``part_valid``, ``m_axis_tvalid``, a strobe) may still
-change at the first three edges of a reset. From the third edge on, the valid
-outputs and strobes are low and no input is taken; data outputs such as
-``part_i`` reach their reset values one edge later.
+change at the first three edges of a reset. The valid outputs and strobes
+fall at the third edge, so a receiver can still see them high at that
+edge, and no input is taken from it on; data outputs such as ``part_i``
+reach their reset values one edge later.
 
 The top's core logic spans the whole strip, so its synchronized reset passes
 two more register stages on the way to each region (the west end, the middle

@@ -136,8 +136,8 @@ Top runs
 
 Every top run also checks the AXI4-Stream rules (a beat, once offered, stays
 unchanged until it is taken), ``m_axis_tlast`` on Doppler bin 63, that
-``m_axis_tvalid`` and the strobes are low from the first core clock edge of a
-core reset, that ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the
+``m_axis_tvalid`` and the strobes are low from the third core clock edge of a
+core reset on, that ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the
 third ``hclk`` edge of ``hresetn``, the two-cycle form of every ERROR
 response, and that no AHB access hangs.
 

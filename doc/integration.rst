@@ -260,7 +260,9 @@ The static IR drop of 3% of the supply is the block's own: 1% inside each
 partition and 2% at the top, taking 3 mW for each SRAM. Drop in the
 processor's grid up to these pins comes on top and is the integrator's
 budget. The routed partition's drop is 0.21% on ``VDD`` in its own
-sign-off, and the top's has not been measured on this database.
+sign-off. The top passes the static IR check of the release 1.1 sign-off
+against its 2% share, and the records of that run keep no figure for it
+(release notes, Verdicts).
 
 Scan
 ----

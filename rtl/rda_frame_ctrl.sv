@@ -264,8 +264,16 @@ module rda_frame_ctrl #(
           phase_next = PH_STOP;
       end
 
+      // The beat left on the bus after an abort can be the frame's last. Its
+      // acceptance ends readout as usual, and the map is already clear then.
       PH_STOP: begin
-        if (!readout_abort && !readout_busy)
+        if (readout_done) begin
+          if (start_waiting)
+            begin_frame = 1'b1;
+          else
+            phase_next = PH_IDLE;
+        end
+        else if (!readout_abort && !readout_busy)
           phase_next = PH_CLEAR;
       end
 

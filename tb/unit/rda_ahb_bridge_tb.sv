@@ -233,11 +233,47 @@ module rda_ahb_bridge_tb;
     check(!dut.request_h && !dut.answer_c && !dut.answer_h, $sformatf("%s: handshake not at rest", what));
   endtask
 
+  // An address phase at the given hclk edge of hresetn, then IDLE. Every
+  // cycle from the phase to the release must show HREADYOUT high and HRESP
+  // low, and the write must not reach the core side.
+  task automatic phase_in_hresetn(input int edge_index, input int length);
+    int writes_before;
+    int wait_cycles;
+    writes_before = core_writes;
+    wait_cycles = 0;
+    hresetn = 1'b0;
+    repeat (edge_index - 1) hclk_edge();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = 12'h08C;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    hclk_edge();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h4400_0000 + edge_index;
+    for (int index = edge_index; index <= length; index++) begin
+      if (!ahb_hreadyout || ahb_hresp)
+        wait_cycles++;
+      if (index < length)
+        hclk_edge();
+    end
+    check(wait_cycles == 0, $sformatf("address phase at edge %0d of hresetn: %0d cycles with HREADYOUT low or HRESP high",
+                                      edge_index, wait_cycles));
+    hresetn = 1'b1;
+    ahb_hwdata = 'x;
+    repeat (4) hclk_edge();
+    check(core_writes == writes_before,
+          $sformatf("address phase at edge %0d of hresetn reached the core", edge_index));
+    expect_read(12'h08C, 32'hC0DE_0023, 1'b0, $sformatf("register kept after the phase at edge %0d of hresetn", edge_index));
+  endtask
+
   // TESTS
   logic        response;
   logic [31:0] result;
   int          writes_before;
   int          accesses_before;
+  realtime     started;
 
   initial begin
     for (int a = 0; a < 1024; a++)
@@ -419,6 +455,39 @@ module rda_ahb_bridge_tb;
     accesses_before = core_accesses;
     expect_read(12'h044, 32'hA000_0005, 1'b0, "read after both resets");
     check(core_accesses == accesses_before + 1, "one core access for one transfer");
+
+    // address phase inside hresetn, from the third edge to the last: a
+    // zero-wait OKAY that reaches no register
+    for (int edge_index = 3; edge_index <= 47; edge_index++) begin
+      if (edge_index == 9)
+        edge_index = 46;
+      phase_in_hresetn(edge_index, 47);
+    end
+
+    // hresetn alone from a stuck core side: the unused state code with the
+    // answer set, and an access with no register request behind it
+    for (int stuck = 0; stuck < 2; stuck++) begin
+      @(posedge core_clk);
+      #0.1;
+      if (stuck == 0) begin
+        force dut.core_state = type(dut.core_state)'(3);
+        force dut.answer_c = 1'b1;
+      end
+      else
+        force dut.core_state = dut.CS_ACCESS;
+      @(posedge core_clk);
+      #0.1;
+      release dut.core_state;
+      release dut.answer_c;
+      hresetn = 1'b0;
+      repeat (33) hclk_edge();
+      hresetn = 1'b1;
+      started = $realtime;
+      expect_read(12'h000, 32'hC0DE_0000, 1'b0, $sformatf("read after hresetn from stuck core state %0d", stuck));
+      check($realtime - started < 24 * 2 * HCLK_HALF,
+            $sformatf("read after hresetn from stuck core state %0d took %0.1f ns", stuck, $realtime - started));
+      check_rest($sformatf("hresetn from stuck core state %0d", stuck));
+    end
 
     repeat (10) @(posedge hclk);
     if (errors == 0)

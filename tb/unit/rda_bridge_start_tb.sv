@@ -144,26 +144,20 @@ module rda_bridge_start_tb;
 
   // RESPONSE SHAPE
   // From the third hclk edge of hresetn, HREADYOUT is high and HRESP low,
-  // except for an address phase taken in the reset, which is held for two
-  // cycles. HRDATA is cleared one edge later. Once settled, the bridge shows
-  // no response while no transfer is open.
+  // also in the data phase of an address phase taken in the reset. HRDATA is
+  // cleared one edge later. Once settled, the bridge shows no response while
+  // no transfer is open.
   bit   bus_open = 1'b0;
   logic hresp_before = 1'b0;
   logic hreadyout_before = 1'b1;
   int   low_edges = 0;
-  int   held_edges = 0;
   int   edges = 0;
 
   always @(posedge hclk) begin
     edges++;
-    if (ahb_hsel && ahb_htrans[1] && ahb_hreadyout && hresetn === 1'b0)
-      held_edges = 3;
-    else if (held_edges > 0)
-      held_edges--;
-
     if (low_edges >= 3) begin
       check(ahb_hresp === 1'b0, "HRESP high in hresetn");
-      check(ahb_hreadyout === 1'b1 || held_edges > 0, "HREADYOUT low in hresetn");
+      check(ahb_hreadyout === 1'b1, "HREADYOUT low in hresetn");
     end
     if (low_edges >= 4)
       check(ahb_hrdata === '0, $sformatf("HRDATA %08h in hresetn", ahb_hrdata));

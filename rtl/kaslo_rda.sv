@@ -1010,6 +1010,7 @@ module kaslo_rda #(
   rda_ahb_bridge u_ahb_bridge (
     .hclk          (hclk),
     .hclk_rst_n    (hclk_rst_sync_n),
+    .hresetn       (hresetn),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -3,6 +3,7 @@ module rda_ahb_bridge (
   // HCLK SIDE
   input  logic        hclk,
   input  logic        hclk_rst_n,
+  input  logic        hresetn,       // raw, at the pin
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -64,10 +65,12 @@ module rda_ahb_bridge (
   );
 
   // HCLK SIDE
-  // HREADYOUT is high in reset, as AHB-Lite asks of every slave. The reset
+  // HREADYOUT is high in reset, as AHB-Lite asks of every slave, and an
+  // address phase inside the reset gets a zero-wait OKAY. The reset
   // synchronizer keeps the bridge in reset for two cycles after hresetn
   // rises, so an address phase seen then is held with HREADYOUT low and
   // started once the bridge is out of reset, rather than completing unseen.
+  // The raw hresetn tells those two cycles from the reset itself.
   typedef enum logic [2:0] {
     HS_IDLE,
     HS_DATA,        // first data-phase cycle, write data captured
@@ -82,7 +85,7 @@ module rda_ahb_bridge (
   logic       take;
   logic       shape_bad;
   logic       shape_bad_h;
-  logic [1:0] held;                  // address phase taken in reset, by age
+  logic       held;
   logic       transfer_bad;
   logic       raise_request;
   logic       finish_ok;
@@ -91,6 +94,10 @@ module rda_ahb_bridge (
   assign take = transfer && ahb_hreadyout;
   assign shape_bad = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'b00);
   assign transfer_bad = (take ? shape_bad : shape_bad_h) || !ready_h;
+
+  // Out of reset HREADYOUT is low only away from HS_IDLE, so HS_IDLE with
+  // HREADYOUT low marks an address phase held from the release.
+  assign held = (bus_state == HS_IDLE) && !ahb_hreadyout;
 
   always_comb begin
     bus_next = bus_state;
@@ -128,7 +135,7 @@ module rda_ahb_bridge (
     endcase
 
     // address phase, taken only while the bus is ready
-    if (bus_next == HS_IDLE && (take || held != 2'b00))
+    if (bus_next == HS_IDLE && (take || held))
       bus_next = transfer_bad ? HS_ERROR : HS_DATA;
   end
 
@@ -136,13 +143,13 @@ module rda_ahb_bridge (
     if (!hclk_rst_n) begin
       bus_state <= HS_IDLE;
       request_h <= 1'b0;
-      held <= {held[0], take};
-      ahb_hreadyout <= !(take || held[0]);
+      // HREADYOUT alone records the held phase, so that a release close to
+      // an edge is sampled by one flop and cannot both hold and answer it.
+      ahb_hreadyout <= !(hresetn && (take || held));
       ahb_hresp <= 1'b0;
     end
     else begin
       bus_state <= bus_next;
-      held <= 2'b00;
       if (raise_request)
         request_h <= 1'b1;
       else if (bus_next != HS_WAIT)

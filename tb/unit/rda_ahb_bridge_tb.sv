@@ -63,7 +63,7 @@ module rda_ahb_bridge_tb;
   logic [31:0] rdata;
 
   rda_ahb_bridge dut (
-    .hclk, .hclk_rst_n,
+    .hclk, .hclk_rst_n, .hresetn,
     .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hwdata,
     .ahb_hready (ahb_hreadyout),
     .ahb_hreadyout, .ahb_hrdata, .ahb_hresp,

@@ -72,7 +72,7 @@ module rda_bridge_start_tb;
   logic [31:0] rdata = '0;
 
   rda_ahb_bridge dut (
-    .hclk, .hclk_rst_n,
+    .hclk, .hclk_rst_n, .hresetn,
     .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hwdata,
     .ahb_hready (ahb_hreadyout),
     .ahb_hreadyout, .ahb_hrdata, .ahb_hresp,

@@ -148,6 +148,17 @@ module kaslo_rda #(
     .rst_n_out (hclk_rst_sync_n)
   );
 
+  // hresetn also clears the bridge's core side, through a synchronizer of
+  // its own in the core clock.
+  logic bus_rst_core_n;
+
+  rda_reset_sync u_bus_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (hresetn),
+    .scan_mode (scan_mode),
+    .rst_n_out (bus_rst_core_n)
+  );
+
   // PARTITIONS
   logic [7:0]  part_valid;
   logic [3:0]  part_frame [8];
@@ -1023,6 +1034,7 @@ module kaslo_rda #(
     .ahb_hresp     (ahb_hresp),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_east_n),
+    .bus_rst_core_n (bus_rst_core_n),
     .core_ready    (strip_ready),
     .req           (core_req),
     .write         (core_write),

@@ -18,6 +18,7 @@ module rda_ahb_bridge (
   // CORE SIDE
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        bus_rst_core_n,  // hresetn in the core clock
   input  logic        core_ready,
   output logic        req,
   output logic        write,
@@ -57,9 +58,15 @@ module rda_ahb_bridge (
     .q     (answer_h)
   );
 
+  // Either reset clears the core side, so that hresetn alone brings both
+  // sides of the handshake to rest from any state.
+  logic core_side_rst_n;
+
+  assign core_side_rst_n = core_rst_n && bus_rst_core_n;
+
   rda_sync #(.WIDTH(1)) u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_side_rst_n),
     .d     (request_h),
     .q     (request_c)
   );
@@ -179,6 +186,9 @@ module rda_ahb_bridge (
   end
 
   // CORE SIDE
+  // An access already handed to the registers completes there under hresetn,
+  // since they answer without the bridge. Its ack comes well inside the
+  // minimum hresetn, so it never meets a later access.
   typedef enum logic [1:0] {
     CS_IDLE,
     CS_ACCESS,
@@ -195,7 +205,7 @@ module rda_ahb_bridge (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_side_rst_n) begin
       core_state <= CS_IDLE;
       req <= 1'b0;
       answer_c <= 1'b0;
@@ -224,7 +234,10 @@ module rda_ahb_bridge (
           end
         end
 
-        default: core_state <= CS_IDLE;
+        default: begin
+          answer_c <= 1'b0;
+          core_state <= CS_IDLE;
+        end
       endcase
     end
   end

@@ -14,6 +14,7 @@ module rda_ahb_bridge_tb;
   logic core_rst_raw_n = 1'b0;
   logic hclk_rst_n;
   logic core_rst_n;
+  logic bus_rst_core_n;
 
   initial begin
     #HCLK_PHASE;
@@ -34,6 +35,13 @@ module rda_ahb_bridge_tb;
     .rst_n_in  (core_rst_raw_n),
     .scan_mode (1'b0),
     .rst_n_out (core_rst_n)
+  );
+
+  rda_reset_sync u_bus_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (hresetn),
+    .scan_mode (1'b0),
+    .rst_n_out (bus_rst_core_n)
   );
 
   // Partitions leave reset a few cycles after the top.
@@ -67,7 +75,7 @@ module rda_ahb_bridge_tb;
     .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hwdata,
     .ahb_hready (ahb_hreadyout),
     .ahb_hreadyout, .ahb_hrdata, .ahb_hresp,
-    .core_clk, .core_rst_n, .core_ready,
+    .core_clk, .core_rst_n, .bus_rst_core_n, .core_ready,
     .req, .write, .addr, .wdata, .ack, .rdata
   );
 

@@ -18,8 +18,10 @@ module rda_bridge_start_tb;
   logic core_rst_raw_n = (RESET != 1);
   logic hclk_rst_n;
   logic core_rst_n;
+  logic bus_rst_core_n;
   logic hclk_rst_sync_n;
   logic core_rst_sync_n;
+  logic bus_rst_core_sync_n;
 
   initial begin
     #(0.13 * SEED);
@@ -42,7 +44,15 @@ module rda_bridge_start_tb;
     .rst_n_out (core_rst_sync_n)
   );
 
+  rda_reset_sync u_bus_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (hresetn),
+    .scan_mode (1'b0),
+    .rst_n_out (bus_rst_core_sync_n)
+  );
+
   assign hclk_rst_n = (RESET == 0) ? hclk_rst_sync_n : 1'b1;
+  assign bus_rst_core_n = (RESET == 0) ? bus_rst_core_sync_n : 1'b1;
   assign core_rst_n = (RESET == 1) ? core_rst_sync_n : 1'b1;
 
   // Partitions leave reset a few cycles after the top.
@@ -76,7 +86,7 @@ module rda_bridge_start_tb;
     .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hwdata,
     .ahb_hready (ahb_hreadyout),
     .ahb_hreadyout, .ahb_hrdata, .ahb_hresp,
-    .core_clk, .core_rst_n, .core_ready,
+    .core_clk, .core_rst_n, .bus_rst_core_n, .core_ready,
     .req, .write, .addr, .wdata, .ack, .rdata
   );
 

@@ -34,7 +34,7 @@ UNIT_TARGETS = $(foreach run,$(UNIT_RUNS),unit-$(call unit_name,$(run)))
 
 .PHONY: unit $(UNIT_TARGETS)
 unit:
-	@$(MAKE) --no-print-directory -j 6 $(UNIT_TARGETS)
+	@$(MAKE) --no-print-directory -j 6 $(UNIT_TARGETS) $(START_TARGETS)
 
 define unit_rule
 unit-$(call unit_name,$(1)):
@@ -52,7 +52,7 @@ $(foreach run,$(UNIT_RUNS),$(eval $(call unit_rule,$(run))))
 # Each run starts with every register and memory of its testbench's listed
 # modules drawn from the seed (UNIT_RANDOM_START, from the tools' make
 # include) and asserts one reset alone. A run is named TESTBENCH.RESET.SEED.
-# They run apart from make unit, with make unit-start.
+# They run with make unit, and on their own with make unit-start.
 START_SEEDS = 1 2 3 4 5 6 7 8
 
 START_SETS = \

@@ -222,12 +222,12 @@ the partition).
        low for good. The same random core side issued one or two register
        accesses of its own.
      - moderate
-     - None in the RTL, which is frozen. Only a core reset clears the
-       bridge's core side, so the integration notes ask for ``core_rst_n``
-       to be asserted at power-up whenever ``hresetn`` is. The miss is
-       listed in the verification note.
-     - ``rda_bridge_start_tb`` hresetn, seeds 1 to 8 (``make unit-start``):
-       seeds 5 and 8 fail, the other six pass
+     - ``hresetn`` also clears the bridge's core side, through a core clock
+       synchronizer of its own, and the unused state code clears the answer
+       level (commit ``74bf747``, an RTL change after freeze).
+     - ``rda_bridge_start_tb`` hresetn, seeds 1 to 8, in ``make unit``:
+       seeds 5 and 8 failed before the change, all pass after;
+       ``rda_ahb_bridge_tb`` (both stuck states, then ``hresetn`` alone)
    * - 20
      - The reviewed diff held no step that inserts the lane buffers, so the
        renamed port list would be read by nothing and the buffers left to

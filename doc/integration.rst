@@ -220,11 +220,6 @@ regions, all regions at the same edge; a frame start strobed from the third
 core edge after release is held meanwhile (interface note, Resets). The
 minimum reset lengths are unchanged.
 
-At power-up ``core_rst_n`` must be asserted together with ``hresetn``. The
-AHB bridge's core side is cleared only by the core reset, and from its
-power-up state it can hold the first transfer after ``hresetn`` for good
-(``doc/design_review.rst``, row 19).
-
 .. list-table::
    :header-rows: 1
    :widths: 24 36 40
@@ -352,9 +347,6 @@ The items below stand on the database of the release 1.1 build (commit
   of the scan enable's repeater over partition 7. Every port has its buffer.
 * ``ahb_htrans[0]`` is read by nothing, since the bridge treats SEQ as
   NONSEQ.
-* ``hresetn`` alone from a random start can hang the bridge's first
-  transfer, so ``core_rst_n`` must be asserted with it at power-up (see
-  Resets).
 
 ``make handoff`` wrote ``build/kaslo_rda/handoff/`` from this database in the
 release 1.1 build, and its ``check-handoff-sdc`` step found both modes' SDC

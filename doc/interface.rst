@@ -507,7 +507,8 @@ After every core reset the block runs a clearing pass before idle, since the
 SRAMs have no reset. After an abort (``FRAME_CMD[1]``) in accumulate, fft or
 readout it also runs one; an abort in clear or idle is ignored. In readout, an
 abort takes effect after the beat on the bus has been accepted, and
-``strobe_frame_done`` does not pulse. Strobes still owed stop at an abort, and
+``strobe_frame_done`` does not pulse unless that beat is the frame's last,
+whose acceptance ends readout as usual. Strobes still owed stop at an abort, and
 ``CHIRPS_DONE`` keeps its value. An abort in fft stops both FFT units by the
 third core edge after the frame controller takes it, so the next frame's FFT
 starts on time and takes its usual number of cycles. The clearing pass owns
@@ -760,8 +761,8 @@ An address phase at the first or second ``hclk`` edge after the release is
 held with ``ahb_hreadyout`` low and carried out once the bridge is out of
 reset, so a transfer in the first cycle after ``hresetn`` is answered like
 any other. Masters on the same ``hresetn`` start no transfer while it is low.
-An address phase that does fall in the reset is held for two cycles and then
-answered OKAY without reaching a register.
+An address phase that does fall in the reset is answered OKAY at once and
+reaches no register.
 
 Concurrent accesses
 -------------------
@@ -900,8 +901,8 @@ is unchanged.
        headers. The other lane and the core are not reset.
    * - ``hresetn``
      - 32 ``hclk`` cycles and 32 core cycles (80 ns)
-     - clears the AHB bridge, with ``ahb_hreadyout`` high and ``ahb_hresp``
-       low. An access that the core side has already begun completes there,
+     - clears the AHB bridge, both its ``hclk`` side and its core side,
+       with ``ahb_hreadyout`` high and ``ahb_hresp`` low. An access that the core side has already begun completes there,
        and its AHB response is lost. Registers keep their
        values.
 

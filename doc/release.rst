@@ -130,9 +130,6 @@ Each stands in ``signoff/pending``.
   over the SRAM row, inside bank 2, mostly that bank's own wiring between
   its pin channels. The far pair's read-word select in its own channel and
   the narrower FFT access are not built.
-* ``hresetn`` alone from a random start can hang the AHB bridge's first
-  transfer (design review row 19). Integration must assert ``core_rst_n``
-  with ``hresetn`` at power-up.
 
 Hand-off
 --------
@@ -240,9 +237,6 @@ Each stands in ``signoff/pending``, and the README lists its figure.
   skew against 100 ps, and the SRAM clock pins 2.2 to 88.2 ps ahead of
   their registers against 60 to 80 ps. A trunk on wide wires came later
   still, since the bus layers in the band are full.
-* ``hresetn`` alone from a random start can hang the AHB bridge's first
-  transfer (design review row 19). Integration must assert ``core_rst_n``
-  with ``hresetn`` at power-up.
 
 Hand-off
 --------

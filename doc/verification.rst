@@ -267,8 +267,8 @@ runs (``make unit-start``) are named by testbench, reset and seed. Every run
 named passed on the RTL of commit ``3b5c703``, with the unit testbenches of
 commit ``ecd360f`` and the random-start testbenches of commit ``c040f5e``:
 the top bench in the sign-off's bench check, the partition bench likewise,
-and the unit testbenches one by one. The exception is ``hresetn`` alone from
-a random start, which fails on two of eight seeds (below).
+and the unit testbenches one by one. ``hresetn`` alone from a random start
+passes on the RTL of commit ``74bf747``.
 
 The lane resets are ``phyN_rxa_rst_n`` and ``phyN_rxb_rst_n`` at the top, and
 ``rxa_rst_n`` and ``rxb_rst_n`` at the partition. Both lanes of a port go
@@ -317,8 +317,7 @@ cover both rows.
      - ``kaslo_rda_tb resets`` (nine); ``rda_ahb_bridge_tb``: pass
      - ``kaslo_rda_tb resets``; ``rda_ahb_bridge_tb`` (with the core
        reset): pass
-     - ``rda_bridge_start_tb`` hresetn, seeds 1 to 8: seeds 5 and 8 fail
-       (the first transfer after the reset never ends), the other six pass
+     - ``rda_bridge_start_tb`` hresetn, seeds 1 to 8: pass
      - ``kaslo_rda_tb resets`` (each of nine ``hclk`` cycles of a write);
        ``rda_ahb_bridge_tb`` (each of 16 ``hclk`` cycles of a write that
        the core side holds for 20 cycles): pass
@@ -435,7 +434,7 @@ about 8 s with four jobs.
    * - run
      - seeds 1 to 8
    * - ``rda_bridge_start_tb`` hresetn
-     - 1 to 4, 6, 7 pass. 5 and 8 fail
+     - all pass
    * - ``rda_bridge_start_tb`` core
      - all pass
    * - ``rda_link_start_tb`` lane a
@@ -447,27 +446,15 @@ about 8 s with four jobs.
    * - ``kaslo_rda_start_tb`` core
      - all pass
 
-``hresetn`` alone does not clear the bridge's core side, as the interface
-note states, and from a random start that side can wait for an answer that
-nothing will give. On seed 5 it starts in its access state with no request
-at the register block, so no acknowledge ever comes. On seed 8 it starts at
-rest with its answer level high, so the ``hclk`` side waits in its
-"previous handshake not yet at rest" state. In both runs the first transfer
-after ``hresetn`` keeps ``ahb_hreadyout`` low until the time limit::
-
-    bridge start, seed 5: bus state 6, request 1, core state 1, answer 0, flag 0
-    MISS at 1131.900 ns: transfer at 044 never ended
-    bridge start, seed 8: bus state 6, request 0, core state 3, answer 1, flag 0
-    MISS at 1167.290 ns: transfer at 044 never ended
-
-Only a core reset frees the bridge from these states. The interface note
-says that an access the core side has already begun completes there, which
-does not hold for a core side that starts random. The runs stay failing
-until the design or the note changes. For the same reason the core side
-issued one or two register accesses of its own, at random addresses and
-with random data, in the first few nanoseconds of six hresetn runs and one
-core reset run, while the random state settled. At the top these would
-reach a register whenever ``core_rst_n`` is not asserted at power-up.
+``hresetn`` clears both sides of the bridge, the core side through a core
+clock synchronizer of its own, so the first transfer after it is answered
+from every start state. Before that change seed 5 started the core side in
+its access state with no request at the register block, and seed 8 at rest
+with its answer level high, and in both runs the first transfer after
+``hresetn`` never ended. The core side can still issue a register access of
+its own at a random address in the first two core edges, before the
+synchronizer takes hold; the testbench counts these, and a power-up with
+both resets asserted, as the integration notes ask, removes them.
 
 In six of the eight top runs the banks' assertions, and once an FFT unit's,
 failed at the first core edge on the random state. They are disabled only

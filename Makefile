@@ -98,9 +98,8 @@ equiv-rda_port: place-rda_port
 equiv: equiv-rda_port
 
 # CHECKS
-# Sign-off runs each have a folder of their own. Coverage joins CI_FUNCTION
-# at RTL freeze.
-CI_FUNCTION ?= lock,design,bench,mutants
+# Sign-off runs each have a folder of their own.
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT = $(BUILD)/signoff
 
 function-rda_port function-kaslo_rda: function-%:

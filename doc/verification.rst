@@ -705,6 +705,9 @@ The sign-off's mutant check passes at both levels, in CI too.
    * - ``kaslo_rda``, commit ``3b5c703``
      - 27 of 30
      - 17 of 20
+   * - ``kaslo_rda``, commit ``168933d``
+     - 27 of 30
+     - 18 of 20
 
 Two partition survivors led to better tests: a clear of ``LINK_ERRORS`` on any
 access to its address (now a second read must return the same count), and
@@ -739,15 +742,21 @@ these survivors:
   in simulation, and a register request reaches a partition only after the
   bridge's synchronizer and the register bus stages, so no port shows it.
 
+The mends of the frame controller and the bridge (commit ``168933d``) moved
+the draw again. Its run keeps the Gray pointer synchronizer's reset value
+bit, the framer state constant, the holding register's clock gate, the
+rotator's step 11 condition and the core-ready register held at 1, all as
+above.
+
 Coverage
 ~~~~~~~~
 
 Coverage is measured by the sign-off's coverage check over all runs of the
 top bench, on lines and on branches (both arms of every ``if`` and ``?:``,
 every ``case`` item), each module counted once however often it is
-instanced. The limit is 90% of each. The check is not yet part of CI; it
-joins it at RTL freeze. All figures below are at the top, on the RTL with the
-strip's register stages (commit ``7ec8e5d``) unless the row says otherwise.
+instanced. The limit is 90% of each. CI runs the check at both levels. All
+figures below are at the top, on the RTL with the strip's register stages
+(commit ``7ec8e5d``) unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -773,6 +782,11 @@ strip's register stages (commit ``7ec8e5d``) unless the row says otherwise.
      - ``b3826a4``
      - 99.50% (1773 of 1782)
      - 98.77% (720 of 729)
+   * - eleven runs without exclusions, RTL of the frame controller and
+       bridge mends (``168933d``)
+     - ``b3826a4``
+     - 98.85% (1802 of 1823)
+     - 97.48% (734 of 753)
 
 The check leaves out ten points in constant functions and in code that the
 parameters switch off (the elaboration checks for other ``NUM_BANKS`` values

@@ -12,7 +12,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 # RAW RESETS
 # The reset ports are asynchronous. core_rst_n and hresetn reach the top's
 # reset synchronizers and the partitions' core_rst_n pins, each lane reset
-# only its partition's pin. Each is given its own domain's clock, so that its
+# only its partition's pin. hresetn also reaches the bridge's HREADYOUT
+# register, which tells an address phase inside the reset from one just
+# after it. Each is given its own domain's clock, so that its
 # paths are timed at all, and the bound then replaces that relation on every
 # path.
 set raw_resets [get_ports {core_rst_n hresetn phy*_rst_n}]

@@ -69,6 +69,45 @@ The whole run took about 13 minutes, inside the 20-minute aim. The unit
 testbench step was seen to fail once, on a register block with the old
 ``FRAME_CFG`` reset value.
 
+Coverage in CI
+--------------
+
+CI's sign-off steps run the coverage check at both levels since commit
+``f3e2ce2``, and ``make unit`` runs the 48 random-start runs with the unit
+testbenches. A run of ``.ci/run`` from a fresh clone of ``eea27b7`` with an
+empty ``HOME`` passed every step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - ``model-test``
+     - 8 s
+   * - ``unit`` (65 runs)
+     - 5 s
+   * - ``place-rda_port``
+     - 18 s
+   * - ``equiv-rda_port``
+     - 8 s
+   * - ``check-floorplan-rda_port``
+     - 2 s
+   * - ``early-rda_port``
+     - 50 s
+   * - ``synth-kaslo_rda``
+     - 14 s
+   * - ``early-kaslo_rda``
+     - 107 s
+   * - ``check-floorplan-kaslo_rda``
+     - 9 s
+   * - ``function-rda_port`` (with coverage)
+     - 95 s
+   * - ``function-kaslo_rda`` (with coverage)
+     - 682 s
+
+The coverage check took 38 s at the partition and 257 s at the top, and
+the steps about 17 minutes in all, inside the 20-minute aim.
+
 Failures seen while the flow was brought up
 -------------------------------------------
 

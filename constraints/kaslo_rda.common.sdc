@@ -10,16 +10,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
 # RAW RESETS
-# The reset ports are asynchronous. core_rst_n and hresetn reach the top's
-# reset synchronizers and the partitions' core_rst_n pins, each lane reset
-# only its partition's pin. hresetn also reaches the bridge's HREADYOUT
-# register, which tells an address phase inside the reset from one just
-# after it. Each is given its own domain's clock, so that its
-# paths are timed at all, and the bound then replaces that relation on every
-# path.
-set raw_resets [get_ports {core_rst_n hresetn phy*_rst_n}]
+# The core and lane reset ports are asynchronous. core_rst_n reaches the
+# top's reset synchronizers and the partitions' core_rst_n pins, each lane
+# reset only its partition's pin. Each is given its own domain's clock, so
+# that its paths are timed at all, and the bound then replaces that relation
+# on every path. hresetn is released synchronously to hclk, as AHB-Lite
+# requires, and is timed as a bus input in each mode's constraints.
+set raw_resets [get_ports {core_rst_n phy*_rst_n}]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock hclk [get_ports hresetn]
 for {set port 0} {$port < 8} {incr port} {
   foreach lane {a b} {
     set_input_delay 0 -clock phy${port}_rx${lane}_clk [get_ports phy${port}_rx${lane}_rst_n]

@@ -40,8 +40,10 @@ set_output_delay {*}$core -max 376 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # AHB-LITE
+# hresetn's release is a bus input too. The bridge's HREADYOUT register reads
+# it to tell an address phase inside the reset from one just after it.
 set bus [at_mean_arrival hclk]
-set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set bus_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_input_delay {*}$bus -max 1380 $bus_inputs
 set_input_delay {*}$bus -min 0 $bus_inputs

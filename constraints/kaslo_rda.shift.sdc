@@ -41,7 +41,7 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 6000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 set bus [at_mean_arrival hclk]
-set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[19]}]
+set bus_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[19]}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[19]}]
 set_input_delay {*}$bus -max 6000 $bus_inputs
 set_input_delay {*}$bus -min 0 $bus_inputs

@@ -176,7 +176,7 @@ pin, since the PHY abuts the block.
      - 376 ps
      - 376 ps
      - mean
-   * - ``ahb_*``
+   * - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 1,380 ps
      - 1,380 ps
@@ -196,7 +196,7 @@ pin, since the PHY abuts the block.
      - 1,500 ps
      - 1,500 ps
      - mean
-   * - ``core_rst_n``, ``hresetn``, ``phyN_rxL_rst_n``
+   * - ``core_rst_n``, ``phyN_rxL_rst_n``
      - own domain, 0 ps
      - 800 ps bound
      -
@@ -211,7 +211,10 @@ Resets
 ------
 
 Each clock domain has its own active-low reset, asserted asynchronously and
-released inside the block through a synchronizer of its own domain. Every
+released inside the block through a synchronizer of its own domain.
+``hresetn`` must also be released synchronously to ``hclk``, as AHB-Lite
+requires, within the bus inputs' budget, because the bridge reads its level
+to tell an address phase inside the reset from one just after it. Every
 clock must run while its reset is low. The resets can be released in any
 order, and each partition may leave the core reset one or two cycles after
 another. Since release 1.1 the top's core logic leaves reset two core cycles

@@ -850,7 +850,8 @@ Resets
 ------
 
 Each clock domain has its own reset, asserted asynchronously and released
-through a synchronizer in its domain. Every clock must run while its reset is
+through a synchronizer in its domain. ``hresetn`` is released synchronously
+to ``hclk``, as AHB-Lite requires. Every clock must run while its reset is
 low. A reset acts once it has passed its two-stage synchronizer, so the logic
 behind it is cleared at the second edge of its clock after assertion, and a
 registered output (``part_valid``, ``m_axis_tvalid``, a strobe) may still

@@ -148,13 +148,14 @@ module kaslo_rda #(
     .rst_n_out (hclk_rst_sync_n)
   );
 
-  // hresetn also clears the bridge's core side, through a synchronizer of
-  // its own in the core clock.
+  // hresetn also clears the bridge's core side. Its hclk reset passes a
+  // synchronizer in the core clock, so that hresetn itself enters hclk
+  // registers only.
   logic bus_rst_core_n;
 
   rda_reset_sync u_bus_core_reset (
     .clk       (core_clk),
-    .rst_n_in  (hresetn),
+    .rst_n_in  (hclk_rst_sync_n),
     .scan_mode (scan_mode),
     .rst_n_out (bus_rst_core_n)
   );

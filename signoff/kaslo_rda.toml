@@ -93,9 +93,17 @@ reason = "raw lane resets into each partition's rxa_rst_n and rxb_rst_n pins; sy
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "hresetn"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "raw core and bus resets, each released through a reset synchronizer in every top domain that it clears; the lane resets clear no top register"
+reason = "raw core reset, released through a reset synchronizer in every top domain that it clears; the lane resets clear no top register"
+
+# hresetn is released synchronously to hclk, as AHB-Lite requires, and is
+# timed as a bus input. Only its synchronized hclk reset crosses, into the
+# core clock.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hclk_reset.stage2"]
+reason = "the bridge's hclk reset into the core clock through the bridge's core-side reset synchronizer, so that hresetn alone clears both sides of the handshake"
 
 # STRUCTURE
 [[allow]]

@@ -39,7 +39,7 @@ module rda_ahb_bridge_tb;
 
   rda_reset_sync u_bus_core_reset (
     .clk       (core_clk),
-    .rst_n_in  (hresetn),
+    .rst_n_in  (hclk_rst_n),
     .scan_mode (1'b0),
     .rst_n_out (bus_rst_core_n)
   );

@@ -38,6 +38,12 @@ set_max_delay 800 -ignore_clock_latency -from $to_bus -to [get_clocks hclk]
 set_false_path -hold -from $to_core -to [get_clocks core_clk]
 set_false_path -hold -from $to_bus -to [get_clocks hclk]
 
+# The bridge's hclk reset clears its core side through a two-flop
+# synchronizer in the core clock, bounded and free of hold as the levels are.
+set bus_reset [get_cells u_hclk_reset.stage2*]
+set_max_delay 800 -ignore_clock_latency -from $bus_reset -to [get_clocks core_clk]
+set_false_path -hold -from $bus_reset -to [get_clocks core_clk]
+
 # BRIDGE DATA
 # Address, write data and direction are held in hclk from the address phase
 # until the answer returns, and the read data in the core clock until the

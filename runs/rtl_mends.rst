@@ -86,6 +86,33 @@ in about 5 s on six jobs).
 Checks on the mended RTL
 ------------------------
 
-The sign-off's design, bench and coverage checks at the top, on commit
-``168933d``, and the top's layout and whole sign-off are recorded in the
-closure record, "Build after the frame controller and bridge mends".
+On commit ``168933d`` the top's sign-off passed design, bench (31 runs),
+coverage (98.85% of lines, 97.48% of branches) and mutants (27 of 30, 18 of
+20). Its layout, built with ``make signoff`` in a folder of its own, routed
+clean, and its sign-off failed the crossings check on the bridge::
+
+    fail reset/core_rst_n: hresetn to u_ahb_bridge.ahb_hreadyout: stage 1 of 2 (u_ahb_bridge.ahb_hreadyout) must feed one flip-flop of its own clock and nothing else, and feeds ahb_hreadyout, u_ahb_bridge.addr_h[10], u_ahb_bridge.addr_h[11] and 14 more
+
+The constraints then took ``hresetn`` as an asynchronous reset, whose
+release may come at any phase of ``hclk``, and a register that reads such a
+level can go metastable. Telling an address phase at the edge of the release
+from one at the edge before it needs that level in the same cycle, which no
+synchronizer gives, so the mend rests on AHB-Lite's rule that ``hresetn`` is
+released synchronously to ``hclk``. Commit ``f048449`` states that rule in
+the interface and integration notes, times ``hresetn`` as a bus input in
+both modes, and feeds the core-side synchronizer from the bridge's hclk
+reset, so that ``hresetn`` itself reaches hclk registers only and the one
+crossing is that synchronizer. The unit and random-start runs pass on it.
+
+The first build of ``f048449`` left that new crossing without a bound, so
+synthesis and the layout timed it as a path between ``hclk`` and
+``core_clk`` with no common period::
+
+    Note: [FLOW-046] the latest path runs from u_hclk_reset.stage2$_DFF_P_/QN to u_bus_core_reset.stage1$_SDFF_PP1_/D
+    u_bus_core_reset.stage1$_SDFF_PP1_/D (SDFHx1_ASAP7_75t_R) 80499.98 80688.34 -188.36 (VIOLATED)
+
+The flow's final timing was -188.4 ps at SS and -132.3 ps of hold at FF, and
+bank 0 missed by up to 148 ps behind it. Commit ``b7895ac`` bounds the
+crossing at 800 ps with no hold check, as the bridge's handshake levels are,
+and the top's build of that commit is recorded in the closure record,
+"Build after the frame controller and bridge mends".

@@ -51,6 +51,13 @@ modes = ["shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
+# hresetn is released synchronously to hclk, as AHB-Lite requires, and takes
+# the bus's budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.38]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

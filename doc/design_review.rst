@@ -223,8 +223,9 @@ the partition).
        accesses of its own.
      - moderate
      - ``hresetn`` also clears the bridge's core side, through a core clock
-       synchronizer of its own, and the unused state code clears the answer
-       level (commit ``74bf747``, an RTL change after freeze).
+       synchronizer of the bridge's hclk reset, and the unused state code
+       clears the answer level (commits ``74bf747`` and ``f048449``, an RTL
+       change after freeze).
      - ``rda_bridge_start_tb`` hresetn, seeds 1 to 8, in ``make unit``:
        seeds 5 and 8 failed before the change, all pass after;
        ``rda_ahb_bridge_tb`` (both stuck states, then ``hresetn`` alone)

@@ -268,7 +268,7 @@ named passed on the RTL of commit ``3b5c703``, with the unit testbenches of
 commit ``ecd360f`` and the random-start testbenches of commit ``c040f5e``:
 the top bench in the sign-off's bench check, the partition bench likewise,
 and the unit testbenches one by one. ``hresetn`` alone from a random start
-passes on the RTL of commit ``74bf747``.
+passes on the RTL of commit ``f048449``.
 
 The lane resets are ``phyN_rxa_rst_n`` and ``phyN_rxb_rst_n`` at the top, and
 ``rxa_rst_n`` and ``rxb_rst_n`` at the partition. Both lanes of a port go
@@ -447,11 +447,11 @@ about 8 s with four jobs.
      - all pass
 
 ``hresetn`` clears both sides of the bridge, the core side through a core
-clock synchronizer of its own, so the first transfer after it is answered
-from every start state. Before that change seed 5 started the core side in
-its access state with no request at the register block, and seed 8 at rest
-with its answer level high, and in both runs the first transfer after
-``hresetn`` never ended. The core side can still issue a register access of
+clock synchronizer of the bridge's hclk reset, so the first transfer after
+it is answered from every start state. Before that change seed 5 started
+the core side in its access state with no request at the register block,
+and seed 8 at rest with its answer level high, and in both runs the first
+transfer after ``hresetn`` never ended. The core side can still issue a register access of
 its own at a random address in the first two core edges, before the
 synchronizer takes hold; the testbench counts these, and a power-up with
 both resets asserted, as the integration notes ask, removes them.
@@ -705,7 +705,7 @@ The sign-off's mutant check passes at both levels, in CI too.
    * - ``kaslo_rda``, commit ``3b5c703``
      - 27 of 30
      - 17 of 20
-   * - ``kaslo_rda``, commit ``168933d``
+   * - ``kaslo_rda``, commit ``f048449``
      - 27 of 30
      - 18 of 20
 
@@ -742,7 +742,7 @@ these survivors:
   in simulation, and a register request reaches a partition only after the
   bridge's synchronizer and the register bus stages, so no port shows it.
 
-The mends of the frame controller and the bridge (commit ``168933d``) moved
+The mends of the frame controller and the bridge (commit ``f048449``) moved
 the draw again. Its run keeps the Gray pointer synchronizer's reset value
 bit, the framer state constant, the holding register's clock gate, the
 rotator's step 11 condition and the core-ready register held at 1, all as
@@ -783,7 +783,7 @@ figures below are at the top, on the RTL with the strip's register stages
      - 99.50% (1773 of 1782)
      - 98.77% (720 of 729)
    * - eleven runs without exclusions, RTL of the frame controller and
-       bridge mends (``168933d``)
+       bridge mends (``f048449``)
      - ``b3826a4``
      - 98.85% (1802 of 1823)
      - 97.48% (734 of 753)

@@ -82,3 +82,9 @@ route-T27f,kaslo_rda,detailed route,,,,,,,,0,,"trial on T27d's layout: the 119 m
 eco-T28,kaslo_rda,ECO,,,,-28.1,,-26.1,,0,,"build of af7a697 (make signoff --record, T27's stages to the clock tree): reroute rounds with every net within 1 um of a marker, 403, 71, 79, 79 marked nets and 4,780, 2,314, 2,691, 2,695 routed again, 334 violations to 50, 47, 54, none; routed repair from -64.9 ps setup and -55.3 ps hold to -44.8 and -26.8; the flow's final timing"
 signoff-T28,kaslo_rda,sign-off,,,15254.4,-13.5,-17.4,-22.7,,0,,"build of af7a697: SIGNOFF FAIL, 26 passed; setup at SS on 2 endpoints (port 6's west register into bank 0), hold at FF on 25 endpoints in bank 2, 3 slew pins (worst 0.432 ns), port-register skew at FF 50.6 ps against 47.06; sdc and port buffers pass; partition SIGNOFF PASS"
 eco-T27f,kaslo_rda,ECO,,,,10.5,0,15.0,,0,,"the ECO of af7a697 (its reroute rounds finding no marker) and the final stage on T27f's layout, outside the make flow: routed repair from +10.6 ps to +10.4 ps setup with hold +15.0 ps and no pin over a limit; the flow's final timing; sign-off not run"
+signoff-M1,kaslo_rda,sign-off,67403,19141,14894.0,-15.5,,4.0,,0,,"build of 168933d (the frame controller and bridge mends, first form): SIGNOFF FAIL, 25 passed; crossings (raw hresetn into the bridge's HREADYOUT register), setup at SS on 2 endpoints (port 0's east register into bank 3), port-register skew 80.9 ps at SS; electrical passes"
+final-M2,kaslo_rda,detailed route,,,,-188.4,,-132.3,,0,,"first build of f048449: the bridge's hclk reset into its core-side synchronizer had no bound and was timed as a core_clk path with no common period, with bank 0 at -148 ps behind it; stopped before sign-off"
+groute-M3,kaslo_rda,global route,,,,-221.1,,,8436,,,"build of b7895ac (make signoff --record from an empty build folder): hclk reset crossing bounded at 800 ps"
+final-M3,kaslo_rda,detailed route,,,14983.8,14.6,0,15.0,,0,,"build of b7895ac: 62 violations after detailed routing, ECO reroute rounds 107, 124, 94 marked nets to none; routed repair from -4.2/-6.6 ps to +12.4/+14.8 ps; flow's final reading, extracted, SS and FF"
+signoff-M3,kaslo_rda,sign-off,67367,19141,14983.8,8.5,0,12.1,,0,51.61,"build of b7895ac, top sign-off run again at 2d01ea6 on the same layout: SIGNOFF PASS, 29 passed; TT +112.0 ps, FF +163.2 ps; IR 0.63%; port-register skew 19.3 ps; the first run failed only on stale pending rows and hresetn's port budget"
+signoff-M3,rda_port,sign-off,14527,3053,2393.7,25.6,0,10.1,,0,,"build of b7895ac: SIGNOFF PASS"

@@ -9,12 +9,15 @@ edge and sixteen SRAM macros along its north edge. The die is 932.796 x
 specified in the interface note, and these notes add what the processor's
 top-level owner needs to place, connect and time the block.
 
-**The block is not signed off.** The open items are listed at the end.
-Figures here are from the top's final database of the release 1.1 build
-(``final.def`` sha256 ``136dc0197930``, commit ``54df8fc``,
-``doc/release.rst``) with the partition's hand-off views beside it
-(``rda_port_slow.lib`` sha256 ``f214463c060b``). The top's views were written from it by ``make
-handoff`` in the same build.
+**The block is not signed off.** Both levels give SIGNOFF PASS, but two of
+the project's own targets are missed. They are listed under Open items.
+Figures here are from the build of commit ``b7895ac``, made by ``make
+signoff`` from an empty build folder: the top's final database
+(``final.def`` sha256 ``ea22009d03d0``) and the partition's hand-off views
+beside it (``rda_port_slow.lib`` sha256 ``f214463c060b``). The top's views
+were written from it by ``make handoff`` in the same build. Release 1.1 is
+an older database, with its own figures and reset rules, and its release
+notes give them.
 
 Hand-off views
 --------------
@@ -100,7 +103,7 @@ positions. It is generated from the final DEF by ``make pins-kaslo_rda``.
        chains 17 (out) and 19
    * - north, above each partition
      - the scan ports of that partition's lane chains; chains 16 and 17 enter
-       above partitions 0 and 4, and chain 16 leaves at the west end
+       above partitions 1 and 4, and chain 16 leaves at the west end
    * - west, east
      - none
 
@@ -214,14 +217,15 @@ Each clock domain has its own active-low reset, asserted asynchronously and
 released inside the block through a synchronizer of its own domain.
 ``hresetn`` must also be released synchronously to ``hclk``, as AHB-Lite
 requires, within the bus inputs' budget, because the bridge reads its level
-to tell an address phase inside the reset from one just after it. Every
-clock must run while its reset is low. The resets can be released in any
-order, and each partition may leave the core reset one or two cycles after
-another. Since release 1.1 the top's core logic leaves reset two core cycles
-after its synchronizer, through two register stages to each of three
-regions, all regions at the same edge; a frame start strobed from the third
-core edge after release is held meanwhile (interface note, Resets). The
-minimum reset lengths are unchanged.
+to tell an address phase inside the reset from one just after it.
+``hresetn`` clears both sides of the bridge, the core side through a core
+clock synchronizer of the bridge's ``hclk`` reset. Every clock must run
+while its reset is low. The resets can be released in any order, and each
+partition may leave the core reset one or two cycles after another. The
+top's core logic leaves reset two core cycles after its synchronizer,
+through two register stages to each of three regions, all regions at the
+same edge. A frame start strobed from the third core edge after release is
+held meanwhile (interface note, Resets).
 
 .. list-table::
    :header-rows: 1
@@ -257,10 +261,9 @@ them from above.
 The static IR drop of 3% of the supply is the block's own: 1% inside each
 partition and 2% at the top, taking 3 mW for each SRAM. Drop in the
 processor's grid up to these pins comes on top and is the integrator's
-budget. The routed partition's drop is 0.21% on ``VDD`` in its own
-sign-off. The top passes the static IR check of the release 1.1 sign-off
-against its 2% share, and the records of that run keep no figure for it
-(release notes, Verdicts).
+budget. The routed partition's drop is 0.19% on ``VDD`` and 0.21% on
+``VSS`` in its own sign-off, against its 1% share, and the top's is 0.63%
+on each rail against its 2% share.
 
 Scan
 ----
@@ -283,24 +286,25 @@ their test enable. The lengths below are traced from the final netlist.
      - partition N's lane chains
    * - 16
      - ``core_clk``
-     - 10,802
+     - 10,897
      - core chains of partitions 0 to 3 (1,705 each), then top registers
    * - 17
      - ``core_clk``
-     - 10,802
+     - 10,897
      - core chains of partitions 4 to 7, then top registers
    * - 18
      - ``core_clk``
-     - 10,804
+     - 10,899
      - top registers
    * - 19
      - ``hclk``
-     - 90
+     - 88
      - the AHB bridge
 
-Every chain has an even number of inversions, so ``scan_out`` repeats
-``scan_in`` after as many shift cycles as the chain has flops. All 43,551
-flops are on chains.
+``scan_out`` repeats ``scan_in`` after as many shift cycles as the chain has
+flops. Chains 0 to 15 and 19 have an even number of inversions and give the
+bit unchanged. Chains 16 to 18 have an odd number and give it inverted. All
+43,565 flops are on chains.
 
 Partition abstract
 ------------------
@@ -335,22 +339,24 @@ path passes through an SRAM.
 Open items
 ----------
 
-The items below stand on the database of the release 1.1 build (commit
-``54df8fc``). The sign-off's own list is kept in ``signoff/pending``.
+The items below stand on the database of the build of ``b7895ac``. The
+first two are the project's own targets and stand in ``signoff/pending``
+with their figures and causes. The top's sign-off passes in both modes:
+setup with +8.5 ps at SS (+112.0 ps at TT, +163.2 ps at FF), hold with
++12.1 ps at FF, and no pin over a slew limit. Flat timing of both levels
+passes at every corner.
 
-* Setup at SS misses by 40.7 ps on the core clock in ``func``, on 8
-  endpoints, all FFT unit A's exponent-table registers fed from one strip
-  register. Setup at TT and FF, every other clock, shift mode and hold at
-  every corner (+11.7 ps at worst) are met. Flat timing of both levels
-  gives -7.3 ps on 3 of the same endpoints.
-* The core clock reaches the top's latest register 752.3 ps after its pin
-  at SS, against the 595 ps target for insertion, and spreads over 115.0 ps
-  across the block against 100 ps.
-* One pin breaks the slew limit at SS (331.9 ps against 320 ps), the input
-  of the scan enable's repeater over partition 7. Every port has its buffer.
+* The core clock reaches the top's latest register 747.0 ps after its pin
+  at SS, against the 595 ps target for insertion, and spreads over 174.1 ps
+  across the block against 100 ps (126.7 ps at TT, 99.4 ps at FF). The
+  SRAM clock pins run 3.9 to 100.8 ps ahead of the registers' mean
+  arrival, against the planned 60 to 80 ps. Each partition's own skew is 4.3 ps.
+* Nets across the top's vertical cuts take up to 141% of the usable
+  horizontal tracks over the SRAM row (x = 555 um, inside bank 2), 107%
+  over the partitions and 199% in the band, against a ceiling of 70%.
 * ``ahb_htrans[0]`` is read by nothing, since the bridge treats SEQ as
   NONSEQ.
 
-``make handoff`` wrote ``build/kaslo_rda/handoff/`` from this database in the
-release 1.1 build, and its ``check-handoff-sdc`` step found both modes' SDC
+``make handoff`` wrote ``build/kaslo_rda/handoff/`` from this database in
+the same build, and its ``check-handoff-sdc`` step found both modes' SDC
 standing alone.

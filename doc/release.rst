@@ -111,7 +111,9 @@ Figures
 Open items
 ----------
 
-Each stands in ``signoff/pending``.
+Each of the layout's items stands in ``signoff/pending``. The last three are
+faults of the release's RTL, mended in the RTL from commit ``f048449`` on
+(run record "Frame controller and bridge mends").
 
 * Setup at SS: the eight failing endpoints are FFT unit A's exponent-table
   registers (``tab_exp``, ``tab_shift``), fed from ``strip_table_range``,
@@ -130,13 +132,22 @@ Each stands in ``signoff/pending``.
   over the SRAM row, inside bank 2, mostly that bank's own wiring between
   its pin channels. The far pair's read-word select in its own channel and
   the narrower FFT access are not built.
+* ``hresetn`` alone from a random start can hang the AHB bridge's first
+  transfer (design review, row 19). Integration must assert ``core_rst_n``
+  with ``hresetn`` at power-up.
+* An abort taken while readout's last beat waits gives
+  ``strobe_frame_done`` and then a clearing pass.
+* An address phase presented inside ``hresetn`` holds ``ahb_hreadyout`` low
+  for two cycles.
 
 Hand-off
 --------
 
 ``make handoff`` writes the same views as for release 1.0 (below) from
 this build's final databases. Release 1.0 stays buildable from commit
-``14d7564``.
+``14d7564``. The integration notes as committed at ``be984f0`` describe
+this release's database, its power-up rule among them. Later integration
+notes describe later builds.
 
 Release 1.0
 ===========
@@ -222,7 +233,10 @@ was run again on the same databases at each level:
 Open items
 ----------
 
-Each stands in ``signoff/pending``, and the README lists its figure.
+Each of the layout's items stands in ``signoff/pending``, and the README
+lists its figure. The last three are faults of the release's RTL, which
+release 1.1 still has. They are mended in the RTL from commit ``f048449`` on
+(run record "Frame controller and bridge mends").
 
 * Setup at SS in ``func``: -598.3 ps on 5,411 of 42,613 endpoints, and
   -105.3 ps at TT. The long port and readout buses along the strip are
@@ -237,6 +251,13 @@ Each stands in ``signoff/pending``, and the README lists its figure.
   skew against 100 ps, and the SRAM clock pins 2.2 to 88.2 ps ahead of
   their registers against 60 to 80 ps. A trunk on wide wires came later
   still, since the bus layers in the band are full.
+* ``hresetn`` alone from a random start can hang the AHB bridge's first
+  transfer (design review, row 19). Integration must assert ``core_rst_n``
+  with ``hresetn`` at power-up.
+* An abort taken while readout's last beat waits gives
+  ``strobe_frame_done`` and then a clearing pass.
+* An address phase presented inside ``hresetn`` holds ``ahb_hreadyout`` low
+  for two cycles.
 
 Hand-off
 --------
@@ -251,8 +272,9 @@ Hand-off
 
 The kit's extraction rules hold one RC corner, so the top's three SPEF files
 are one extraction. Figures on paths into or out of the SRAMs rest on the
-SRAM model's typical-only views and are estimates. ``doc/integration.rst``
-gives the pins, clocks, constraints, resets, supplies and scan chains.
+SRAM model's typical-only views and are estimates. The integration
+notes as committed at ``936dc60`` give this release's pins, clocks,
+constraints, resets, supplies and scan chains.
 
 After release 1.0
 -----------------

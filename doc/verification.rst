@@ -778,7 +778,8 @@ figures below are at the top, on the RTL with the strip's register stages
      - ``b3826a4``
      - 99.27% (1777 of 1790)
      - 97.97% (722 of 737)
-   * - eleven runs, the six exclusions below
+   * - eleven runs, six points excluded (the configuration no longer
+       excludes them)
      - ``b3826a4``
      - 99.50% (1773 of 1782)
      - 98.77% (720 of 729)
@@ -824,37 +825,31 @@ the end of readout, an illegal ``CHIRPS``, an abort with the bus free, a
 write to ``SATURATED``, and a chirp that ends without a measurement in the
 loop's acquire-0 and acquire-1 states.
 
-Six points cannot be reached by any test. Their exclusions, with the reasons
-below, give the last row of the first table. The last two match both arms of
-their line.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - point
-     - reason
-   * - ``rda_ahb_bridge``, ``default: core_state <= CS_IDLE;``
-     - the core side's state register is only loaded with its three named
-       codes after reset, so the fourth code never occurs
-   * - ``rda_frame_ctrl``, ``default: phase_next = PH_FLUSH;``
-     - the phase register is only loaded from ``phase_next``, which takes the
-       eight named codes alone
-   * - ``rda_nco`` and ``rda_tracker``, ``default`` of the angle table
-     - the table is read only for CORDIC steps 0 to 13, since step 14 ends
-       the iteration first
-   * - ``rda_frame_ctrl``, ``else if (passed != '1)``
-     - the accumulate cycle count stops at 2^32 - 1, which a frame reaches
-       only after 4.0 s of core clock
-   * - ``rda_frame_ctrl``, ``if (fft_count != 16'hFFFF)``
-     - ``FFT_CYCLES`` counts the drain and one FFT, about 27,200 cycles,
-       since an abort stops the FFT at once, so the 16-bit count never stops
-
-Nine points stay open at the top, and none of them shows a defect:
+The sign-off configuration holds no exclusions, so every other line and
+branch is counted. Nineteen branches stay open at the top on the RTL of
+``f048449`` (``coverage/uncovered.txt`` of the top's sign-off at
+``2d01ea6``), and none of them shows a defect:
 
 * the saturation of ``DROPPED``, ``SATURATED``, ``LOST_CHIRPS`` and the
   ``LINK_ERRORS`` fields (four branches), which need far longer runs;
 * the framer's overflow paths (five branches), since the top bench has no
   overflow run. Of these the partition bench reaches only the lost payload
   word; a header or a loss of lock while an abort entry waits for room, and
-  an overflow on the header itself, are reached by neither bench.
+  an overflow on the header itself, are reached by neither bench;
+* an abort while the banks drain before the FFT, and readout's end in the
+  stop phase after an abort, with and without a start pending (four
+  branches of ``rda_frame_ctrl``). The top runs never abort at those
+  cycles, and the frame controller's unit testbench drives and checks
+  each of these cases;
+* the ``default`` arms of the frame controller's phase and of the bridge's
+  core-side state (two branches). Both registers have unused codes, which
+  only a power-up state holds before the reset takes hold, and every top
+  run begins in reset;
+* the ``default`` of the angle table in ``rda_nco`` and ``rda_tracker``
+  (two branches). The table is read only for CORDIC steps 0 to 13, since
+  step 14 ends the iteration first;
+* the stop of the accumulate cycle count at 2^32 - 1, which a frame reaches
+  only after 4.0 s of core clock;
+* the stop of ``FFT_CYCLES`` at its 16-bit maximum. The count covers the
+  drain and one FFT, about 27,200 cycles, since an abort stops the FFT at
+  once.
